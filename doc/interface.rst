@@ -1,0 +1,462 @@
+Halyard-ALF interface
+=====================
+
+Halyard-ALF is integrated as one flat macro, ``halyard_alf``. This page gives
+everything that is seen at its ports and registers: the beat formats, the
+register map, what happens when two requests meet on one word or resource,
+and what each reset does. The statistics themselves are defined in the
+specification, section "Statistics".
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - South
+     - Datapath clock, 842 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - South
+     - Reset of the ``clk`` domain, active low
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - South
+     - Register port clock, 5 ns, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - South
+     - Reset of the register port, active low
+   * - ``band_valid``
+     - in
+     - 1
+     - ``clk``
+     - North
+     - Band beat offered
+   * - ``band_ready``
+     - out
+     - 1
+     - ``clk``
+     - North
+     - Band beat accepted on this edge if ``band_valid`` is high
+   * - ``band_data``
+     - in
+     - 128
+     - ``clk``
+     - North
+     - Band beat, see "Band beat"
+   * - ``core_valid``
+     - in
+     - 1
+     - ``clk``
+     - West
+     - Core sum beat offered
+   * - ``core_ready``
+     - out
+     - 1
+     - ``clk``
+     - West
+     - Core sum beat accepted
+   * - ``core_data``
+     - in
+     - 64
+     - ``clk``
+     - West
+     - Core sum beat, see "Core sum beat"
+   * - ``sol_valid``
+     - out
+     - 1
+     - ``clk``
+     - East
+     - Solver beat offered
+   * - ``sol_ready``
+     - in
+     - 1
+     - ``clk``
+     - East
+     - Solver beat taken on this edge if ``sol_valid`` is high
+   * - ``sol_data``
+     - out
+     - 256
+     - ``clk``
+     - East
+     - Solver beat, see "Solver beat"
+   * - ``csr_req``
+     - in
+     - 1
+     - ``cfg_clk``
+     - South
+     - Register request, four-phase
+   * - ``csr_ack``
+     - out
+     - 1
+     - ``cfg_clk``
+     - South
+     - Register acknowledge, four-phase
+   * - ``csr_write``
+     - in
+     - 1
+     - ``cfg_clk``
+     - South
+     - 1 for a write, 0 for a read
+   * - ``csr_addr``
+     - in
+     - 8
+     - ``cfg_clk``
+     - South
+     - Register index
+   * - ``csr_wdata``
+     - in
+     - 32
+     - ``cfg_clk``
+     - South
+     - Write data
+   * - ``csr_rdata``
+     - out
+     - 32
+     - ``cfg_clk``
+     - South
+     - Read data, valid while ``csr_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - South
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - South
+     - Test mode, bypasses the reset synchronizers, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - South
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - South
+     - Scan chain outputs, driven low in the RTL and connected by scan insertion
+
+All ``clk`` ports are sampled and driven on the rising edge. ``band_ready``,
+``core_ready`` and ``sol_valid`` are ANDed with the reset of the ``clk``
+domain after its synchronizer, which is asserted asynchronously, so they fall
+within the cycle in which ``rst_n`` falls. ``csr_ack`` is ANDed with the
+register port's reset in the same way.
+
+Data ports
+----------
+
+Both input ports and the solver port transfer a beat on a rising edge of
+``clk`` at which valid and ready are both high. A source must hold a beat and
+its valid until it is taken. ``band_ready`` and ``core_ready`` come from
+registers, so a beat can be taken on the edge after ready rises. The solver
+port takes ``sol_ready`` straight into its output register, so ``sol_ready``
+may change in any cycle and a new word is offered on the edge after a word is
+taken.
+
+Band beat
+~~~~~~~~~
+
+A seam band is sent in segments of 256 beats. Beat ``n`` of a segment holds
+the six samples at across position ``n / 8`` (0 to 31) and along positions
+``6 (n mod 8)`` to ``6 (n mod 8) + 5`` (0 to 47). Sample ``i`` of a beat is
+along position ``6 (n mod 8) + i``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 59:0
+     - ``REC``
+     - Six reconstructed samples, sample ``i`` in bits ``10 i + 9`` to ``10 i``
+   * - 119:60
+     - ``ORG``
+     - Six original samples, sample ``i`` in bits ``60 + 10 i + 9`` to ``60 + 10 i``
+   * - 120
+     - ``SEG_FIRST``
+     - First beat of a segment
+   * - 123:121
+     - ``SEAM``
+     - Seam index, 0 to 5
+   * - 124
+     - ``SEAM_FIRST``
+     - First segment of its seam in this frame
+   * - 125
+     - ``FRAME_LAST``
+     - Last segment of the frame
+   * - 127:126
+     - ``FRAME_TAG``
+     - Frame number modulo 4
+
+Bits 127:121 are read only on a beat with ``SEG_FIRST`` set, and are ignored
+on the other 255 beats. Segment ``k`` of a seam is the ``k``-th segment since
+the seam's last segment with ``SEAM_FIRST`` set, counting that one as 0. Its
+along position ``l`` lies at seam coordinate ``40 k - 4 + l``, so consecutive
+segments overlap by eight rows, and its across position ``a`` lies at
+``P - 16 + a``, where ``P`` is the seam's position. The seam router pads
+samples outside the picture by repeating the nearest picture sample.
+
+Core sum beat
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47:0
+     - ``SUM``
+     - Value added to the accumulator, two's complement
+   * - 54:48
+     - ``INDEX``
+     - Accumulator index, 0 to 91
+   * - 59:55
+     - ``CLASS``
+     - Class, 0 to 24
+   * - 60
+     - ``FRAME_LAST``
+     - Last core beat of the frame
+   * - 62:61
+     - ``FRAME_TAG``
+     - Frame number modulo 4
+   * - 63
+     - reserved
+     - Ignored
+
+The cores send, for each class and accumulator, the sum over every 4x4 block
+of their tiles that does not lie within 12 samples of a seam. A block whose
+top-left sample is ``(x0, y0)`` is left out when ``P - 12 <= x0 < P + 12`` for
+an enabled vertical seam at ``P``, or ``P - 12 <= y0 < P + 12`` for an enabled
+horizontal seam at ``P``. Halyard-ALF adds exactly those blocks, so every
+block of the picture is counted once. Each frame has at least one core beat,
+and its last beat has ``FRAME_LAST`` set.
+
+Solver beat
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 239:0
+     - ``SUMS``
+     - Accumulators ``5 w`` to ``5 w + 4``, accumulator ``5 w + i`` in bits ``48 i + 47`` to ``48 i``
+   * - 244:240
+     - ``CLASS``
+     - Class ``c``
+   * - 249:245
+     - ``WORD``
+     - Word index ``w``, 0 to 18
+   * - 250
+     - ``FRAME_LAST``
+     - Set on the frame's last beat (class 24, word 18)
+   * - 252:251
+     - ``FRAME_TAG``
+     - ``FRAME_TAG`` of the frame's band segments
+   * - 255:253
+     - reserved
+     - 0
+
+Word 18 carries accumulators 90 and 91 in slots 0 and 1, and zeros in slots 2
+to 4. A frame drains as 475 beats, class 0 to 24 and within each class word 0
+to 18.
+
+Malformed beats
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What the block does
+     - Error bit
+   * - Band beat with ``SEG_FIRST`` set while a segment is part-way in
+     - The partial segment is discarded and the beat starts a new segment
+     - ``BAND_FRAMING``
+   * - Band beat without ``SEG_FIRST`` where a segment must start
+     - The beat is taken and discarded
+     - ``BAND_FRAMING``
+   * - Segment whose ``SEAM`` is above 5 or names a disabled seam
+     - The segment is taken, its blocks add nothing, and its ``FRAME_LAST`` counts
+     - ``BAND_SEAM``
+   * - Core beat with ``INDEX`` above 91 or ``CLASS`` above 24
+     - The sum is discarded, and its ``FRAME_LAST`` counts
+     - ``CORE_INDEX``
+   * - Band and core ``FRAME_TAG`` differ at a frame end
+     - The frame drains as usual
+     - ``TAG_MISMATCH``
+
+Frames
+------
+
+A frame ends when the blocks of the segment flagged ``FRAME_LAST`` have all
+been added and the core beat flagged ``FRAME_LAST`` has been added. The block
+then drains the 475 words to the solver port and clears each word behind its
+read. Each input port is held from its own end-of-frame marker until the
+drain ends: after the core port's ``FRAME_LAST`` beat ``core_ready`` stays low,
+and no block of a segment after the band's ``FRAME_LAST`` segment starts. The
+band port may meanwhile fill the free half of the input buffer, so it can
+take up to one segment of the next frame. When the drain ends, the pending
+geometry is loaded into the active set, ``FRAME_COUNT`` is incremented, and
+both ports resume.
+
+Register port
+-------------
+
+The register port runs on ``cfg_clk`` with a four-phase handshake. The host
+raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable,
+and holds them until ``csr_ack`` is high. ``csr_rdata`` is valid while
+``csr_ack`` is high. The host then lowers ``csr_req``, and ``csr_ack`` falls
+after it. A new request may be raised once ``csr_ack`` is low. The registers
+live in the ``clk`` domain, so an access takes about four ``clk`` and four
+``cfg_clk`` cycles. ``csr_ack`` is not raised while the ``clk`` domain is in
+reset or clearing its accumulators: the access then waits and completes
+afterwards.
+
+Registers
+~~~~~~~~~
+
+``csr_addr`` is a register index. An index not listed reads 0 and ignores
+writes. Every register resets to 0 on ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x414C4631
+   * - 0x01
+     - ``CONTROL``
+     - WO
+     - bit 0 ``APPLY``: load the pending geometry into the active set if the block is idle
+   * - 0x02
+     - ``STATUS``
+     - RO
+     - bit 0 ``BUSY``, bit 1 ``DRAINING``, bit 2 ``CLEARING``, bit 3 ``BAND_DONE``, bit 4 ``CORE_DONE``
+   * - 0x03
+     - ``ERRORS``
+     - RW1C
+     - bit 0 ``BAND_FRAMING``, bit 1 ``BAND_SEAM``, bit 2 ``CORE_INDEX``, bit 3 ``TAG_MISMATCH``
+   * - 0x04
+     - ``FRAME_COUNT``
+     - RO
+     - Frames drained since reset, modulo 2^32
+   * - 0x08
+     - ``PICTURE``
+     - RW
+     - bits 12:0 width, bits 28:16 height, in luma samples
+   * - 0x09
+     - ``CTU``
+     - RW
+     - bits 1:0 CTU size: 0 for 32, 1 for 64, 2 and 3 for 128
+   * - 0x10 + s
+     - ``SEAM0`` to ``SEAM5``
+     - RW
+     - bits 12:0 position ``P``, bit 16 orientation (0 vertical, 1 horizontal), bit 31 enable
+
+``BUSY`` is set from the first band or core beat of a frame until its drain
+ends, and while clearing. ``BAND_DONE`` and ``CORE_DONE`` show that the
+frame's end marker has been taken on that port. ``ERRORS`` bits are set by the
+cases in "Malformed beats", stay set, and are cleared by writing 1. A write
+that clears a bit in the same cycle as a new error leaves it set.
+
+``PICTURE``, ``CTU`` and ``SEAM0`` to ``SEAM5`` are the pending geometry, and
+a read returns the pending value. The block works from an active copy, which
+is loaded from the pending set when a drain ends, and when ``APPLY`` is
+written while ``BUSY`` is 0. A write of ``APPLY`` while ``BUSY`` is 1 is
+ignored. So the host writes the next frame's geometry at any time during a
+frame, and every block of a frame uses one complete set. Before the first
+frame after ``rst_n`` the host writes the geometry and then ``APPLY``.
+
+A seam position must be a multiple of 4, at least 16, and at most the picture
+dimension across the seam less 16. The picture width and height are
+multiples of 4, at least 32.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A block flush and a core sum on one accumulator word
+     - Both are added. The flush is served first when both wait for a lane, and a request waits while its word is in flight in its lane. The order of the two additions does not change the sum.
+   * - Core sums while a block flush is being added
+     - Flush words take a lane before core sums. A core sum waits at most the ten flush words of its lane.
+   * - A core beat during the drain
+     - Only a beat of the next frame can arrive, and ``core_ready`` is low from the previous ``FRAME_LAST`` beat until the drain ends, so it waits.
+   * - Band segments during the drain
+     - Taken into the free buffer half. Their blocks start after the drain.
+   * - Both end markers in one cycle, or in either order
+     - The frame ends when both have been taken and every block of the last segment has been added. The order is free.
+   * - A geometry write during traffic
+     - Goes to the pending set and changes nothing until the drain ends, or until ``APPLY`` while idle.
+   * - ``APPLY`` in the cycle in which the first beat of a frame is taken
+     - ``BUSY`` is sampled in the ``clk`` cycle of the write. If the beat is taken in that cycle or earlier, ``APPLY`` is ignored.
+   * - A write to ``ERRORS`` in the cycle of a new error
+     - The new error bit stays set.
+   * - A register read during traffic
+     - Returns the value in the ``clk`` cycle of the access. ``STATUS`` and ``FRAME_COUNT`` can change in the next cycle.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in each domain that it reaches. Each must be held low for at
+least 10 ns, two ``cfg_clk`` periods, with both clocks running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - What follows its release
+   * - ``rst_n``
+     - Every register of the ``clk`` domain, the register file included, and both halves of the register bridge. The input buffer halves are marked empty, and any frame in progress is lost.
+     - Two ``clk`` cycles of synchronizer, then 250 cycles in which both accumulator memories are cleared (``STATUS.CLEARING``). ``band_ready`` and ``core_ready`` rise after that, and ``csr_ack`` can rise.
+   * - ``cfg_rst_n``
+     - Both halves of the register bridge. The registers and the datapath are not touched.
+     - Two cycles of synchronizer in each domain. An access in flight is dropped: a write that had reached the ``clk`` domain takes effect, and one that had not does not.
+   * - Both together
+     - The union of the two.
+     - As for ``rst_n``.
+
+A reset of ``clk`` alone loses the frame in progress. The seam router and
+the cores must start again at the first beat of a frame, with the frame tag
+continuing from the interrupted frame's. Where they don't, the next drain
+sets ``TAG_MISMATCH``. A ``cfg_rst_n`` alone never changes the statistics.
+
+In ``scan_mode`` the reset synchronizers are bypassed, so ``rst_n`` and
+``cfg_rst_n`` act directly.

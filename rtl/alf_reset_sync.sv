@@ -1,0 +1,27 @@
+// Reset synchronizer
+
+module alf_reset_sync (
+  input  logic clk,
+  input  logic reset_in_n,
+  input  logic scan_mode,
+  output logic reset_out_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Assert asynchronously, release on the second edge
+  always_ff @(posedge clk or negedge reset_in_n) begin
+    if (!reset_in_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Bypass in test mode so that the tester drives the reset
+  assign reset_out_n = scan_mode ? reset_in_n : stage2;
+
+endmodule

@@ -1,0 +1,25 @@
+// Two-stage synchronizer
+
+module alf_sync (
+  input  logic clk,
+  input  logic reset,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= data_in;
+      stage2 <= stage1;
+    end
+  end
+
+  assign data_out = stage2;
+
+endmodule
