@@ -1,0 +1,59 @@
+# Halyard-ALF flat block
+include = "signoff/halyard_alf.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/halyard_alf.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/halyard_alf.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/halyard_alf.sdc"]
+vars = { MODE = "shift" }
+
+# Memories, with models that write the new word
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+# Register bridge crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_cfg.request_q", "u_bridge_clk.acknowledge_q"]
+reason = "request and acknowledge levels of the four-phase register bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_cfg.held_write", "u_bridge_cfg.held_address", "u_bridge_cfg.held_write_data", "u_bridge_clk.held_read_data"]
+reason = "held stable by the request or acknowledge level whose synchronized copy enables their capture"
+
+# Resets and their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers and the tester holds the resets inactive"
+
+# Scan is added after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
