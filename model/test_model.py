@@ -1,0 +1,470 @@
+# Reference model tests
+
+import filecmp
+import os
+import random
+import subprocess
+import sys
+
+import pytest
+
+import alf_model as model
+import make_cases
+from alf_model import CoreBeat, Seam
+
+
+def geometry(width, height, ctu_size, seams=()):
+    return model.decode_geometry(model.geometry_registers(width, height, ctu_size, seams))
+
+
+def picture_from(width, height, function, org_function=None):
+    rec = [[function(x, y) for x in range(width)] for y in range(height)]
+    org_function = org_function or function
+    org = [[org_function(x, y) for x in range(width)] for y in range(height)]
+    return model.Picture(width, height, rec, org)
+
+
+def csr_entries(registers, frame=0):
+    return [(frame, index, value) for index, value in sorted(registers.items())]
+
+
+# Whole picture counted once
+
+GRID_WIDTH = 384
+GRID_HEIGHT = 320
+GRID_SEAMS = [Seam(96, False, True), Seam(192, False, True), Seam(288, False, True),
+              Seam(80, True, True), Seam(160, True, True), Seam(240, True, True)]
+
+
+def grid_band(picture, grid, repeat_seam=None):
+    beats = []
+    order = list(range(model.SEAMS)) + ([repeat_seam] if repeat_seam is not None else [])
+    for number, seam_index in enumerate(order):
+        seam = grid.seams[seam_index]
+        count = model.seam_segment_count(grid, seam)
+        for k in range(count):
+            rec, org = model.segment_samples(picture, seam, k)
+            frame_last = number == len(order) - 1 and k == count - 1
+            beats += model.segment_beats(rec, org, seam_index, seam_first=k == 0, frame_last=frame_last)
+    return beats
+
+
+def class_counts(picture, grid, blocks):
+    counts = [0] * model.CLASSES
+    for x0, y0 in blocks:
+        class_index, _ = model.classify_block(picture, x0, y0, grid)
+        counts[class_index] += 16
+    return counts
+
+
+def count_beats(counts):
+    beats = [CoreBeat(count, model.ACCUMULATORS - 1, class_index) for class_index, count in enumerate(counts)]
+    beats[-1] = CoreBeat(beats[-1].sum, beats[-1].index, beats[-1].class_index, True)
+    return [model.pack_core_beat(beat) for beat in beats]
+
+
+def count_mismatches(drained, direct):
+    return [(class_index, drained[class_index], direct[class_index])
+            for class_index in range(model.CLASSES) if drained[class_index] != direct[class_index]]
+
+
+def position_faults(records, core):
+    """Blocks counted twice or never by the seams and the cores together."""
+    seen = {}
+    for block in records:
+        if block.skip is None:
+            seen[(block.x0, block.y0)] = seen.get((block.x0, block.y0), 0) + 1
+    for position in core:
+        seen[position] = seen.get(position, 0) + 1
+    return [position for position, count in seen.items() if count != 1], len(seen)
+
+
+@pytest.fixture(scope="module")
+def tile_grid():
+    registers = model.geometry_registers(GRID_WIDTH, GRID_HEIGHT, 64, GRID_SEAMS)
+    grid = model.decode_geometry(registers)
+    picture = make_cases.structured_picture(GRID_WIDTH, GRID_HEIGHT, 11)
+    core = model.core_blocks(grid)
+    direct = class_counts(picture, grid, model.picture_blocks(grid))
+    core_counts = class_counts(picture, grid, core)
+    band = grid_band(picture, grid)
+    result = model.run_frames(band, count_beats(core_counts), csr_entries(registers))
+    return registers, grid, picture, band, core, direct, result
+
+
+def test_every_block_counted_once(tile_grid):
+    print("check: 384x320 tile grid, seam blocks and core blocks cover every block of the picture once")
+    registers, grid, picture, band, core, direct, result = tile_grid
+    print(f"  {result.segments} segments, {len(core)} core blocks")
+
+    faults, covered = position_faults(result.blocks, core)
+    assert faults == []
+    assert covered == len(model.picture_blocks(grid))
+
+    print("check: drained sample counts (accumulator 91) equal a direct count of the whole picture")
+    drained = model.drained_counts(result.drained[0])
+    assert count_mismatches(drained, direct) == []
+    assert sum(drained) == GRID_WIDTH * GRID_HEIGHT
+    assert result.errors == 0
+
+
+def test_double_counted_region_is_detected(tile_grid):
+    print("check: a seam sent twice is caught by both the position and the count comparison")
+    registers, grid, picture, band, core, direct, good = tile_grid
+    core_beats = count_beats(class_counts(picture, grid, core))
+    result = model.run_frames(grid_band(picture, grid, repeat_seam=1), core_beats, csr_entries(registers))
+    faults, _ = position_faults(result.blocks, core)
+    assert len(faults) == 6 * (GRID_HEIGHT // 4)
+    assert count_mismatches(model.drained_counts(result.drained[0]), direct) != []
+
+    print("check: cores that leave out the band of one seam are caught by both comparisons")
+    partial = model.decode_geometry(model.geometry_registers(GRID_WIDTH, GRID_HEIGHT, 64, GRID_SEAMS[:5]))
+    wide_core = model.core_blocks(partial)
+    faults, _ = position_faults(good.blocks, wide_core)
+    assert faults != []
+    result = model.run_frames(band, count_beats(class_counts(picture, grid, wide_core)), csr_entries(registers))
+    assert count_mismatches(model.drained_counts(result.drained[0]), direct) != []
+
+
+def test_whole_picture_sums():
+    print("check: all 92 accumulators of seams plus cores equal the whole-picture statistics (128x96, CTU 32)")
+    registers = model.geometry_registers(128, 96, 32, [Seam(64, False, True), Seam(48, True, True)])
+    grid = model.decode_geometry(registers)
+    picture = make_cases.structured_picture(128, 96, 12)
+    band = make_cases.seam_segments(picture, grid, [0, 1], tag=0)
+    core = make_cases.interior_core_beats(picture, grid, tag=0)
+    result = model.run_frames(band, core, csr_entries(registers))
+    whole = model.region_statistics(picture, grid, model.picture_blocks(grid))
+    for class_index in range(model.CLASSES):
+        assert result.drained[0][class_index] == [value & model.SUM_MASK for value in whole[class_index]]
+
+
+# Classification
+
+PLAIN = geometry(40, 40, 128)
+
+
+def block_class(function, x0=16, y0=16, grid=PLAIN):
+    picture = picture_from(grid.width, grid.height, function)
+    return model.classify_block(picture, x0, y0, grid)
+
+
+def test_flat_block():
+    print("check: a flat block has zero gradients, class 0 and transpose 3 (dirHV 3, dirD 2)")
+    picture = picture_from(40, 40, lambda x, y: 512)
+    assert model.block_gradient_sums(picture, 16, 16, PLAIN) == (0, 0, 0, 0, 64)
+    assert block_class(lambda x, y: 512) == (0, 3)
+
+
+def test_linear_ramps_have_no_gradient():
+    print("check: linear ramps along x and y have zero Laplacians and class 0")
+    assert block_class(lambda x, y: 100 + 20 * x) == (0, 3)
+    assert block_class(lambda x, y: 100 + 20 * y) == (0, 3)
+
+
+def test_curved_ramps():
+    # second difference 2: sumH = sumD0 = sumD1 = 64, activity 0, strong direction
+    print("check: a ramp curving along x gives class 20 transpose 3, along y class 20 transpose 2")
+    assert block_class(lambda x, y: 100 + (x - 20) ** 2) == (20, 3)
+    assert block_class(lambda x, y: 100 + (y - 20) ** 2) == (20, 2)
+
+    print("check: columns and rows of amplitude 100 give activity class 4, class 24")
+    assert block_class(lambda x, y: 400 + 100 * (x % 2)) == (24, 3)
+    assert block_class(lambda x, y: 400 + 100 * (y % 2)) == (24, 2)
+
+
+def test_diagonal_stripes():
+    # period-4 stripes of amplitude 40: sumV = sumH = 1280, the diagonal 2560, activity 10
+    print("check: stripes along x + y give class 13 transpose 1, along x - y class 13 transpose 3")
+    wave = (0, 0, 40, 40)
+    assert block_class(lambda x, y: 500 + wave[(x + y) % 4]) == (13, 1)
+    assert block_class(lambda x, y: 500 + wave[(x - y) % 4]) == (13, 3)
+
+
+def test_class_from_sums():
+    print("check: class and transpose from hand-worked gradient sums")
+    assert model.class_from_sums(300, 100, 150, 150, 64) == (16, 2)
+    assert model.class_from_sums(100, 300, 150, 150, 64) == (16, 3)
+    assert model.class_from_sums(0, 0, 0, 0, 64) == (0, 3)
+    assert model.class_from_sums(100, 100, 1000, 0, 64) == (10, 1)
+    assert model.class_from_sums(100, 100, 0, 1000, 64) == (10, 3)
+    assert model.class_from_sums(5000, 5000, 5000, 5000, 64) == (4, 3)
+    assert model.class_from_sums(128, 128, 0, 0, 64) == (1, 3)
+    assert model.class_from_sums(127, 128, 0, 0, 64) == (0, 3)
+
+    print("check: ac = 96 raises the activity of a boundary block")
+    assert model.class_from_sums(100, 100, 0, 0, 96) == (1, 3)
+    assert model.class_from_sums(100, 100, 0, 0, 64) == (0, 3)
+
+
+# Virtual boundaries
+
+BOUNDARY = geometry(64, 256, 64)
+WIDE = geometry(64, 256, 128)
+
+
+def test_vertical_offsets():
+    print("check: y1, y2, y3 around the boundary of CTU 64, and none in the last CTU row")
+    expected = {55: (1, 2, 3), 56: (1, 2, 3), 57: (1, 2, 2), 58: (1, 1, 1), 59: (0, 0, 0),
+                60: (0, 0, 0), 61: (1, 1, 1), 62: (1, 2, 2), 63: (1, 2, 3), 64: (1, 2, 3)}
+    for y, offsets in expected.items():
+        assert model.vertical_offsets(y, BOUNDARY) == offsets
+        assert model.vertical_offsets(y + 128, BOUNDARY) == offsets
+        assert model.vertical_offsets(y + 192, BOUNDARY) == (1, 2, 3)
+
+
+def test_classification_window():
+    print("check: minY, maxY and ac of the block rows at the boundary")
+    assert model.classification_window(52, BOUNDARY) == (-2, 5, 64)
+    assert model.classification_window(56, BOUNDARY) == (-2, 3, 96)
+    assert model.classification_window(60, BOUNDARY) == (0, 5, 96)
+    assert model.classification_window(64, BOUNDARY) == (-2, 5, 64)
+    assert model.classification_window(248, BOUNDARY) == (-2, 5, 64)
+    assert model.classification_window(252, BOUNDARY) == (-2, 5, 64)
+
+    print("check: gradient rows at yc = C - 5 and C - 4")
+    assert model.gradient_rows(58, BOUNDARY) == (57, 59)
+    assert model.gradient_rows(59, BOUNDARY) == (58, 59)
+    assert model.gradient_rows(60, BOUNDARY) == (60, 61)
+    assert model.gradient_rows(251, BOUNDARY) == (250, 252)
+
+    print("check: the picture's last CTU row has no boundary, whatever its height")
+    short = geometry(64, 180, 64)
+    assert model.has_virtual_boundary(127, short) and not model.has_virtual_boundary(128, short)
+    assert model.classification_window(120, short) == (-2, 3, 96)
+    assert model.classification_window(176, short) == (-2, 5, 64)
+
+
+def split_picture(rows, seed):
+    """Random samples above the boundary at y = 60 and others below it."""
+    upper = random.Random(seed)
+    lower = random.Random(seed + 1)
+    rec = [[(upper if y < 60 else lower).randrange(1024) for x in range(64)] for y in range(rows)]
+    org = [[(upper if y < 60 else lower).randrange(1024) for x in range(64)] for y in range(rows)]
+    return rec, org
+
+
+def test_boundary_isolates_rows():
+    print("check: blocks at y0 = 56 and 60 read nothing across the boundary at y = 60, but do with CTU 128")
+    first_rec, first_org = split_picture(256, 21)
+    second_rec, second_org = split_picture(256, 21)
+    noise = random.Random(99)
+    for y in range(60, 256):
+        second_rec[y] = [noise.randrange(1024) for _ in range(64)]
+        second_org[y] = [noise.randrange(1024) for _ in range(64)]
+    first = model.Picture(64, 256, first_rec, first_org)
+    second = model.Picture(64, 256, second_rec, second_org)
+    assert model.block_statistics(first, 24, 56, BOUNDARY) == model.block_statistics(second, 24, 56, BOUNDARY)
+    assert model.block_statistics(first, 24, 56, WIDE) != model.block_statistics(second, 24, 56, WIDE)
+
+    for y in range(0, 60):
+        second_rec[y] = [noise.randrange(1024) for _ in range(64)]
+        second_org[y] = [noise.randrange(1024) for _ in range(64)]
+    second = model.Picture(64, 256, first_rec[:60] + second_rec[60:], first_org[:60] + second_org[60:])
+    third = model.Picture(64, 256, second_rec, second_org)
+    assert model.block_statistics(second, 24, 60, BOUNDARY) == model.block_statistics(third, 24, 60, BOUNDARY)
+    assert model.block_statistics(second, 24, 60, WIDE) != model.block_statistics(third, 24, 60, WIDE)
+
+    print("check: without a boundary (last CTU row) the same change reaches the block")
+    last = geometry(64, 64, 64)
+    short_first = model.Picture(64, 64, first_rec[:64], first_org[:64])
+    short_second = model.Picture(64, 64, first_rec[:60] + second_rec[60:64], first_org[:60] + second_org[60:64])
+    assert model.block_statistics(short_first, 24, 56, last) != model.block_statistics(short_second, 24, 56, last)
+
+
+def test_pair_terms():
+    print("check: pair terms of an ordinary row against the taps of the 7x7 diamond")
+    rng = random.Random(4)
+    picture = picture_from(64, 256, lambda x, y: rng.randrange(1024))
+    x, y = 30, 40
+    taps = (((0, 3), (0, -3)), ((1, 2), (-1, -2)), ((0, 2), (0, -2)), ((-1, 2), (1, -2)),
+            ((2, 1), (-2, -1)), ((1, 1), (-1, -1)), ((0, 1), (0, -1)), ((-1, 1), (1, -1)),
+            ((-2, 1), (2, -1)), ((3, 0), (-3, 0)), ((2, 0), (-2, 0)), ((1, 0), (-1, 0)))
+    centre = picture.rec(x, y)
+    expected = [picture.rec(x + p[0], y + p[1]) + picture.rec(x + q[0], y + q[1]) - 2 * centre for p, q in taps]
+    assert model.pair_terms(picture, x, y, BOUNDARY) == expected
+
+
+def test_pair_terms_at_boundary():
+    print("check: at yc = C - 5 the vertical taps fold onto the row itself")
+    rng = random.Random(5)
+    picture = picture_from(64, 256, lambda x, y: rng.randrange(1024))
+    terms = model.pair_terms(picture, 30, 59, BOUNDARY)
+    assert terms[0] == terms[2] == terms[6] == 0
+    assert terms[4] == terms[8] == terms[10]
+    assert terms[1] == terms[3] == terms[5] == terms[7] == terms[11]
+    centre = picture.rec(30, 59)
+    assert terms[9] == picture.rec(33, 59) + picture.rec(27, 59) - 2 * centre
+
+
+# Tables
+
+def test_transpose_tables_are_permutations():
+    print("check: each coefficient order is a permutation of 0 to 11")
+    for order in model.COEFFICIENT_ORDER:
+        assert sorted(order) == list(range(model.TERMS))
+    print("check: operands place G[g] at E[idx[g]]")
+    terms = list(range(100, 112))
+    for transpose, order in enumerate(model.COEFFICIENT_ORDER):
+        result = model.operands(terms, transpose)
+        assert sorted(result) == terms
+        assert all(result[order[g]] == terms[g] for g in range(model.TERMS))
+    assert sorted(set(model.TRANSPOSE_TABLE)) == [0, 1, 2, 3]
+    assert len(model.VAR_TABLE) == 16
+
+    print("check: orders 1 to 3 map each tap to its diagonal flip, vertical flip and rotation")
+    taps = [(dx, (0, 1, 2, 3)[n]) for dx, n in model.PAIR_TAPS]
+    transforms = (lambda dx, dy: (dx, dy), lambda dx, dy: (dy, dx), lambda dx, dy: (-dx, dy),
+                  lambda dx, dy: (-dy, dx))
+    for order, transform in zip(model.COEFFICIENT_ORDER, transforms):
+        for g, (dx, dy) in enumerate(taps):
+            moved = transform(dx, dy)
+            assert taps[order[g]] in (moved, (-moved[0], -moved[1]))
+
+
+def test_product_order():
+    print("check: products 0 to 77 are E[m] E[n] in row order, 78 to 89 E[m] T, then T^2 and 1")
+    operand = [2 ** g for g in range(model.TERMS)]
+    products = model.sample_products(operand, -3)
+    assert len(products) == model.ACCUMULATORS
+    assert products[0] == 1 and products[1] == 2 and products[11] == 2 ** 11 and products[12] == 4
+    assert products[77] == 2 ** 22
+    for m in range(model.TERMS):
+        for n in range(m, model.TERMS):
+            assert products[model.product_index(m, n)] == 2 ** (m + n)
+        assert products[78 + m] == -3 * 2 ** m
+    assert products[90:] == [9, 1]
+    assert model.accumulator_location(3, 91) == (0, 39, 1)
+    assert model.accumulator_location(0, 5) == (1, 0, 0)
+
+
+# Beat formats
+
+def test_band_beat_round_trip():
+    print("check: band beats pack and unpack, fields at their bits")
+    rng = random.Random(31)
+    for _ in range(200):
+        beat = model.BandBeat(tuple(rng.randrange(1024) for _ in range(6)), tuple(rng.randrange(1024) for _ in range(6)),
+                              bool(rng.randrange(2)), rng.randrange(8), bool(rng.randrange(2)),
+                              bool(rng.randrange(2)), rng.randrange(4))
+        value = model.pack_band_beat(beat)
+        assert value >> 128 == 0
+        assert model.unpack_band_beat(value) == beat
+    value = model.pack_band_beat(model.BandBeat((1, 0, 0, 0, 0, 0), (0, 0, 0, 0, 0, 2), True, 5, True, True, 3))
+    assert value == (1 | 2 << 110 | 1 << 120 | 5 << 121 | 1 << 124 | 1 << 125 | 3 << 126)
+
+    print("check: segment beats hold across position n / 8 and along positions 6 (n mod 8) + i")
+    rec = [[(a * 48 + l) % 1024 for l in range(48)] for a in range(32)]
+    org = [[(a * 7 + l * 3) % 1024 for l in range(48)] for a in range(32)]
+    beats = model.segment_beats(rec, org, 2, seam_first=True, frame_last=False, tag=1)
+    assert len(beats) == model.SEGMENT_BEATS
+    assert model.segment_arrays(beats) == (rec, org)
+    header = model.unpack_band_beat(beats[0])
+    assert (header.seg_first, header.seam, header.seam_first, header.frame_last, header.tag) == (True, 2, True, False, 1)
+    beat = model.unpack_band_beat(beats[8 * 5 + 3])
+    assert beat.rec == tuple(rec[5][18:24]) and not beat.seg_first
+
+
+def test_core_beat_round_trip():
+    print("check: core beats pack and unpack, sums as 48-bit two's complement")
+    rng = random.Random(32)
+    for _ in range(200):
+        beat = CoreBeat(rng.randrange(1 << 48), rng.randrange(128), rng.randrange(32), bool(rng.randrange(2)),
+                        rng.randrange(4), rng.randrange(2))
+        value = model.pack_core_beat(beat)
+        assert value >> 64 == 0
+        assert model.unpack_core_beat(value) == beat
+    value = model.pack_core_beat(CoreBeat(-1, 91, 24, True, 2))
+    assert value == (model.SUM_MASK | 91 << 48 | 24 << 55 | 1 << 60 | 2 << 61)
+    assert model.signed_sum(model.unpack_core_beat(value).sum) == -1
+    assert not model.core_beat_is_valid(CoreBeat(0, 92, 0)) and not model.core_beat_is_valid(CoreBeat(0, 0, 25))
+
+
+def test_solver_beat_round_trip():
+    print("check: solver beats pack and unpack, fields at their bits")
+    rng = random.Random(33)
+    for _ in range(200):
+        beat = model.SolverBeat(tuple(rng.randrange(1 << 48) for _ in range(5)), rng.randrange(25),
+                                rng.randrange(19), bool(rng.randrange(2)), rng.randrange(4))
+        value = model.pack_solver_beat(beat)
+        assert value >> 253 == 0
+        assert model.unpack_solver_beat(value) == beat
+    value = model.pack_solver_beat(model.SolverBeat((0, 0, 0, 0, 1), 24, 18, True, 3))
+    assert value == (1 << 192 | 24 << 240 | 18 << 245 | 1 << 250 | 3 << 251)
+
+    print("check: a drain is 475 beats in class and word order, word 18 holding 90 and 91")
+    accumulators = model.Accumulators()
+    accumulators.add(7, 90, -5)
+    accumulators.add(7, 91, 16)
+    beats = [model.unpack_solver_beat(value) for value in accumulators.drain(2)]
+    assert len(beats) == model.DRAIN_BEATS
+    assert [(beat.class_index, beat.word) for beat in beats[:20]] == [(0, w) for w in range(19)] + [(1, 0)]
+    word = beats[7 * 19 + 18]
+    assert word.sums == (model.SUM_MASK - 4, 16, 0, 0, 0) and word.tag == 2
+    assert [beat.frame_last for beat in beats].index(True) == model.DRAIN_BEATS - 1
+    assert all(value == 0 for row in accumulators.values for value in row)
+
+
+def test_accumulator_wraps_at_48_bits():
+    print("check: accumulators wrap modulo 2^48")
+    accumulators = model.Accumulators()
+    accumulators.add(0, 0, (1 << 47) - 1)
+    accumulators.add(0, 0, 1)
+    assert model.signed_sum(accumulators.values[0][0]) == -(1 << 47)
+    accumulators.add(0, 1, -1)
+    accumulators.add(0, 1, 1)
+    assert accumulators.values[0][1] == 0
+
+
+# Framing and frames
+
+def small_stream():
+    registers = model.geometry_registers(64, 40, 32, [Seam(32, False, True)])
+    picture = picture_from(64, 40, lambda x, y: (x * 37 + y * 11) % 1024, lambda x, y: (x * 5 + y * 3) % 1024)
+    rec, org = model.segment_samples(picture, model.decode_geometry(registers).seams[0], 0)
+    return registers, rec, org
+
+
+def test_band_framing():
+    print("check: a restart discards the partial segment, a stray beat is discarded, both set BAND_FRAMING")
+    registers, rec, org = small_stream()
+    good = model.segment_beats(rec, org, 0, seam_first=True, frame_last=True)
+    core = [model.pack_core_beat(CoreBeat(0, 0, 0, True))]
+    reference = model.run_frames(good, core, csr_entries(registers))
+    assert reference.errors == 0
+
+    restarted = model.run_frames(good[:77] + good, core, csr_entries(registers))
+    assert restarted.errors == model.BAND_FRAMING and restarted.solver_beats == reference.solver_beats
+
+    stray = model.run_frames([good[5]] + good, core, csr_entries(registers))
+    assert stray.errors == model.BAND_FRAMING and stray.solver_beats == reference.solver_beats
+
+    print("check: a disabled seam adds nothing and sets BAND_SEAM, an index above 91 sets CORE_INDEX")
+    disabled = model.segment_beats(rec, org, 4, seam_first=True, frame_last=True)
+    result = model.run_frames(disabled, [model.pack_core_beat(CoreBeat(9, 95, 0, True))], csr_entries(registers))
+    assert result.errors == model.BAND_SEAM | model.CORE_INDEX
+    assert all(model.unpack_solver_beat(value).sums == (0,) * 5 for value in result.solver_beats)
+
+    print("check: differing band and core tags set TAG_MISMATCH and the drain carries the band tag")
+    tagged = model.segment_beats(rec, org, 0, seam_first=True, frame_last=True, tag=1)
+    result = model.run_frames(tagged, [model.pack_core_beat(CoreBeat(0, 0, 0, True, 3))], csr_entries(registers))
+    assert result.errors == model.TAG_MISMATCH
+    assert {model.unpack_solver_beat(value).tag for value in result.solver_beats} == {1}
+
+
+# Generated cases
+
+def test_cases_are_current(tmp_path):
+    print("check: model/make_cases.py reproduces tests/cases byte for byte")
+    folder = make_cases.CASES_FOLDER
+    if not os.path.isdir(folder):
+        pytest.fail("tests/cases is missing")
+    subprocess.run([sys.executable, make_cases.__file__, "--out", str(tmp_path)], check=True,
+                   stdout=subprocess.DEVNULL)
+    expected = sorted(os.path.relpath(os.path.join(root, name), tmp_path)
+                      for root, _, names in os.walk(tmp_path) for name in names)
+    present = sorted(os.path.relpath(os.path.join(root, name), folder)
+                     for root, _, names in os.walk(folder) for name in names)
+    assert present == expected
+    for name in expected:
+        assert filecmp.cmp(os.path.join(tmp_path, name), os.path.join(folder, name), shallow=False), name
