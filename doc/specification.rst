@@ -69,10 +69,13 @@ A block adds nothing (it is skipped) when any of these holds:
 Virtual boundaries
 ~~~~~~~~~~~~~~~~~~
 
-A row ``y`` has a virtual boundary in its CTU when its CTU row is not the
-picture's last, ``(y >> L) < ((H - 1) >> L)``. Its position in the CTU is
-``yc = y mod C``, and the boundary lies between ``yc = C - 5`` and
-``yc = C - 4``.
+Every CTU row has a virtual boundary four rows above its bottom, between
+``yc = C - 5`` and ``yc = C - 4``, where ``yc = y mod C`` is a row's position
+in its CTU. The picture's last CTU row has one only if the row at
+``yc = C - 4`` lies inside the picture, so a row ``y`` has a virtual boundary
+in its CTU when ``(y >> L << L) + C - 4 < H``. This is the standard's
+condition for ``applyAlfLineBufBoundary``: the boundary is dropped only where
+the last CTU row holds ``C - 4`` rows or fewer.
 
 Classification
 ~~~~~~~~~~~~~~

@@ -175,7 +175,8 @@ class SegmentView:
 # Virtual boundaries
 
 def has_virtual_boundary(y, geometry):
-    return (y >> geometry.ctu_log2) < ((geometry.height - 1) >> geometry.ctu_log2)
+    ctu_top = (y >> geometry.ctu_log2) << geometry.ctu_log2
+    return ctu_top + (1 << geometry.ctu_log2) - 4 < geometry.height
 
 
 def ctu_row_offset(y, geometry):

@@ -188,7 +188,7 @@ def case_vertical():
 def case_horizontal():
     case = Case("horizontal", "CTU 128 and a 176x256 picture with horizontal seams in SEAM1 (y = 128) and "
                               "SEAM4 (y = 224). The virtual boundary at y = 124 lies inside the first seam's "
-                              "rows 116 to 139. The second seam lies in the last CTU row, which has no boundary. "
+                              "rows 116 to 139. The second seam lies in the last CTU row, whose boundary at y = 252 is outside its rows. "
                               "The width is not a multiple of 40, so the blocks at x = 176 and beyond are "
                               "skipped. The core beats carry the real interior sums.")
     registers = model.geometry_registers(176, 256, 128, [Seam(), Seam(128, True, True), Seam(), Seam(),

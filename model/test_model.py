@@ -201,16 +201,18 @@ def test_class_from_sums():
 
 BOUNDARY = geometry(64, 256, 64)
 WIDE = geometry(64, 256, 128)
+SHORT_LAST = geometry(64, 252, 64)
 
 
 def test_vertical_offsets():
-    print("check: y1, y2, y3 around the boundary of CTU 64, and none in the last CTU row")
+    print("check: y1, y2, y3 around the boundary of CTU 64, in a full last CTU row too, and none in a short one")
     expected = {55: (1, 2, 3), 56: (1, 2, 3), 57: (1, 2, 2), 58: (1, 1, 1), 59: (0, 0, 0),
                 60: (0, 0, 0), 61: (1, 1, 1), 62: (1, 2, 2), 63: (1, 2, 3), 64: (1, 2, 3)}
     for y, offsets in expected.items():
         assert model.vertical_offsets(y, BOUNDARY) == offsets
         assert model.vertical_offsets(y + 128, BOUNDARY) == offsets
-        assert model.vertical_offsets(y + 192, BOUNDARY) == (1, 2, 3)
+        assert model.vertical_offsets(y + 192, BOUNDARY) == offsets
+        assert model.vertical_offsets(y + 192, SHORT_LAST) == (1, 2, 3)
 
 
 def test_classification_window():
@@ -219,18 +221,22 @@ def test_classification_window():
     assert model.classification_window(56, BOUNDARY) == (-2, 3, 96)
     assert model.classification_window(60, BOUNDARY) == (0, 5, 96)
     assert model.classification_window(64, BOUNDARY) == (-2, 5, 64)
-    assert model.classification_window(248, BOUNDARY) == (-2, 5, 64)
-    assert model.classification_window(252, BOUNDARY) == (-2, 5, 64)
+    assert model.classification_window(248, BOUNDARY) == (-2, 3, 96)
+    assert model.classification_window(252, BOUNDARY) == (0, 5, 96)
+    assert model.classification_window(248, SHORT_LAST) == (-2, 5, 64)
 
     print("check: gradient rows at yc = C - 5 and C - 4")
     assert model.gradient_rows(58, BOUNDARY) == (57, 59)
     assert model.gradient_rows(59, BOUNDARY) == (58, 59)
     assert model.gradient_rows(60, BOUNDARY) == (60, 61)
-    assert model.gradient_rows(251, BOUNDARY) == (250, 252)
+    assert model.gradient_rows(251, BOUNDARY) == (250, 251)
+    assert model.gradient_rows(251, SHORT_LAST) == (250, 252)
 
-    print("check: the picture's last CTU row has no boundary, whatever its height")
+    print("check: the picture's last CTU row has a boundary only if it holds more than C - 4 rows")
     short = geometry(64, 180, 64)
     assert model.has_virtual_boundary(127, short) and not model.has_virtual_boundary(128, short)
+    assert model.has_virtual_boundary(128, geometry(64, 189, 64))
+    assert not model.has_virtual_boundary(128, geometry(64, 188, 64))
     assert model.classification_window(120, short) == (-2, 3, 96)
     assert model.classification_window(176, short) == (-2, 5, 64)
 
@@ -266,7 +272,7 @@ def test_boundary_isolates_rows():
     assert model.block_statistics(second, 24, 60, WIDE) != model.block_statistics(third, 24, 60, WIDE)
 
     print("check: without a boundary (last CTU row) the same change reaches the block")
-    last = geometry(64, 64, 64)
+    last = geometry(64, 60, 64)
     short_first = model.Picture(64, 64, first_rec[:64], first_org[:64])
     short_second = model.Picture(64, 64, first_rec[:60] + second_rec[60:64], first_org[:60] + second_org[60:64])
     assert model.block_statistics(short_first, 24, 56, last) != model.block_statistics(short_second, 24, 56, last)
