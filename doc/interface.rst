@@ -400,7 +400,8 @@ frame, and every block of a frame uses one complete set. Before the first
 frame after ``rst_n`` the host writes the geometry and then ``APPLY``.
 
 A seam position must be a multiple of 4, at least 16, and at most the picture
-dimension across the seam less 16. The picture width and height are
+dimension across the seam less 16. Enabled seams of one orientation must lie
+at least 24 samples apart, or blocks between them are counted twice. The picture width and height are
 multiples of 4, at least 32.
 
 Where requests meet
