@@ -1,0 +1,56 @@
+# Halyard-ALF legal placement
+
+source [file join [file dirname [info script]] setup.tcl]
+
+check_memories $block
+check_constraints $block
+
+# Repair slew and load on the nets that cloning and scan added, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $report_dir/legalize_placement.rpt
+global_connect
+check_supplies $block
+
+# Report timing at legal placement
+estimate_parasitics -placement
+set report [open $report_dir/legalize.rpt w]
+puts $report [format "worst setup slack ps %.1f" [sta::worst_slack -max]]
+puts $report [format "total negative setup slack ps %.1f" [sta::total_negative_slack -max]]
+puts $report [format "worst hold slack ps %.1f" [sta::worst_slack -min]]
+close $report
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $report_dir/legalize_paths.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format end > $report_dir/legalize_endpoints.rpt
+
+# Report the worst path of each multiply-accumulate stage
+proc registers_named {patterns} {
+  set found {}
+  foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $cell
+        break
+      }
+    }
+  }
+  if {![llength $found]} {
+    error "no register matches $patterns"
+  }
+  return $found
+}
+set stage_report $report_dir/mac_stages.rpt
+file delete $stage_report
+foreach {stage from to} $mac_stages {
+  set text [with_output_to_variable path {
+    report_checks -path_delay max -from [registers_named $from] -to [registers_named $to] -format full -digits 2
+  }]
+  set file [open $stage_report a]
+  puts $file "Stage $stage"
+  puts $file $path
+  close $file
+}
+
+write_stage legalize

@@ -1,0 +1,100 @@
+# Halyard-ALF layout settings
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+set vt_tags {L SL}
+set vt_names {LVT SLVT}
+set macro_masters {fakeram_256x64 fakeram7_256x256}
+
+# Libraries, slow corner for setup and fast corner for hold
+proc kit_libraries {corner} {
+  global lib_dir vt_names
+  set files {}
+  foreach vt $vt_names {
+    foreach group {AO INVBUF OA SIMPLE} {
+      set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
+    }
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+set slow_libraries [kit_libraries SS]
+set fast_libraries [kit_libraries FF]
+set macro_libraries [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
+
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt $vt_tags { string cat $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
+
+# Cells kept out of synthesis and repair
+# DFFHQx4 has no scan twin, scan flip-flops come only from the scan swap,
+# and the smallest drive strengths crowd the pins.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# Inputs that only a set_max_delay bounds
+set asynchronous_inputs {rst_n cfg_rst_n}
+
+# Floorplan
+set utilisation 0.53
+set aspect_ratio 1.2
+set core_margin 2.16
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set macro_halo 2.0
+set accumulator_channel 16.0
+set solver_strip 13.0
+set buffer_channel 10.0
+set band_pin_gap 40.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set lowest_layer M1
+set highest_layer M7
+
+# Power grid
+set supply_pin_layers {M8 M9}
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {0.12 5.4 0.300}
+set strap_m6 {0.288 5.4 0.513}
+set strap_m7 {0.544 10.8 1.0}
+set strap_m8 {1.6 21.6 2.0}
+set strap_m9 {1.6 21.6 2.0}
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# Scan
+set scan_chains 16
+set cfg_scan_chain 15
+set scan_enable_port scan_en
+set synchronizer_first_stage {*_sync.stage1*}
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_buffer BUFx4_ASAP7_75t_L
+set scan_enable_leaf_loads 24
+set scan_enable_branch_loads 12
+
+# Placement
+set placement_density 0.62
+set placement_seed 1
+
+# Register cloning
+set clone_patterns {*u_sequencer.operand_q* *u_sequencer.phase_q* *u_sequencer.stall_q*}
+set clone_max_loads 16
+set clone_inverter INVx2_ASAP7_75t_L
+
+# Multiply-accumulate stages, by register name
+set mac_stages {
+  select     {*u_sequencer.operand_q* *u_sequencer.phase_q* *u_sequencer.stall_q*}
+             {*u_column.magnitude_q* *u_column.negative_q*}
+  multiply   {*u_column.magnitude_q* *u_column.negative_q*}
+             {*u_column.sum_q* *u_column.carry_q*}
+  accumulate {*u_column.sum_q* *u_column.carry_q*}
+             {*u_column.ring_q*}
+}
