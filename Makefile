@@ -1,0 +1,103 @@
+# Halyard-ALF build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+TOP := halyard_alf
+RTL ?= $(sort $(wildcard rtl/*.sv))
+PARAMETERS ?=
+SDC := constraints/halyard_alf.sdc
+SETTINGS := flow/settings.tcl
+BUILD ?= build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+PYTHON ?= python3
+SIGNOFF_DIR ?= /opt/signoff
+
+# Each step reruns only when the content of its inputs changes: a stamp holds their sums and is rewritten only then.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(basename $(@F)) changed"; fi
+endef
+
+.PHONY: all synth floorplan place checks check-floorplan check-placement clean FORCE
+all: place
+
+# Synthesis
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(RTL) $(SDC) $(SETTINGS) tools/synth.tcl,$(PARAMETERS) $(SYNTH_VERSION))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "Synthesis of $(TOP) $(PARAMETERS)"
+	SYNTH_TOP=$(TOP) SYNTH_OUTPUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL)" SYNTH_PARAMETERS="$(PARAMETERS)" \
+	SYNTH_SDC=$(SDC) SYNTH_THREADS=$(THREADS) SIGNOFF_DIR=$(SIGNOFF_DIR) FLOW_SETTINGS=$(SETTINGS) \
+	$(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@grep -h "^cells\|^area\|^worst slack" $(SYNTH_DIR)/results.rpt
+
+# Layout stages, each from the one before
+STAGES := floorplan scan_swap pdn place clone scan_stitch legalize
+FLOW_COMMON := flow/setup.tcl $(SETTINGS) $(SDC) $(PNR_HOOKS)
+
+$(FLOW_DIR)/floorplan.sha256: $(NETLIST) FORCE
+	$(call stamp,flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST),$(PNR_VERSION))
+
+$(FLOW_DIR)/scan_swap.sha256: $(FLOW_DIR)/floorplan.def FORCE
+	$(call stamp,flow/scan_swap.tcl $(FLOW_COMMON) $<,$(PNR_VERSION))
+
+$(FLOW_DIR)/pdn.sha256: $(FLOW_DIR)/scan_swap.def FORCE
+	$(call stamp,flow/pdn.tcl $(FLOW_COMMON) $<,$(PNR_VERSION))
+
+$(FLOW_DIR)/place.sha256: $(FLOW_DIR)/pdn.def FORCE
+	$(call stamp,flow/place.tcl $(FLOW_COMMON) $<,$(PNR_VERSION))
+
+$(FLOW_DIR)/clone.sha256: $(FLOW_DIR)/place.def FORCE
+	$(call stamp,flow/clone.tcl $(FLOW_COMMON) $<,$(PNR_VERSION))
+
+$(FLOW_DIR)/scan_stitch.sha256: $(FLOW_DIR)/clone.def FORCE
+	$(call stamp,flow/scan_stitch.tcl $(FLOW_COMMON) $<,$(PNR_VERSION))
+
+$(FLOW_DIR)/legalize.sha256: $(FLOW_DIR)/scan_stitch.def FORCE
+	$(call stamp,flow/legalize.tcl $(FLOW_COMMON) $<,$(PNR_VERSION))
+
+$(FLOW_DIR)/floorplan.def: STAGE_INPUT :=
+$(FLOW_DIR)/scan_swap.def: STAGE_INPUT := $(FLOW_DIR)/floorplan.odb
+$(FLOW_DIR)/pdn.def: STAGE_INPUT := $(FLOW_DIR)/scan_swap.odb
+$(FLOW_DIR)/place.def: STAGE_INPUT := $(FLOW_DIR)/pdn.odb
+$(FLOW_DIR)/clone.def: STAGE_INPUT := $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/scan_stitch.def: STAGE_INPUT := $(FLOW_DIR)/clone.odb
+$(FLOW_DIR)/legalize.def: STAGE_INPUT := $(FLOW_DIR)/scan_stitch.odb
+
+$(FLOW_DIR)/%.def: $(FLOW_DIR)/%.sha256
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "Layout stage $*"
+	@start=$$(date +%s); \
+	FLOW_TOP=$(TOP) FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) FLOW_INPUT=$(STAGE_INPUT) FLOW_SDC=$(SDC) \
+	FLOW_HOOKS=$(PNR_HOOKS) $(PNR_RUN) flow/$*.tcl 2>&1 | tee $(FLOW_DIR)/logs/$*.log | grep -E "^(Stage|Floorplan|Memor|Scan|Cloning|Constraints|Supplies|Global placement|Error)"; \
+	echo "Layout stage $* took $$(( $$(date +%s) - start )) s"
+
+floorplan: $(FLOW_DIR)/pdn.def
+
+place: $(FLOW_DIR)/legalize.def
+
+# Project checks on the placed design
+checks: check-floorplan check-placement
+
+check-floorplan: $(FLOW_DIR)/legalize.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --netlist $(NETLIST) --settings $(SETTINGS)
+
+check-placement: $(FLOW_DIR)/legalize.def
+	$(PYTHON) scripts/check_placement_rules.py --def $< --stages $(FLOW_DIR)/reports/mac_stages.rpt --settings $(SETTINGS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+# ---------------------------------------------------------------------------
+# Simulation and tests
+# ---------------------------------------------------------------------------
