@@ -1,0 +1,1568 @@
+// Halyard-ALF top-level testbench
+
+module halyard_alf_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Array size of the build under test. Both follow the RTL's COLUMNS.
+  localparam int COLUMNS = 18;
+  localparam int PHASES = (90 + COLUMNS - 1) / COLUMNS;
+
+  // Segments and frames
+  localparam int SEGMENT_BEATS = 256;
+  localparam int SEGMENT_BLOCKS = 60;
+  localparam int SEGMENT_CYCLES = SEGMENT_BLOCKS * 16 * PHASES;
+  localparam int SEGMENT_SLACK = 8;
+  localparam int SEGMENT_NEW_SAMPLES = 1280;
+  localparam int FRAME_WORDS = 475;
+
+  // Resets: two synchronizer cycles, then 250 clearing cycles
+  localparam real RESET_MIN_NS = 10.0;
+  localparam int CLEAR_EDGES = 2 + 250;
+  localparam int READY_SLACK = 8;
+  localparam real CFG_PERIOD_NS = 5.0;
+
+  // Register map
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CONTROL = 8'h01;
+  localparam logic [7:0] REG_STATUS = 8'h02;
+  localparam logic [7:0] REG_ERRORS = 8'h03;
+  localparam logic [7:0] REG_FRAME_COUNT = 8'h04;
+  localparam logic [7:0] REG_PICTURE = 8'h08;
+  localparam logic [7:0] REG_CTU = 8'h09;
+  localparam logic [7:0] REG_SEAM0 = 8'h10;
+  localparam logic [31:0] ID_VALUE = 32'h414C4631;
+  localparam logic [31:0] STATUS_BUSY = 32'h01;
+  localparam logic [31:0] STATUS_DRAINING = 32'h02;
+  localparam logic [31:0] STATUS_CLEARING = 32'h04;
+  localparam logic [31:0] STATUS_BAND_DONE = 32'h08;
+  localparam logic [31:0] STATUS_CORE_DONE = 32'h10;
+  localparam logic [31:0] STATUS_ALL = 32'h1F;
+
+  // Case size limits
+  localparam int MAX_BAND = 1 << 16;
+  localparam int MAX_CORE = 1 << 18;
+  localparam int MAX_CSR = 1 << 12;
+  localparam int MAX_WORDS = 1 << 14;
+  localparam int MAX_FRAMES = 32;
+  localparam int MAX_SEGMENTS = 1 << 12;
+
+  // Watchdog
+  localparam longint STALL_CYCLES = 100000;
+  localparam longint RUN_CYCLES = 400000;
+  localparam int ERRORS_SHOWN = 20;
+  localparam int FAILURE_LIMIT = 100;
+
+  // Solver port ready modes
+  localparam int READY_RANDOM = 0;
+  localparam int READY_HIGH = 1;
+  localparam int READY_LOW = 2;
+
+  // Frame orders for the end-marker holds
+  localparam int BAND_FIRST = 0;
+  localparam int CORE_FIRST = 1;
+
+  // Ports
+  logic clk;
+  logic rst_n;
+  logic cfg_clk;
+  logic cfg_rst_n;
+  logic band_valid;
+  wire band_ready;
+  logic [127:0] band_data;
+  logic core_valid;
+  wire core_ready;
+  logic [63:0] core_data;
+  wire sol_valid;
+  logic sol_ready;
+  wire [255:0] sol_data;
+  logic csr_req;
+  wire csr_ack;
+  logic csr_write;
+  logic [7:0] csr_addr;
+  logic [31:0] csr_wdata;
+  wire [31:0] csr_rdata;
+  logic scan_en;
+  logic scan_mode;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  halyard_alf dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .band_valid(band_valid),
+    .band_ready(band_ready),
+    .band_data(band_data),
+    .core_valid(core_valid),
+    .core_ready(core_ready),
+    .core_data(core_data),
+    .sol_valid(sol_valid),
+    .sol_ready(sol_ready),
+    .sol_data(sol_data),
+    .csr_req(csr_req),
+    .csr_ack(csr_ack),
+    .csr_write(csr_write),
+    .csr_addr(csr_addr),
+    .csr_wdata(csr_wdata),
+    .csr_rdata(csr_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name;
+  string case_name;
+  int seed;
+  real period_ns;
+  real clk_phase_ns;
+  real cfg_phase_ns;
+  bit run_started;
+  bit checks_on;
+  bit finished;
+  int failures;
+  longint cycle;
+  longint progress_cycle;
+  int unsigned random_state;
+
+  // Case data
+  logic [31:0] meta [0:5];
+  logic [127:0] band_beats [0:MAX_BAND-1];
+  logic [63:0] core_beats [0:MAX_CORE-1];
+  logic [47:0] csr_entries [0:MAX_CSR-1];
+  logic [255:0] expect_words [0:MAX_WORDS-1];
+  int band_count;
+  int core_count;
+  int csr_count;
+  int expect_count;
+  logic [31:0] expect_errors;
+  int frames;
+  bit clean_case;
+
+  // Band framing as the block sees it
+  byte unsigned band_frame_of_beat [0:MAX_BAND-1];
+  shortint segment_of_beat [0:MAX_BAND-1];  // segment whose last beat this is
+  int band_frame_start [0:MAX_FRAMES];
+  int band_frame_end [0:MAX_FRAMES-1];
+  int band_last_segment [0:MAX_FRAMES-1];
+  int segments;
+  int segment_start [0:MAX_SEGMENTS-1];
+  int segment_frame [0:MAX_SEGMENTS-1];
+  int segment_in_frame [0:MAX_SEGMENTS-1];
+  bit segment_complete [0:MAX_SEGMENTS-1];
+  longint segment_taken_cycle [0:MAX_SEGMENTS-1];
+
+  // Core framing
+  byte unsigned core_frame_of_beat [0:MAX_CORE-1];
+  int core_frame_start [0:MAX_FRAMES];
+  int core_frame_last [0:MAX_FRAMES-1];
+
+  // Band source
+  int band_next;
+  int band_offer;
+  bit band_offering;
+  int band_limit;
+  int band_gap;
+  int band_idle_percent;
+  bit band_rewind;
+  int band_rewind_to;
+  bit segment_gaps;
+  int band_frame_begun;
+
+  // Core source
+  int core_next;
+  int core_offer;
+  bit core_offering;
+  int core_limit;
+  int core_idle_percent;
+  bit core_rewind;
+  int core_rewind_to;
+
+  // Solver sink
+  int sol_index;
+  int drain_seen;
+  int sol_ready_mode;
+  int sol_ready_percent;
+  bit sol_waiting;
+  logic [255:0] sol_waiting_data;
+  longint frame_done_cycle [0:MAX_FRAMES-1];
+  int replay_base;
+  bit errors_lost;
+
+  // Reset tracking
+  bit rst_low;
+  real rst_fall_ns;
+  real rst_rise_ns;
+  bit clk_quiet;
+  bit quiet_reported;
+  int edges_since_rise;
+  bit await_ready;
+  bit band_ready_seen;
+  bit core_ready_seen;
+  int clk_resets;
+  int clears_done;
+  longint band_ready_rise_cycle;
+  longint band_first_take_cycle;
+  bit cfg_low;
+  real cfg_fall_ns;
+  int host_resets;
+  int all_resets;
+
+  // Register port
+  int csr_tickets;
+  int csr_serving;
+  int csr_raises;
+  bit background_reads;
+  bit host_start;
+  bit host_done;
+  int host_state;
+  bit host_write;
+  logic [7:0] host_address;
+  logic [31:0] host_data;
+  logic [31:0] host_read_data;
+  bit host_acknowledged;
+  int csr_written;
+  int csr_next_frame;
+  bit csr_pause;
+  bit csr_writer_busy;
+  logic [31:0] shadow [0:255];
+  logic ack_before;
+  int ack_rise_resets;
+
+  // Failures and the verdict
+
+  function automatic void fail(string message);
+    if (finished) begin
+      return;
+    end
+    failures++;
+    if (failures <= ERRORS_SHOWN) begin
+      $display("ERROR %0.3f ns [%s]: %s", $realtime, test_name, message);
+    end
+    if (failures == ERRORS_SHOWN) begin
+      $display("[%s] further failures are counted but not shown", test_name);
+    end
+  endfunction
+
+  function automatic void finish_run(string reason);
+    if (finished) begin
+      return;
+    end
+    finished = 1;
+    if (reason != "") begin
+      failures++;
+      $display("ERROR %0.3f ns [%s]: %s", $realtime, test_name, reason);
+    end
+    $display("[%s] %0d of %0d solver words checked, %0d clk cycles, %0d failures", test_name, sol_index,
+             expect_count, cycle, failures);
+    $display("FIGURE cycles %0d", cycle);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // Random numbers that do not depend on the simulator
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 0) begin
+      return 0;
+    end
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic real random_offset_ns();
+    int period_ps;
+    period_ps = int'(period_ns * 1000.0);
+    return real'(20 + random_below(period_ps - 40)) / 1000.0;
+  endfunction
+
+  // Case loading and framing
+
+  task automatic load_case();
+    string folder;
+    folder = $sformatf("tests/cases/%s", case_name);
+    for (int i = 0; i < 6; i++) begin
+      meta[i] = '0;
+    end
+    $readmemh({folder, "/meta.hex"}, meta);
+    band_count = int'(meta[0]);
+    core_count = int'(meta[1]);
+    csr_count = int'(meta[2]);
+    expect_count = int'(meta[3]);
+    expect_errors = meta[4];
+    frames = int'(meta[5]);
+    clean_case = (expect_errors == 0);
+    if (frames == 0 || frames > MAX_FRAMES || band_count > MAX_BAND || core_count > MAX_CORE
+        || csr_count > MAX_CSR || expect_count > MAX_WORDS || expect_count != frames * FRAME_WORDS) begin
+      finish_run($sformatf("case %s has an unreadable or oversized meta.hex", case_name));
+      return;
+    end
+    $readmemh({folder, "/band.hex"}, band_beats);
+    $readmemh({folder, "/core.hex"}, core_beats);
+    $readmemh({folder, "/csr.hex"}, csr_entries);
+    $readmemh({folder, "/expect.hex"}, expect_words);
+    $display("[%s] case %s: %0d band beats, %0d core beats, %0d register writes, %0d frames, ERRORS 0x%0h",
+             test_name, case_name, band_count, core_count, csr_count, frames, expect_errors);
+  endtask
+
+  // Frames end where the block sees them: a SEG_FIRST beat always starts a segment, a beat outside a
+  // segment is dropped, and a complete segment flagged FRAME_LAST ends the band's frame.
+  task automatic frame_case();
+    int frame;
+    int count;
+    int start;
+    bit in_segment;
+    bit last;
+    frame = 0;
+    count = 0;
+    start = 0;
+    in_segment = 0;
+    last = 0;
+    segments = 0;
+    band_frame_start[0] = 0;
+    for (int i = 0; i < band_count; i++) begin
+      band_frame_of_beat[i] = 8'(frame);
+      segment_of_beat[i] = -1;
+      if (band_beats[i][120]) begin
+        in_segment = 1;
+        count = 1;
+        start = i;
+        last = band_beats[i][125];
+        segment_start[segments] = i;
+        segment_frame[segments] = frame;
+        segment_in_frame[segments] = 0;
+        for (int s = segments - 1; s >= 0 && segment_frame[s] == frame; s--) begin
+          segment_in_frame[segments]++;
+        end
+        segment_complete[segments] = 0;
+        segment_taken_cycle[segments] = 0;
+        segments++;
+      end else if (in_segment) begin
+        count++;
+      end
+      if (in_segment && count == SEGMENT_BEATS) begin
+        in_segment = 0;
+        segment_complete[segments - 1] = 1;
+        segment_of_beat[i] = 16'(segments - 1);
+        if (last && frame < MAX_FRAMES) begin
+          band_last_segment[frame] = start;
+          band_frame_end[frame] = i + 1;
+          frame++;
+          band_frame_start[frame] = i + 1;
+        end
+      end
+    end
+    if (frame < frames) begin
+      finish_run($sformatf("band.hex ends %0d frames, meta.hex says %0d", frame, frames));
+    end
+    frame = 0;
+    core_frame_start[0] = 0;
+    for (int i = 0; i < core_count; i++) begin
+      core_frame_of_beat[i] = 8'(frame);
+      if (core_beats[i][60] && frame < MAX_FRAMES) begin
+        core_frame_last[frame] = i;
+        frame++;
+        core_frame_start[frame] = i + 1;
+      end
+    end
+    if (frame < frames) begin
+      finish_run($sformatf("core.hex ends %0d frames, meta.hex says %0d", frame, frames));
+    end
+    for (int f = 0; f < frames; f++) begin
+      $display("[%s] frame %0d: band beats %0d to %0d (last segment at %0d), core beats %0d to %0d", test_name, f,
+               band_frame_start[f], band_frame_end[f] - 1, band_last_segment[f], core_frame_start[f],
+               core_frame_last[f]);
+    end
+  endtask
+
+  // Reset pulses. Each is asserted between clock edges and marks the window in which no port may transfer.
+
+  task automatic assert_reset(bit clk_domain, bit cfg_domain);
+    all_resets++;
+    checks_on = 1;
+    if (clk_domain) begin
+      rst_n = 1'b0;
+      rst_low = 1;
+      rst_fall_ns = $realtime;
+      clk_quiet = 1;
+      quiet_reported = 0;
+      edges_since_rise = 0;
+      await_ready = 0;
+      band_ready_seen = 0;
+      core_ready_seen = 0;
+      band_ready_rise_cycle = 0;
+      band_first_take_cycle = 0;
+      sol_waiting = 0;
+      clk_resets++;
+    end
+    if (cfg_domain) begin
+      cfg_rst_n = 1'b0;
+      cfg_low = 1;
+      cfg_fall_ns = $realtime;
+      host_resets++;
+      csr_req <= 1'b0;
+    end
+  endtask
+
+  task automatic release_reset(bit clk_domain, bit cfg_domain);
+    if (clk_domain) begin
+      rst_n = 1'b1;
+      rst_low = 0;
+      rst_rise_ns = $realtime;
+    end
+    if (cfg_domain) begin
+      cfg_rst_n = 1'b1;
+      cfg_low = 0;
+    end
+  endtask
+
+  task automatic pulse_reset(bit clk_domain, bit cfg_domain, real length_ns);
+    assert_reset(clk_domain, cfg_domain);
+    #(length_ns);
+    release_reset(clk_domain, cfg_domain);
+  endtask
+
+  task automatic at_random_point();
+    @(posedge clk);
+    #(random_offset_ns());
+  endtask
+
+  task automatic wait_cleared();
+    wait (clears_done == clk_resets);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_words(int count);
+    wait (sol_index >= count);
+  endtask
+
+  // Sources start again at a frame's first beat. Offers made during the reset stay up, so that the
+  // bench sees them refused.
+  task automatic restart_at_frame(int frame, bit offer);
+    band_rewind_to = band_frame_start[frame];
+    band_rewind = 1;
+    core_rewind_to = core_frame_start[frame];
+    core_rewind = 1;
+    if (!offer) begin
+      band_limit = band_frame_start[frame];
+      core_limit = core_frame_start[frame];
+    end
+    sol_index = frame * FRAME_WORDS;
+    drain_seen = frame;
+    band_frame_begun = frame;
+    replay_base = frame;
+    csr_written = frame;
+    csr_next_frame = frame + 1;
+    sol_waiting = 0;
+    for (int f = 0; f < frame; f++) begin
+      frame_done_cycle[f] = 0;
+    end
+    errors_lost = 1;
+  endtask
+
+  task automatic release_sources();
+    band_limit = band_count;
+    core_limit = core_count;
+  endtask
+
+  // Register host: four-phase on cfg_clk. A reset of the register port drops the access.
+
+  // Accesses queue in the order they are asked for
+  task automatic csr_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit acknowledged);
+    int ticket;
+    ticket = csr_tickets;
+    csr_tickets++;
+    wait (csr_serving == ticket);
+    wait (cfg_rst_n === 1'b1);
+    host_write = write;
+    host_address = address;
+    host_data = data;
+    host_acknowledged = 0;
+    host_done = 0;
+    host_start = 1;
+    wait (host_done);
+    read_data = host_read_data;
+    acknowledged = host_acknowledged;
+    progress_cycle = cycle;
+    csr_serving++;
+  endtask
+
+  function automatic bit is_geometry(logic [7:0] address);
+    return address == REG_PICTURE || address == REG_CTU || (address >= REG_SEAM0 && address <= REG_SEAM0 + 5);
+  endfunction
+
+  task automatic csr_set(logic [7:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit acknowledged;
+    csr_access(1'b1, address, data, unused, acknowledged);
+    if (!acknowledged) begin
+      fail($sformatf("write of 0x%08h to register 0x%02h was not acknowledged", data, address));
+    end
+    if (is_geometry(address)) begin
+      shadow[address] = data;
+    end
+  endtask
+
+  task automatic csr_get(logic [7:0] address, output logic [31:0] data);
+    bit acknowledged;
+    csr_access(1'b0, address, '0, data, acknowledged);
+    if (!acknowledged) begin
+      fail($sformatf("read of register 0x%02h was not acknowledged", address));
+    end
+  endtask
+
+  task automatic csr_expect(logic [7:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    csr_get(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, address, data,
+                     expected, mask));
+    end
+  endtask
+
+  task automatic expect_geometry(string what);
+    csr_expect(REG_PICTURE, shadow[REG_PICTURE], '1, what);
+    csr_expect(REG_CTU, shadow[REG_CTU], '1, what);
+    for (int s = 0; s < 6; s++) begin
+      csr_expect(REG_SEAM0 + 8'(s), shadow[REG_SEAM0 + s], '1, what);
+    end
+  endtask
+
+  // Write every entry up to a frame, in file order, then APPLY
+  task automatic program_frame(int frame);
+    for (int f = 0; f <= frame; f++) begin
+      for (int i = 0; i < csr_count; i++) begin
+        if (int'(csr_entries[i][47:40]) == f) begin
+          csr_set(csr_entries[i][39:32], csr_entries[i][31:0]);
+        end
+      end
+    end
+    csr_set(REG_CONTROL, 32'h1);
+    csr_written = frame;
+    csr_next_frame = frame + 1;
+  endtask
+
+  // Entries of frame f go in once frame f-1 has taken its first band beat, and at least 30 cycles after
+  // frame f-2 has drained, so that they land in the pending set of frame f-1.
+  function automatic bit entries_due(int frame);
+    if (frame < 1 || frame >= frames || band_frame_begun < frame) begin
+      return 0;
+    end
+    if (frame == 1) begin
+      return 1;
+    end
+    return sol_index >= (frame - 1) * FRAME_WORDS && frame_done_cycle[frame - 2] != 0
+           && cycle >= frame_done_cycle[frame - 2] + 30;
+  endfunction
+
+  task automatic csr_entry_writer();
+    int frame;
+    forever begin
+      @(posedge cfg_clk);
+      if (!csr_pause && !finished && entries_due(csr_next_frame)) begin
+        csr_writer_busy = 1;
+        frame = csr_next_frame;
+        for (int i = 0; i < csr_count; i++) begin
+          if (int'(csr_entries[i][47:40]) == frame) begin
+            csr_set(csr_entries[i][39:32], csr_entries[i][31:0]);
+          end
+        end
+        csr_written = frame;
+        csr_next_frame = frame + 1;
+        $display("[%s] frame %0d register writes done at cycle %0d", test_name, frame, cycle);
+        csr_writer_busy = 0;
+      end
+    end
+  endtask
+
+  task automatic pause_entry_writer();
+    csr_pause = 1;
+    wait (!csr_writer_busy);
+  endtask
+
+  // Traffic helpers
+
+  // The core's FRAME_LAST beat of frame g waits until the entries of frame g+1 are written
+  function automatic bit core_beat_allowed(int index);
+    int frame;
+    if (!core_beats[index][60]) begin
+      return 1;
+    end
+    frame = int'(core_frame_of_beat[index]);
+    return frame + 1 >= frames || csr_written >= frame + 1;
+  endfunction
+
+  function automatic int next_segment_gap(int taken);
+    int frame;
+    if (!segment_gaps) begin
+      return 0;
+    end
+    frame = int'(band_frame_of_beat[taken]);
+    if (taken + 1 == band_frame_end[frame]) begin
+      return SEGMENT_CYCLES * 3 / 2;
+    end
+    case (random_below(3))
+      0: return SEGMENT_CYCLES + 100 + random_below(1000);
+      1: return 20 + random_below(700);
+      default: return random_below(5);
+    endcase
+  endfunction
+
+  function automatic bit ends_segment(int index);
+    return index + 1 >= band_count || band_beats[index + 1][120];
+  endfunction
+
+  // Datapath ports: sources, sink and checks, on the clk edge
+
+  always @(posedge clk) begin : datapath
+    bit band_take;
+    bit core_take;
+    bit sol_take;
+    int frame;
+    int segment;
+    if (run_started && !finished) begin
+      cycle = cycle + 1;
+      band_take = band_valid === 1'b1 && band_ready === 1'b1;
+      core_take = core_valid === 1'b1 && core_ready === 1'b1;
+      sol_take = sol_valid === 1'b1 && sol_ready === 1'b1;
+
+      // No transfer from the edge after rst_n falls to the end of clearing
+      if (checks_on && clk_quiet && $realtime > rst_fall_ns) begin
+        if ((band_ready !== 1'b0 || core_ready !== 1'b0 || sol_valid !== 1'b0) && !quiet_reported) begin
+          fail($sformatf("band_ready %b core_ready %b sol_valid %b during reset or clearing, %0d edges after rst_n rose",
+                         band_ready, core_ready, sol_valid, edges_since_rise));
+          quiet_reported = 1;
+        end
+      end
+      if (clk_quiet && !rst_low && $realtime > rst_rise_ns) begin
+        edges_since_rise++;
+        if (edges_since_rise >= CLEAR_EDGES) begin
+          clk_quiet = 0;
+          await_ready = 1;
+        end
+      end else if (await_ready) begin
+        edges_since_rise++;
+        if (band_ready === 1'b1 && !band_ready_seen) begin
+          band_ready_rise_cycle = cycle;
+        end
+        band_ready_seen |= band_ready === 1'b1;
+        core_ready_seen |= core_ready === 1'b1;
+        if (band_ready_seen && core_ready_seen) begin
+          await_ready = 0;
+          clears_done = clk_resets;
+          $display("[%s] clearing done %0d edges after rst_n rose, cycle %0d", test_name, edges_since_rise, cycle);
+        end else if (edges_since_rise > CLEAR_EDGES + READY_SLACK) begin
+          fail($sformatf("band_ready %b core_ready %b still low %0d edges after rst_n rose", band_ready_seen,
+                         core_ready_seen, edges_since_rise));
+          await_ready = 0;
+          clears_done = clk_resets;
+        end
+      end
+
+      // Band beat taken
+      if (band_take) begin
+        progress_cycle = cycle;
+        if (band_first_take_cycle == 0) begin
+          band_first_take_cycle = cycle;
+        end
+        frame = int'(band_frame_of_beat[band_offer]);
+        if (clean_case && frame > drain_seen && band_offer >= band_frame_start[frame] + SEGMENT_BEATS) begin
+          fail($sformatf("band beat %0d of frame %0d taken before frame %0d started to drain, past the one segment allowed",
+                         band_offer, frame, frame - 1));
+        end
+        if (band_offer == band_frame_start[frame] && band_frame_begun < frame + 1) begin
+          band_frame_begun = frame + 1;
+        end
+        band_next = band_offer + 1;
+        band_offering = 0;
+        if (ends_segment(band_offer)) begin
+          band_gap = next_segment_gap(band_offer);
+        end
+        segment = int'(segment_of_beat[band_offer]);
+        if (segment >= 0) begin
+          segment_taken_cycle[segment] = cycle;
+          $display("[%s] band segment %0d (frame %0d) taken by cycle %0d", test_name, segment, frame, cycle);
+        end
+      end
+
+      // Core beat taken. The core port is held from FRAME_LAST until the drain ends.
+      if (core_take) begin
+        progress_cycle = cycle;
+        frame = int'(core_frame_of_beat[core_offer]);
+        if (frame > drain_seen) begin
+          fail($sformatf("core beat %0d of frame %0d taken before frame %0d started to drain", core_offer, frame,
+                         frame - 1));
+        end
+        core_next = core_offer + 1;
+        core_offering = 0;
+      end
+
+      // A solver word waits unchanged until it is taken
+      if (checks_on && sol_waiting && !clk_quiet) begin
+        if (sol_valid !== 1'b1) begin
+          fail($sformatf("sol_valid fell before solver word %0d was taken", sol_index));
+        end else if (sol_data !== sol_waiting_data) begin
+          fail($sformatf("sol_data changed while solver word %0d waited", sol_index));
+        end
+      end
+      sol_waiting = sol_valid === 1'b1 && sol_ready !== 1'b1;
+      sol_waiting_data = sol_data;
+      if (sol_valid === 1'b1 && drain_seen < sol_index / FRAME_WORDS + 1) begin
+        drain_seen = sol_index / FRAME_WORDS + 1;
+      end
+
+      // Solver word taken
+      if (sol_take) begin
+        progress_cycle = cycle;
+        if (sol_index >= expect_count) begin
+          fail($sformatf("solver word %0d beyond the %0d expected: %h", sol_index, expect_count, sol_data));
+        end else begin
+          if (sol_data !== expect_words[sol_index]) begin
+            fail($sformatf("solver word %0d (frame %0d, class %0d, word %0d): got %h, expected %h", sol_index,
+                           sol_index / FRAME_WORDS, (sol_index % FRAME_WORDS) / 19, sol_index % 19, sol_data,
+                           expect_words[sol_index]));
+          end
+          sol_index++;
+          if (sol_index % FRAME_WORDS == 0) begin
+            frame_done_cycle[sol_index / FRAME_WORDS - 1] = cycle;
+            $display("[%s] frame %0d drained at cycle %0d, %0d of %0d words checked", test_name,
+                     sol_index / FRAME_WORDS - 1, cycle, sol_index, expect_count);
+          end
+        end
+      end
+
+      // Restarts asked for during a reset
+      if (band_rewind) begin
+        band_rewind = 0;
+        band_next = band_rewind_to;
+        band_offering = 0;
+        band_gap = 0;
+      end
+      if (core_rewind) begin
+        core_rewind = 0;
+        core_next = core_rewind_to;
+        core_offering = 0;
+      end
+
+      // Next band offer
+      if (!band_offering) begin
+        if (band_gap > 0) begin
+          band_gap--;
+        end else if (band_next < band_limit && band_next < band_count && !chance(band_idle_percent)) begin
+          band_offering = 1;
+          band_offer = band_next;
+        end
+      end
+      band_valid <= band_offering;
+      band_data <= band_offering ? band_beats[band_offer] : {4{random_word()}};
+
+      // Next core offer
+      if (!core_offering && core_next < core_limit && core_next < core_count && core_beat_allowed(core_next)
+          && !chance(core_idle_percent)) begin
+        core_offering = 1;
+        core_offer = core_next;
+      end
+      core_valid <= core_offering;
+      core_data <= core_offering ? core_beats[core_offer] : {2{random_word()}};
+
+      // Solver ready
+      case (sol_ready_mode)
+        READY_HIGH: sol_ready <= 1'b1;
+        READY_LOW: sol_ready <= 1'b0;
+        default: sol_ready <= chance(sol_ready_percent);
+      endcase
+
+      // Watchdog
+      if (cycle - progress_cycle > STALL_CYCLES) begin
+        finish_run($sformatf("time-out: no transfer on any port for %0d cycles (%0d of %0d words, band beat %0d, core beat %0d)",
+                             STALL_CYCLES, sol_index, expect_count, band_next, core_next));
+      end else if (cycle > RUN_CYCLES) begin
+        finish_run($sformatf("time-out: run exceeded %0d cycles", RUN_CYCLES));
+      end else if (failures >= FAILURE_LIMIT) begin
+        finish_run("too many failures");
+      end
+    end
+  end
+
+  // Register host, four-phase on the cfg_clk edge. It drives the port from a static process, because an
+  // assignment made after a timing control in a task can reach the design on the same edge. A reset of
+  // the register port drops the access.
+  localparam int HOST_IDLE = 0;
+  localparam int HOST_WAIT_ACK = 1;
+  localparam int HOST_WAIT_LOW = 2;
+
+  always @(posedge cfg_clk) begin : register_host
+    if (!cfg_rst_n) begin
+      csr_req <= 1'b0;
+      if (host_state != HOST_IDLE || host_start) begin
+        host_state = HOST_IDLE;
+        host_start = 0;
+        host_done = 1;
+      end
+    end else begin
+      case (host_state)
+        HOST_WAIT_ACK: begin
+          if (csr_ack === 1'b1) begin
+            host_read_data = csr_rdata;
+            host_acknowledged = 1;
+            csr_req <= 1'b0;
+            host_state = HOST_WAIT_LOW;
+          end
+        end
+        HOST_WAIT_LOW: begin
+          if (csr_ack !== 1'b1) begin
+            host_state = HOST_IDLE;
+            host_done = 1;
+          end
+        end
+        default: begin
+          if (host_start) begin
+            host_start = 0;
+            csr_write <= host_write;
+            csr_addr <= host_address;
+            csr_wdata <= host_data;
+            csr_req <= 1'b1;
+            csr_raises++;
+            host_state = HOST_WAIT_ACK;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Register port checks on the cfg_clk edge
+  always @(posedge cfg_clk) begin : register_port
+    if (run_started && !finished && checks_on) begin
+      if (csr_ack !== 1'b0 && ((cfg_low && $realtime > cfg_fall_ns) || (clk_quiet && $realtime > rst_fall_ns))) begin
+        fail($sformatf("csr_ack %b while the register port or the clk domain is in reset or clearing", csr_ack));
+      end else if (csr_ack === 1'b1 && ack_before !== 1'b1 && csr_req !== 1'b1) begin
+        fail("csr_ack rose without a request");
+      end else if (csr_ack === 1'b0 && ack_before === 1'b1 && csr_req === 1'b1 && ack_rise_resets == all_resets) begin
+        fail("csr_ack fell while the request was still high");
+      end
+      if (csr_ack === 1'b1 && ack_before !== 1'b1) begin
+        ack_rise_resets = all_resets;
+      end
+      ack_before = csr_ack;
+    end
+  end
+
+  // Common endings
+
+  task automatic expect_status(logic [31:0] expected, logic [31:0] mask, string what);
+    csr_expect(REG_STATUS, expected, mask, $sformatf("STATUS %s", what));
+  endtask
+
+  // Final checks: no extra word, every beat taken, and the registers after the last frame
+  task automatic close_run();
+    sol_ready_mode = READY_HIGH;
+    wait_cycles(200);
+    if (sol_index != expect_count) begin
+      fail($sformatf("%0d solver words taken, expected %0d", sol_index, expect_count));
+    end
+    if (sol_valid !== 1'b0) begin
+      fail("sol_valid still high after the last expected word");
+    end
+    // A clean case sets no error, replayed or not
+    if (clean_case || !errors_lost) begin
+      csr_expect(REG_ERRORS, expect_errors, '1, "ERRORS after the last frame");
+    end
+    csr_expect(REG_FRAME_COUNT, 32'(frames - replay_base), '1, "FRAME_COUNT after the last frame");
+    if (band_next == band_count && core_next == core_count && band_frame_end[frames - 1] == band_count
+        && core_frame_last[frames - 1] == core_count - 1) begin
+      expect_status(32'h0, STATUS_ALL, "after the last frame");
+    end
+  endtask
+
+  task automatic report_throughput();
+    int pairs;
+    longint total;
+    longint interval;
+    longint first;
+    longint last;
+    real rate;
+    pairs = 0;
+    total = 0;
+    first = 0;
+    last = 0;
+    for (int s = 1; s < segments; s++) begin
+      if (segment_frame[s] == segment_frame[s - 1] && segment_in_frame[s - 1] >= 2 && segment_complete[s]
+          && segment_complete[s - 1]) begin
+        interval = segment_taken_cycle[s] - segment_taken_cycle[s - 1];
+        if (interval < SEGMENT_CYCLES - SEGMENT_SLACK || interval > SEGMENT_CYCLES + SEGMENT_SLACK) begin
+          fail($sformatf("segment %0d taken %0d cycles after segment %0d, expected %0d (one sample every %0d cycles)",
+                         s, interval, s - 1, SEGMENT_CYCLES, PHASES));
+        end
+        if (pairs == 0) begin
+          first = segment_taken_cycle[s - 1];
+        end
+        last = segment_taken_cycle[s];
+        pairs++;
+        total += interval;
+      end
+    end
+    if (pairs == 0) begin
+      fail("no pair of steady-state segments to measure the band rate");
+      return;
+    end
+    rate = real'(pairs) * SEGMENT_NEW_SAMPLES * 1000.0 / (real'(total) * period_ns);
+    $display("[%s] %0d steady segments in %0d cycles, %0.1f cycles each", test_name, pairs, total,
+             real'(total) / pairs);
+    $display("FIGURE band_msamples_per_s %0.1f", rate);
+    $display("FIGURE steady_from_ns %0.1f", clk_phase_ns + real'(first - 1) * period_ns);
+    $display("FIGURE steady_to_ns %0.1f", clk_phase_ns + real'(last - 1) * period_ns);
+  endtask
+
+  // Runs
+
+  // Start of every run: both resets together, at the given length
+  task automatic open_run(real reset_ns);
+    #0.1;
+    pulse_reset(1'b1, 1'b1, reset_ns);
+  endtask
+
+  // workload: sources always valid and sol_ready always high; measures the band rate and checks that a
+  // segment is taken every 60 x 16 x PHASES cycles in steady state.
+  // vertical, horizontal, crossings: random gaps on both inputs, random sol_ready.
+  // collide: core sums and block flushes on the same words, backpressure on every port and sol_ready
+  // toggling through the drain.
+  task automatic run_plain();
+    open_run(20.0);
+    program_frame(0);
+    release_sources();
+    wait_words(expect_count);
+    close_run();
+  endtask
+
+  // malformed: every malformed beat, then ERRORS cleared bit by bit (RW1C)
+  task automatic run_malformed();
+    logic [31:0] errors;
+    logic [31:0] remaining;
+    run_plain();
+    csr_get(REG_ERRORS, errors);
+    csr_set(REG_ERRORS, 32'h0);
+    csr_expect(REG_ERRORS, errors, '1, "ERRORS after writing 0");
+    remaining = errors;
+    for (int b = 0; b < 4; b++) begin
+      if (errors[b]) begin
+        csr_set(REG_ERRORS, 32'h1 << b);
+        remaining[b] = 1'b0;
+        csr_expect(REG_ERRORS, remaining, '1, $sformatf("ERRORS after writing 1 to bit %0d", b));
+      end
+    end
+    csr_set(REG_ERRORS, 32'hF);
+    csr_expect(REG_ERRORS, 32'h0, '1, "ERRORS after writing 0xF");
+  endtask
+
+  // The end-marker holds of an ordered frame sequence. A band-first frame holds the core's FRAME_LAST
+  // beat, a core-first frame holds the band's last segment.
+  function automatic int order_of(int frame, int first);
+    return (frame % 2 == 0) ? first : 1 - first;
+  endfunction
+
+  function automatic int band_hold_from(int frame, int first);
+    for (int f = frame; f < frames; f++) begin
+      if (order_of(f, first) == CORE_FIRST) begin
+        return band_last_segment[f];
+      end
+    end
+    return band_count;
+  endfunction
+
+  function automatic int core_hold_from(int frame, int first);
+    for (int f = frame; f < frames; f++) begin
+      if (order_of(f, first) == BAND_FIRST) begin
+        return core_frame_last[f];
+      end
+    end
+    return core_count;
+  endfunction
+
+  task automatic run_ordered_frames(int first);
+    band_limit = band_hold_from(0, first);
+    core_limit = core_hold_from(0, first);
+    for (int f = 0; f < frames; f++) begin
+      if (order_of(f, first) == BAND_FIRST) begin
+        // Band ends first: wait for its end, and one segment of the next frame where there is one
+        wait (band_next >= band_frame_end[f]);
+        if (f + 1 < frames && band_limit >= band_frame_end[f] + SEGMENT_BEATS) begin
+          wait (band_next >= band_frame_end[f] + SEGMENT_BEATS);
+          wait_cycles(SEGMENT_CYCLES + 600);
+        end else begin
+          wait_cycles(2 * SEGMENT_CYCLES + 600);
+        end
+        $display("[%s] frame %0d: band ended, core's FRAME_LAST beat let go at cycle %0d", test_name, f, cycle);
+        core_limit = core_hold_from(f + 1, first);
+      end else begin
+        // Core ends first, with the next frame's core beats offered behind it
+        wait (core_next > core_frame_last[f] && band_next >= band_limit);
+        wait_cycles(2 * SEGMENT_CYCLES + 600);
+        $display("[%s] frame %0d: core ended, band's last segment let go at cycle %0d", test_name, f, cycle);
+        band_limit = band_hold_from(f + 1, first);
+      end
+      wait_words((f + 1) * FRAME_WORDS);
+    end
+  endtask
+
+  // two_frames: geometry change through the pending set. Pass 1 ends frame 0 on the band well before
+  // the core, pass 2 on the core well before the band, each with the next frame's traffic queued on
+  // both ports; frame 1 takes the other order. rst_n alone separates the passes.
+  task automatic run_two_frames();
+    open_run(20.0);
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        at_random_point();
+        assert_reset(1'b1, 1'b0);
+        restart_at_frame(0, 1'b0);
+        #(RESET_MIN_NS);
+        release_reset(1'b1, 1'b0);
+        errors_lost = 0;
+        wait_cleared();
+      end
+      $display("[%s] pass %0d: frame 0 ends on the %s first", test_name, pass + 1, pass == 0 ? "band" : "core");
+      program_frame(0);
+      run_ordered_frames(pass == 0 ? BAND_FIRST : CORE_FIRST);
+      wait_cycles(40);
+      csr_expect(REG_FRAME_COUNT, 32'(frames), '1, $sformatf("FRAME_COUNT after pass %0d", pass + 1));
+    end
+    close_run();
+  endtask
+
+  // gaps: gaps between segments, some longer than a segment, a long gap after each frame's last
+  // segment, and the core's FRAME_LAST beat sent last, after the array has gone idle.
+  task automatic run_gaps();
+    open_run(20.0);
+    program_frame(0);
+    segment_gaps = 1;
+    band_limit = band_count;
+    core_limit = core_frame_last[0];
+    for (int f = 0; f < frames; f++) begin
+      wait (band_next >= band_frame_end[f]);
+      wait_cycles(2 * SEGMENT_CYCLES);
+      $display("[%s] frame %0d: core's FRAME_LAST beat let go at cycle %0d", test_name, f, cycle);
+      core_limit = (f + 1 < frames) ? core_frame_last[f + 1] : core_count;
+      wait_words((f + 1) * FRAME_WORDS);
+    end
+    close_run();
+  endtask
+
+  // reset_clk: rst_n alone, at the minimum length. Reset A comes in the middle of a band transfer with
+  // the array mid-block. A band beat is offered through it and must be taken on the first edge that
+  // band_ready is high, and a register read is raised in the first cycle after it. Reset B comes with a
+  // register read in flight, which completes after clearing. Reset C comes in the middle of the drain,
+  // and a register read follows in the first cycle after clearing. After each, the sources start the
+  // frame again from its first beat, and the last run of the frame is checked word for word.
+  task automatic run_reset_clk();
+    int target;
+    logic [31:0] data;
+    bit acknowledged;
+    open_run(20.0);
+    program_frame(0);
+    band_idle_percent = 0;
+    release_sources();
+
+    // Reset A
+    target = band_frame_start[0] + SEGMENT_BEATS + 1 + random_below(SEGMENT_BEATS - 2);
+    if (target >= band_frame_end[0]) begin
+      target = band_frame_end[0] - 1;
+    end
+    wait (band_next >= target);
+    pause_entry_writer();
+    at_random_point();
+    $display("[%s] reset A at band beat %0d, cycle %0d", test_name, band_next, cycle);
+    assert_reset(1'b1, 1'b0);
+    restart_at_frame(0, 1'b1);
+    #(RESET_MIN_NS);
+    release_reset(1'b1, 1'b0);
+    csr_access(1'b0, REG_ID, '0, data, acknowledged);
+    if (!acknowledged || data !== ID_VALUE) begin
+      fail($sformatf("ID read raised in the first cycle after rst_n reads 0x%08h", data));
+    end
+    wait_cleared();
+    if (band_first_take_cycle != band_ready_rise_cycle) begin
+      fail($sformatf("band beat offered through clearing taken at cycle %0d, band_ready rose at cycle %0d",
+                     band_first_take_cycle, band_ready_rise_cycle));
+    end
+    wait_cycles(300);
+    band_limit = band_next;
+    core_limit = core_next;
+    wait_cycles(4);
+
+    // Reset B, with an ID read in flight
+    fork
+      begin
+        csr_access(1'b0, REG_ID, '0, data, acknowledged);
+        if (!acknowledged || data !== ID_VALUE) begin
+          fail($sformatf("ID read across rst_n reads 0x%08h", data));
+        end
+      end
+      begin
+        wait (csr_req === 1'b1);
+        #(random_below(30000) / 1000.0);
+        $display("[%s] reset B with a register read in flight, cycle %0d", test_name, cycle);
+        assert_reset(1'b1, 1'b0);
+        restart_at_frame(0, 1'b0);
+        #(RESET_MIN_NS);
+        release_reset(1'b1, 1'b0);
+      end
+    join
+    wait_cleared();
+    program_frame(0);
+    errors_lost = 0;
+    csr_pause = 0;
+    release_sources();
+
+    // Reset C, in the middle of the drain
+    target = (frames - 1) * FRAME_WORDS + 1 + random_below(FRAME_WORDS - 2);
+    wait (sol_index >= target);
+    pause_entry_writer();
+    at_random_point();
+    $display("[%s] reset C at solver word %0d, cycle %0d", test_name, sol_index, cycle);
+    assert_reset(1'b1, 1'b0);
+    restart_at_frame(frames - 1, 1'b1);
+    #(RESET_MIN_NS);
+    release_reset(1'b1, 1'b0);
+    restart_at_frame(frames - 1, 1'b0);
+    wait_cleared();
+    expect_status(32'h0, STATUS_ALL, "read in the first cycle after clearing");
+    program_frame(frames - 1);
+    csr_pause = 0;
+    release_sources();
+    wait_words(expect_count);
+    close_run();
+  endtask
+
+  // reset_cfg: cfg_rst_n alone, at the minimum length, swept over every phase of the four-phase
+  // handshake across many transfers while the datapath runs a frame. csr_ack stays low in reset, an
+  // access raised in the first cycle after it completes, an interrupted write leaves the old or the
+  // new value, and the frame's result is unchanged.
+  task automatic run_reset_cfg();
+    logic [31:0] data;
+    logic [31:0] result;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [7:0] address;
+    bit acknowledged;
+    bit interrupted_acknowledged;
+    bit write;
+    real start_ns;
+    real handshake_ns;
+    real offset_ns;
+    int raises;
+    int transfers;
+    open_run(20.0);
+    program_frame(0);
+    band_limit = band_count;
+    core_limit = core_frame_last[0];
+    pause_entry_writer();
+
+    // Measure one handshake
+    start_ns = $realtime;
+    csr_expect(REG_ID, ID_VALUE, '1, "ID");
+    handshake_ns = $realtime - start_ns;
+    transfers = 48;
+    $display("[%s] one register read takes %0.1f ns; sweeping cfg_rst_n over %0d transfers", test_name,
+             handshake_ns, transfers);
+
+    for (int k = 0; k < transfers; k++) begin
+      write = k % 2 == 1;
+      address = (k % 4 == 1) ? REG_PICTURE : (k % 4 == 3) ? REG_SEAM0 + 8'(k % 6) : REG_ID;
+      old_value = shadow[address];
+      new_value = old_value ^ ((address == REG_PICTURE) ? 32'h0004_0004 : 32'h0000_0004);
+      offset_ns = real'(k) * (handshake_ns + 2.0 * CFG_PERIOD_NS) / transfers + real'(1 + random_below(299)) / 1000.0;
+      raises = csr_raises;
+      fork
+        csr_access(write, address, new_value, data, interrupted_acknowledged);
+        begin
+          wait (csr_raises != raises);
+          #(offset_ns);
+          assert_reset(1'b0, 1'b1);
+          #(RESET_MIN_NS);
+          release_reset(1'b0, 1'b1);
+        end
+      join
+
+      // Access in the first cycle after the reset
+      csr_access(1'b0, address, '0, result, acknowledged);
+      if (!acknowledged) begin
+        fail($sformatf("read raised in the first cycle after cfg_rst_n (transfer %0d) was not acknowledged", k));
+      end else if (address == REG_ID) begin
+        if (result !== ID_VALUE || (interrupted_acknowledged && data !== ID_VALUE)) begin
+          fail($sformatf("ID read around cfg_rst_n (transfer %0d) reads 0x%08h", k, result));
+        end
+      end else if (result !== new_value && (result !== old_value || interrupted_acknowledged)) begin
+        fail($sformatf("register 0x%02h reads 0x%08h after a write of 0x%08h cut by cfg_rst_n %0.1f ns in (old 0x%08h)",
+                       address, result, new_value, offset_ns, old_value));
+      end
+      if (is_geometry(address)) begin
+        shadow[address] = result;
+      end
+      $display("[%s] transfer %0d: %s register 0x%02h, cfg_rst_n %0.2f ns after the request, %sacknowledged, then reads 0x%08h",
+               test_name, k, write ? "write" : "read", address, offset_ns, interrupted_acknowledged ? "" : "not ", result);
+    end
+
+    // Put the pending set back, then let the frame end
+    program_frame(0);
+    expect_geometry("pending geometry after the cfg_rst_n sweep");
+    csr_pause = 0;
+    core_limit = core_count;
+    wait_words(expect_count);
+    close_run();
+  endtask
+
+  task automatic read_id_in_background();
+    logic [31:0] data;
+    bit acknowledged;
+    while (background_reads) begin
+      csr_access(1'b0, REG_ID, '0, data, acknowledged);
+      if (acknowledged && data !== ID_VALUE) begin
+        fail($sformatf("ID read during traffic reads 0x%08h", data));
+      end
+    end
+  endtask
+
+  // reset_both: both resets together at the minimum length, from the run's very start with no reset
+  // before it, then at a random point of the traffic with register reads in flight, then at a random
+  // point of the drain; a full frame follows and is checked.
+  task automatic run_reset_both();
+    int target;
+    open_run(RESET_MIN_NS);
+    program_frame(0);
+    release_sources();
+
+    // Random point of the traffic
+    background_reads = 1;
+    fork
+      read_id_in_background();
+    join_none
+    wait_cycles(100 + random_below(12000));
+    pause_entry_writer();
+    at_random_point();
+    $display("[%s] both resets at band beat %0d, core beat %0d, cycle %0d", test_name, band_next, core_next, cycle);
+    assert_reset(1'b1, 1'b1);
+    background_reads = 0;
+    restart_at_frame(0, 1'b1);
+    #(RESET_MIN_NS);
+    release_reset(1'b1, 1'b1);
+    restart_at_frame(0, 1'b0);
+    program_frame(0);
+    errors_lost = 0;
+    csr_pause = 0;
+    release_sources();
+
+    // Random point of the drain
+    target = (frames - 1) * FRAME_WORDS + 1 + random_below(FRAME_WORDS - 2);
+    wait (sol_index >= target);
+    wait_cycles(random_below(20));
+    at_random_point();
+    $display("[%s] both resets at solver word %0d, cycle %0d", test_name, sol_index, cycle);
+    pause_entry_writer();
+    assert_reset(1'b1, 1'b1);
+    restart_at_frame(frames - 1, 1'b1);
+    #(RESET_MIN_NS);
+    release_reset(1'b1, 1'b1);
+    restart_at_frame(frames - 1, 1'b0);
+    program_frame(frames - 1);
+    csr_pause = 0;
+    release_sources();
+    wait_words(expect_count);
+    close_run();
+  endtask
+
+  // registers: ID, unmapped indices, pending geometry read-back, STATUS bits through a frame, APPLY
+  // ignored while BUSY, and FRAME_COUNT after each frame.
+  task automatic run_registers();
+    logic [7:0] unmapped [0:17];
+    logic [31:0] saved [0:255];
+    unmapped = '{8'h05, 8'h06, 8'h07, 8'h0A, 8'h0B, 8'h0C, 8'h0F, 8'h16, 8'h17, 8'h18, 8'h1F, 8'h20, 8'h3F,
+                 8'h40, 8'h7F, 8'h80, 8'hC3, 8'hFF};
+    open_run(20.0);
+
+    // Reset values and read-only registers
+    csr_expect(REG_ID, ID_VALUE, '1, "ID");
+    csr_set(REG_ID, 32'h0);
+    csr_expect(REG_ID, ID_VALUE, '1, "ID after a write");
+    expect_status(32'h0, STATUS_ALL, "after reset");
+    csr_expect(REG_ERRORS, 32'h0, '1, "ERRORS after reset");
+    csr_expect(REG_FRAME_COUNT, 32'h0, '1, "FRAME_COUNT after reset");
+    expect_geometry("geometry after reset");
+
+    // Unmapped indices read 0 and ignore writes
+    csr_set(8'h05, 32'hFFFF_FFFF);
+    csr_set(8'h17, 32'hFFFF_FFFF);
+    csr_set(8'hFF, 32'hFFFF_FFFF);
+    for (int i = 0; i < 18; i++) begin
+      csr_expect(unmapped[i], 32'h0, '1, "unmapped index");
+    end
+
+    // Pending geometry reads back
+    program_frame(0);
+    expect_geometry("pending geometry");
+
+    // Frame 0 with both end markers held
+    band_limit = band_last_segment[0];
+    core_limit = core_frame_last[0];
+    wait (band_frame_begun >= 1);
+    expect_status(STATUS_BUSY, STATUS_ALL, "after the first band beat");
+
+    // APPLY while BUSY is ignored: garbage geometry would show in every later block
+    pause_entry_writer();
+    for (int a = 0; a < 256; a++) begin
+      saved[a] = shadow[a];
+    end
+    for (int s = 0; s < 6; s++) begin
+      csr_set(REG_SEAM0 + 8'(s), 32'h0);
+    end
+    csr_set(REG_PICTURE, 32'h0020_0020);
+    csr_set(REG_CONTROL, 32'h1);
+    expect_geometry("pending geometry after APPLY while BUSY");
+    for (int s = 0; s < 6; s++) begin
+      csr_set(REG_SEAM0 + 8'(s), saved[REG_SEAM0 + s]);
+    end
+    csr_set(REG_PICTURE, saved[REG_PICTURE]);
+    expect_geometry("pending geometry put back");
+    csr_pause = 0;
+    csr_expect(REG_ID, ID_VALUE, '1, "ID during traffic");
+
+    // End markers one at a time
+    wait (band_next >= band_limit && core_next >= core_limit);
+    wait_cycles(8);
+    expect_status(STATUS_BUSY, STATUS_ALL, "before either end marker");
+    core_limit = core_frame_last[0] + 1;
+    wait (core_next > core_frame_last[0]);
+    wait_cycles(8);
+    expect_status(STATUS_BUSY | STATUS_CORE_DONE, STATUS_ALL, "after the core's FRAME_LAST beat");
+    sol_ready_mode = READY_LOW;
+    band_limit = band_frame_end[0];
+    wait (band_next >= band_frame_end[0]);
+    wait_cycles(8);
+    expect_status(STATUS_BUSY | STATUS_BAND_DONE | STATUS_CORE_DONE, STATUS_ALL, "after the band's last segment");
+
+    // Drain held by sol_ready
+    wait (sol_valid === 1'b1);
+    wait_cycles(30);
+    expect_status(STATUS_BUSY | STATUS_DRAINING, STATUS_BUSY | STATUS_DRAINING | STATUS_CLEARING,
+                  "while the drain waits for sol_ready");
+    sol_ready_mode = READY_RANDOM;
+    release_sources();
+
+    // FRAME_COUNT after each frame
+    for (int f = 0; f < frames; f++) begin
+      wait_words((f + 1) * FRAME_WORDS);
+      wait_cycles(40);
+      csr_expect(REG_FRAME_COUNT, 32'(f + 1), '1, $sformatf("FRAME_COUNT after frame %0d", f));
+      expect_geometry($sformatf("pending geometry after frame %0d", f));
+    end
+    close_run();
+  endtask
+
+  // Main sequence
+  initial begin : main
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    clk = 1'b0;
+    cfg_clk = 1'b0;
+    band_valid = 1'b0;
+    band_data = '0;
+    core_valid = 1'b0;
+    core_data = '0;
+    sol_ready = 1'b0;
+    csr_req = 1'b0;
+    csr_write = 1'b0;
+    csr_addr = '0;
+    csr_wdata = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+
+    run_started = 0;
+    checks_on = 0;
+    finished = 0;
+    failures = 0;
+    cycle = 0;
+    progress_cycle = 0;
+    band_next = 0;
+    band_offer = 0;
+    band_offering = 0;
+    band_limit = 0;
+    band_gap = 0;
+    band_idle_percent = 0;
+    band_rewind = 0;
+    band_rewind_to = 0;
+    segment_gaps = 0;
+    band_frame_begun = 0;
+    core_next = 0;
+    core_offer = 0;
+    core_offering = 0;
+    core_limit = 0;
+    core_idle_percent = 0;
+    core_rewind = 0;
+    core_rewind_to = 0;
+    sol_index = 0;
+    drain_seen = 0;
+    sol_ready_mode = READY_RANDOM;
+    sol_ready_percent = 100;
+    sol_waiting = 0;
+    sol_waiting_data = '0;
+    replay_base = 0;
+    errors_lost = 0;
+    rst_low = 0;
+    rst_fall_ns = 0.0;
+    rst_rise_ns = 0.0;
+    clk_quiet = 0;
+    quiet_reported = 0;
+    edges_since_rise = 0;
+    await_ready = 0;
+    band_ready_seen = 0;
+    core_ready_seen = 0;
+    clk_resets = 0;
+    clears_done = 0;
+    cfg_low = 0;
+    cfg_fall_ns = 0.0;
+    host_resets = 0;
+    all_resets = 0;
+    csr_tickets = 0;
+    csr_serving = 0;
+    csr_raises = 0;
+    background_reads = 0;
+    host_start = 0;
+    host_done = 0;
+    host_state = HOST_IDLE;
+    host_write = 0;
+    host_address = '0;
+    host_data = '0;
+    host_read_data = '0;
+    host_acknowledged = 0;
+    csr_written = 0;
+    csr_next_frame = 1;
+    csr_pause = 0;
+    csr_writer_busy = 0;
+    ack_before = 1'b0;
+    ack_rise_resets = 0;
+    for (int a = 0; a < 256; a++) begin
+      shadow[a] = '0;
+    end
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      frame_done_cycle[f] = 0;
+    end
+
+    // Plusargs
+    test_name = "workload";
+    case_name = "workload";
+    seed = 1;
+    period_ns = 0.842;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+    repeat (4) void'(random_word());
+
+    // Clock phases differ by seed
+    clk_phase_ns = real'(150 + random_below(int'(period_ns * 1000.0) - 300)) / 1000.0;
+    cfg_phase_ns = real'(200 + random_below(4700)) / 1000.0;
+    $display("[%s] seed %0d, clk %0.3f ns from %0.3f ns, cfg_clk %0.1f ns from %0.3f ns", test_name, seed,
+             period_ns, clk_phase_ns, CFG_PERIOD_NS, cfg_phase_ns);
+    fork
+      begin
+        #(clk_phase_ns);
+        forever begin
+          clk = 1'b1;
+          #(period_ns / 2.0);
+          clk = 1'b0;
+          #(period_ns / 2.0);
+        end
+      end
+      begin
+        #(cfg_phase_ns);
+        forever begin
+          cfg_clk = 1'b1;
+          #(CFG_PERIOD_NS / 2.0);
+          cfg_clk = 1'b0;
+          #(CFG_PERIOD_NS / 2.0);
+        end
+      end
+    join_none
+
+    load_case();
+    if (!finished) begin
+      frame_case();
+    end
+
+    // Traffic settings per run
+    case (test_name)
+      "workload": begin
+        sol_ready_mode = READY_HIGH;
+      end
+      "collide": begin
+        band_idle_percent = 30;
+        core_idle_percent = 30;
+        sol_ready_percent = 50;
+      end
+      "gaps": begin
+        band_idle_percent = 5;
+        core_idle_percent = 5;
+        sol_ready_percent = 90;
+      end
+      "registers", "reset_clk", "reset_cfg", "reset_both": begin
+        band_idle_percent = 10;
+        core_idle_percent = 10;
+        sol_ready_percent = 80;
+      end
+      default: begin
+        band_idle_percent = 25;
+        core_idle_percent = 25;
+        sol_ready_percent = 60;
+      end
+    endcase
+    run_started = !finished;
+    fork
+      csr_entry_writer();
+    join_none
+
+    if (!finished) begin
+      case (test_name)
+        "workload": begin
+          run_plain();
+          report_throughput();
+        end
+        "vertical", "horizontal", "crossings", "collide": run_plain();
+        "malformed": run_malformed();
+        "two_frames": run_two_frames();
+        "gaps": run_gaps();
+        "reset_clk": run_reset_clk();
+        "reset_cfg": run_reset_cfg();
+        "reset_both": run_reset_both();
+        "registers": run_registers();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
+    finish_run("");
+  end
+
+endmodule
