@@ -305,18 +305,20 @@ register, which reach every column. A column has three register stages:
      - Logic
    * - Select
      - Operand, phase and stall registers
-     - Column operand registers
-     - Operand select for the phase, radix-4 Booth recoding of one operand
+     - Column partial-product registers
+     - Operand select for the phase, radix-4 Booth recoding of one operand, and the choice of each Booth digit's multiple of the other
    * - Multiply
-     - Column operand registers
+     - Column partial-product registers
      - Carry-save registers
-     - Booth partial products, compression with the partial sum into two rows
+     - Inversion of the rows of negative digits, compression with the partial sum into two rows
    * - Accumulate
      - Carry-save registers
      - Partial sums
      - 27-bit carry-propagate add
 
-A product is at most 2046^2 in magnitude, and sixteen of them fit 27 bits
+The choice of each digit's multiple sits in the select stage, because the
+select and Booth recoding alone take about half the time of the other two
+stages, and the stages must lie within 10% of each other. A product is at most 2046^2 in magnitude, and sixteen of them fit 27 bits
 signed. The partial sums of a column form a ring of ``PHASES`` registers
 that moves on each accumulate, so a product joins the sum written
 ``PHASES`` accumulates earlier. The first product of each phase in a block
