@@ -30,6 +30,11 @@ foreach assignment $::env(SYNTH_PARAMETERS) {
 read_rtl -top $top {*}$parameters {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SYNTH_SDC)
 
+# Build the multiply-accumulate stages to one aim, so that they stay balanced
+foreach {stage from to} $mac_stages {
+  set_max_delay $mac_stage_aim -from [get_cells $from] -to [get_cells $to]
+}
+
 # Build and write
 synthesize -stages $out/stages
 write_netlist $out/$top.v
