@@ -31,15 +31,16 @@ all: place
 # Synthesis
 synth: $(NETLIST)
 
-$(SYNTH_DIR)/inputs.sha256: FORCE
+$(SYNTH_DIR)/synth.sha256: FORCE
 	$(call stamp,$(RTL) $(SDC) $(SETTINGS) tools/synth.tcl,$(PARAMETERS) $(SYNTH_VERSION))
 
-$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+$(NETLIST): $(SYNTH_DIR)/synth.sha256
 	@echo "Synthesis of $(TOP) $(PARAMETERS)"
-	SYNTH_TOP=$(TOP) SYNTH_OUTPUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL)" SYNTH_PARAMETERS="$(PARAMETERS)" \
+	@SYNTH_TOP=$(TOP) SYNTH_OUTPUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL)" SYNTH_PARAMETERS="$(PARAMETERS)" \
 	SYNTH_SDC=$(SDC) SYNTH_THREADS=$(THREADS) SIGNOFF_DIR=$(SIGNOFF_DIR) FLOW_SETTINGS=$(SETTINGS) \
-	$(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
-	@grep -h "^cells\|^area\|^worst slack" $(SYNTH_DIR)/results.rpt
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "^Warning\|FLOW-040" $(SYNTH_DIR)/synth.log || true
+	@grep -h "^cells\|^registers\|^area\|^worst slack" $(SYNTH_DIR)/results.rpt
 
 # Layout stages, each from the one before
 STAGES := floorplan scan_swap pdn place clone scan_stitch legalize
@@ -79,7 +80,7 @@ $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.sha256
 	@echo "Layout stage $*"
 	@start=$$(date +%s); \
 	FLOW_TOP=$(TOP) FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) FLOW_INPUT=$(STAGE_INPUT) FLOW_SDC=$(SDC) \
-	FLOW_HOOKS=$(PNR_HOOKS) $(PNR_RUN) flow/$*.tcl 2>&1 | tee $(FLOW_DIR)/logs/$*.log | grep -E "^(Stage|Floorplan|Memor|Scan|Cloning|Constraints|Supplies|Global placement|Error)"; \
+	FLOW_HOOKS=$(PNR_HOOKS) $(PNR_RUN) flow/$*.tcl 2>&1 | tee $(FLOW_DIR)/logs/$*.log | grep -E "^(Stage|Floorplan|Memor|Scan|Cloning|Constraints|Supplies|Global placement|Error|\[ERROR)"; \
 	echo "Layout stage $* took $$(( $$(date +%s) - start )) s"
 
 floorplan: $(FLOW_DIR)/pdn.def

@@ -5,9 +5,10 @@ source [file join [file dirname [info script]] setup.tcl]
 check_memories $block
 check_constraints $block
 
-# Repair slew and load on the nets that cloning and scan added, then legalize
+# Repair slew and load on the nets that cloning and scan added, and setup on the placed wires, then legalize
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $report_dir/legalize_placement.rpt

@@ -83,6 +83,7 @@ set scan_enable_branch_loads 12
 # Placement
 set placement_density 0.62
 set placement_seed 1
+set setup_margin 10
 
 # Register cloning
 set clone_patterns {*u_sequencer.operand_q* *u_sequencer.phase_q* *u_sequencer.stall_q*}
@@ -90,6 +91,8 @@ set clone_max_loads 16
 set clone_inverter INVx2_ASAP7_75t_L
 
 # Multiply-accumulate stages, by register name
+# Synthesis builds every stage to the same aim, since it would else leave the stages that have time to spare slow to save area.
+set mac_stage_aim 430
 set mac_stages {
   select     {*u_sequencer.operand_q* *u_sequencer.phase_q* *u_sequencer.stall_q*}
              {*u_column.magnitude_q* *u_column.negative_q*}
