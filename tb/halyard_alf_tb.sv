@@ -190,6 +190,7 @@ module halyard_alf_tb;
   bit sol_waiting;
   logic [255:0] sol_waiting_data;
   longint frame_done_cycle [0:MAX_FRAMES-1];
+  longint drain_start_cycle;
   int replay_base;
   bit errors_lost;
 
@@ -651,8 +652,8 @@ module halyard_alf_tb;
       // No transfer from the edge after rst_n falls to the end of clearing
       if (checks_on && clk_quiet && $realtime > rst_fall_ns) begin
         if ((band_ready !== 1'b0 || core_ready !== 1'b0 || sol_valid !== 1'b0) && !quiet_reported) begin
-          fail($sformatf("band_ready %b core_ready %b sol_valid %b during reset or clearing, %0d edges after rst_n rose",
-                         band_ready, core_ready, sol_valid, edges_since_rise));
+          fail($sformatf("band_ready %b core_ready %b sol_valid %b %s", band_ready, core_ready, sol_valid,
+                         rst_low ? "while rst_n is low" : $sformatf("%0d edges after rst_n rose", edges_since_rise)));
           quiet_reported = 1;
         end
       end
@@ -731,6 +732,7 @@ module halyard_alf_tb;
       sol_waiting_data = sol_data;
       if (sol_valid === 1'b1 && drain_seen < sol_index / FRAME_WORDS + 1) begin
         drain_seen = sol_index / FRAME_WORDS + 1;
+        drain_start_cycle = cycle;
       end
 
       // Solver word taken
@@ -747,8 +749,8 @@ module halyard_alf_tb;
           sol_index++;
           if (sol_index % FRAME_WORDS == 0) begin
             frame_done_cycle[sol_index / FRAME_WORDS - 1] = cycle;
-            $display("[%s] frame %0d drained at cycle %0d, %0d of %0d words checked", test_name,
-                     sol_index / FRAME_WORDS - 1, cycle, sol_index, expect_count);
+            $display("[%s] frame %0d drained at cycle %0d in %0d cycles, %0d of %0d words checked", test_name,
+                     sol_index / FRAME_WORDS - 1, cycle, cycle - drain_start_cycle + 1, sol_index, expect_count);
           end
         end
       end
@@ -1426,6 +1428,7 @@ module halyard_alf_tb;
     sol_ready_percent = 100;
     sol_waiting = 0;
     sol_waiting_data = '0;
+    drain_start_cycle = 0;
     replay_base = 0;
     errors_lost = 0;
     rst_low = 0;
