@@ -18,8 +18,8 @@ puts $report [format "global placement seconds %.1f" $seconds]
 puts $report [format "worst setup slack ps %.1f" [sta::worst_slack -max]]
 puts $report [format "total negative setup slack ps %.1f" [sta::total_negative_slack -max]]
 close $report
-report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $report_dir/place_paths.rpt
-report_checks -path_delay max -group_path_count 5 -format end > $report_dir/place_endpoints.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $report_dir/place_paths.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format end > $report_dir/place_endpoints.rpt
 
 check_supplies $block
 write_stage place
