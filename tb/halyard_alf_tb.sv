@@ -320,7 +320,7 @@ module halyard_alf_tb;
     $readmemh({folder, "/core.hex"}, core_beats);
     $readmemh({folder, "/csr.hex"}, csr_entries);
     $readmemh({folder, "/expect.hex"}, expect_words);
-    $display("[%s] case %s: %0d band beats, %0d core beats, %0d register writes, %0d frames, ERRORS 0x%0h",
+    $display("[%s] case %s: %0d band beats, %0d core beats, %0d register writes, %0d frames, register 0x03 ends at 0x%0h",
              test_name, case_name, band_count, core_count, csr_count, frames, expect_errors);
   endtask
 
