@@ -322,7 +322,9 @@ read. Each input port is held from its own end-of-frame marker until the
 drain ends: after the core port's ``FRAME_LAST`` beat ``core_ready`` stays low,
 and no block of a segment after the band's ``FRAME_LAST`` segment starts. The
 band port may meanwhile fill the free half of the input buffer, so it can
-take up to one segment of the next frame. When the drain ends, the pending
+take up to one segment of the next frame and two beats more, which wait in
+its skid buffer. A segment's seam, and whether it is enabled, are judged by
+the geometry of the frame that the segment belongs to, when its blocks start. When the drain ends, the pending
 geometry is loaded into the active set, ``FRAME_COUNT`` is incremented, and
 both ports resume.
 
