@@ -51,30 +51,42 @@ set_load 4.0 [all_outputs]
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 
+# Shift mode gives every port the south edge's 2.5 ns, since the tester drives them all at 100 MHz
+if {$mode eq "shift"} {
+  set band_budget 2500
+  set core_budget 2500
+  set sol_budget 2500
+  set scan_budget 2500
+} else {
+  set band_budget 547
+  set core_budget 340
+  set sol_budget 380
+  set scan_budget [expr {$clk_period / 4}]
+}
+
 # clk: band port, north
 set outside [at_mean_arrival clk]
 set band_inputs [get_ports {band_valid band_data[*]}]
-set_input_delay {*}$outside -max 547 $band_inputs
+set_input_delay {*}$outside -max $band_budget $band_inputs
 set_input_delay {*}$outside -min 0 $band_inputs
-set_output_delay {*}$outside -max 547 [get_ports band_ready]
+set_output_delay {*}$outside -max $band_budget [get_ports band_ready]
 set_output_delay {*}$outside -min 0 [get_ports band_ready]
 
 # clk: core sums port, west
 set core_inputs [get_ports {core_valid core_data[*]}]
-set_input_delay {*}$outside -max 340 $core_inputs
+set_input_delay {*}$outside -max $core_budget $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
-set_output_delay {*}$outside -max 340 [get_ports core_ready]
+set_output_delay {*}$outside -max $core_budget [get_ports core_ready]
 set_output_delay {*}$outside -min 0 [get_ports core_ready]
 
 # clk: solver port, east
-set_input_delay {*}$outside -max 380 [get_ports sol_ready]
+set_input_delay {*}$outside -max $sol_budget [get_ports sol_ready]
 set_input_delay {*}$outside -min 0 [get_ports sol_ready]
 set sol_outputs [get_ports {sol_valid sol_data[*]}]
-set_output_delay {*}$outside -max 380 $sol_outputs
+set_output_delay {*}$outside -max $sol_budget $sol_outputs
 set_output_delay {*}$outside -min 0 $sol_outputs
 
 # clk: scan chains 0 to 14, south
-set scan_budget [expr {$clk_period / 4}]
 set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$outside -max $scan_budget $clk_scan_inputs

@@ -18,6 +18,27 @@ name = "shift"
 sdc = ["constraints/halyard_alf.sdc"]
 vars = { MODE = "shift" }
 
+# Drivers and loads at every port; the specification names none, so these
+# stand for a buffer of the seam router and a short wire
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# Scan ports in the functional mode, where they carry nothing
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.21]
+output_ns = [0.0, 0.21]
+
+# Every port in the shift mode, at the south edge's budget
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
 # Memories, with models that write the new word
 [[macro]]
 name = "fakeram_256x64"
