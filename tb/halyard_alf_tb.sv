@@ -689,8 +689,9 @@ module halyard_alf_tb;
           band_first_take_cycle = cycle;
         end
         frame = int'(band_frame_of_beat[band_offer]);
-        if (clean_case && frame > drain_seen && band_offer >= band_frame_start[frame] + SEGMENT_BEATS) begin
-          fail($sformatf("band beat %0d of frame %0d taken before frame %0d started to drain, past the one segment allowed",
+        // One segment of the next frame, and two beats more in the skid buffer
+        if (clean_case && frame > drain_seen && band_offer >= band_frame_start[frame] + SEGMENT_BEATS + 2) begin
+          fail($sformatf("band beat %0d of frame %0d taken before frame %0d started to drain, past the segment and two beats allowed",
                          band_offer, frame, frame - 1));
         end
         if (band_offer == band_frame_start[frame] && band_frame_begun < frame + 1) begin
