@@ -1,0 +1,288 @@
+// Band port and segment framing
+
+module alf_band_input (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         band_valid,
+  output logic         band_ready,
+  input  logic [127:0] band_data,
+  input  logic         port_enable,
+  input  logic         frame_resume,
+  output logic         write_enable,
+  output logic         write_half,
+  output logic [7:0]   write_address,
+  output logic [59:0]  write_reconstructed,
+  output logic [59:0]  write_original,
+  output logic         segment_ready,
+  output logic         segment_half,
+  output logic [2:0]   segment_seam,
+  output logic [7:0]   segment_along_index,
+  output logic         segment_frame_last,
+  output logic [1:0]   segment_frame_tag,
+  input  logic         segment_release,
+  input  logic         segment_hold,
+  output logic         band_beat_taken,
+  output logic         band_occupied,
+  output logic         band_last_taken,
+  output logic         err_band_framing
+);
+
+  // Port registers
+  logic         port_valid;
+  logic         port_ready;
+  logic [127:0] port_data;
+  logic         port_taken;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_valid <= 1'b0;
+      port_ready <= 1'b0;
+    end else begin
+      port_valid <= band_valid;
+      port_ready <= band_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_data <= band_data;
+  end
+
+  assign port_taken = port_valid & port_ready;
+
+  // Skid buffer
+  logic [1:0]   skid_count;
+  logic [127:0] skid_data [2];
+  logic         head_valid;
+  logic [127:0] head_data;
+  logic         head_accept;
+  logic         consume;
+  logic         push;
+  logic         pop;
+
+  assign head_valid = (skid_count != 2'd0) | port_taken;
+  assign head_data = (skid_count != 2'd0) ? skid_data[0] : port_data;
+  assign consume = head_valid & head_accept;
+  assign pop = consume & (skid_count != 2'd0);
+  assign push = port_taken & ~(consume & (skid_count == 2'd0));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skid_count <= 2'd0;
+    end else begin
+      skid_count <= skid_count + {1'b0, push} - {1'b0, pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      skid_data[0] <= (skid_count == 2'd2) ? skid_data[1] : port_data;
+    end else if (push & (skid_count == 2'd0)) begin
+      skid_data[0] <= port_data;
+    end
+    if (push & ((skid_count == 2'd2) | ((skid_count == 2'd1) & ~pop))) begin
+      skid_data[1] <= port_data;
+    end
+  end
+
+  // Ready for the edge after next
+  // A beat taken at the next edge reaches the skid buffer two edges later,
+  // so count the beats already on their way, assuming nothing is consumed.
+  logic [2:0] pending_beats;
+  logic       ready_q;
+
+  assign pending_beats = {1'b0, skid_count} + {2'b00, port_taken} - {2'b00, consume} + {2'b00, ready_q};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= port_enable & (pending_beats <= 3'd1);
+    end
+  end
+
+  assign band_ready = ready_q;
+
+  // Segment framing
+  logic       in_segment;
+  logic [7:0] beat_count;
+  logic       fill_half;
+  logic [1:0] half_full;
+  logic       read_half;
+  logic       head_first;
+  logic       segment_start;
+  logic       segment_beat;
+  logic       segment_complete;
+  logic [2:0] current_seam;
+  logic       current_seam_first;
+  logic       current_frame_last;
+  logic [1:0] current_frame_tag;
+
+  assign head_first = head_data[120];
+  assign head_accept = ~head_first | in_segment | ~half_full[fill_half];
+  assign segment_start = consume & head_first;
+  assign segment_beat = consume & ~head_first & in_segment;
+  assign segment_complete = segment_beat & (beat_count == 8'd255);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_segment <= 1'b0;
+      beat_count <= 8'd0;
+      fill_half <= 1'b0;
+      err_band_framing <= 1'b0;
+    end else begin
+      err_band_framing <= consume & (head_first ? in_segment : ~in_segment);
+      if (segment_start) begin
+        in_segment <= 1'b1;
+        beat_count <= 8'd1;
+      end else if (segment_complete) begin
+        in_segment <= 1'b0;
+        beat_count <= 8'd0;
+        fill_half <= ~fill_half;
+      end else if (segment_beat) begin
+        beat_count <= beat_count + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      current_seam <= 3'd0;
+      current_seam_first <= 1'b0;
+      current_frame_last <= 1'b0;
+      current_frame_tag <= 2'd0;
+    end else if (segment_start) begin
+      current_seam <= head_data[123:121];
+      current_seam_first <= head_data[124];
+      current_frame_last <= head_data[125];
+      current_frame_tag <= head_data[127:126];
+    end
+  end
+
+  // Buffer write register
+  logic complete_q;
+  logic complete_half_q;
+  logic complete_frame_last_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_enable <= 1'b0;
+      complete_q <= 1'b0;
+      complete_half_q <= 1'b0;
+      complete_frame_last_q <= 1'b0;
+    end else begin
+      write_enable <= segment_start | segment_beat;
+      complete_q <= segment_complete;
+      complete_half_q <= fill_half;
+      complete_frame_last_q <= current_frame_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_half <= fill_half;
+    write_address <= segment_start ? 8'd0 : beat_count;
+    write_reconstructed <= head_data[59:0];
+    write_original <= head_data[119:60];
+  end
+
+  // Along index per seam
+  logic [7:0] seam_count [6];
+  logic [7:0] along_index;
+  logic       seam_valid;
+
+  assign seam_valid = current_seam < 3'd6;
+
+  always_comb begin
+    along_index = 8'd0;
+    for (int s = 0; s < 6; s++) begin
+      if (current_seam == 3'(s)) begin
+        along_index = seam_count[s];
+      end
+    end
+    if (current_seam_first) begin
+      along_index = 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 6; s++) begin
+      if (reset) begin
+        seam_count[s] <= 8'd0;
+      end else if (segment_complete & seam_valid & (current_seam == 3'(s))) begin
+        seam_count[s] <= (along_index == 8'd255) ? 8'd255 : along_index + 8'd1;
+      end
+    end
+  end
+
+  // Segment descriptors
+  logic [2:0] descriptor_seam [2];
+  logic [7:0] descriptor_along_index [2];
+  logic       descriptor_frame_last [2];
+  logic [1:0] descriptor_frame_tag [2];
+
+  always_ff @(posedge clk) begin
+    if (segment_complete) begin
+      descriptor_seam[fill_half] <= current_seam;
+      descriptor_along_index[fill_half] <= along_index;
+      descriptor_frame_last[fill_half] <= current_frame_last;
+      descriptor_frame_tag[fill_half] <= current_frame_tag;
+    end
+  end
+
+  // Half state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      half_full <= 2'b00;
+      read_half <= 1'b0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (complete_q & (complete_half_q == 1'(h))) begin
+          half_full[h] <= 1'b1;
+        end else if (segment_release & (read_half == 1'(h))) begin
+          half_full[h] <= 1'b0;
+        end
+      end
+      if (segment_release) begin
+        read_half <= ~read_half;
+      end
+    end
+  end
+
+  assign segment_ready = half_full[read_half];
+  assign segment_half = read_half;
+  assign segment_seam = descriptor_seam[read_half];
+  assign segment_along_index = descriptor_along_index[read_half];
+  assign segment_frame_last = descriptor_frame_last[read_half];
+  assign segment_frame_tag = descriptor_frame_tag[read_half];
+
+  // Frame end marker
+  // A segment of the next frame can end with FRAME_LAST before the drain
+  // ends, so hold it back until frame_resume.
+  logic last_pending;
+  logic last_arrived;
+
+  assign last_arrived = complete_q & complete_frame_last_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      band_last_taken <= 1'b0;
+      last_pending <= 1'b0;
+    end else if (frame_resume) begin
+      band_last_taken <= last_pending | last_arrived;
+      last_pending <= 1'b0;
+    end else if (last_arrived) begin
+      if (band_last_taken) begin
+        last_pending <= 1'b1;
+      end else begin
+        band_last_taken <= 1'b1;
+      end
+    end
+  end
+
+  // Status
+  // The half that is held for the frame end belongs to the finished frame,
+  // so it does not count as occupied.
+  assign band_beat_taken = port_taken;
+  assign band_occupied = in_segment | complete_q | half_full[~read_half] | (half_full[read_half] & ~segment_hold)
+                       | (skid_count != 2'd0) | port_taken;
+
+endmodule
