@@ -203,24 +203,24 @@ def case_horizontal():
 
 
 def case_crossings():
-    case = Case("crossings", "CTU 32 and a 160x96 picture with vertical seams at x = 48 and x = 112 and a "
-                             "horizontal seam at y = 48 that crosses both. The segments of the three seams are "
-                             "interleaved. The horizontal seam's blocks at x = 36 to 59 and 100 to 123 are "
+    case = Case("crossings", "CTU 32 and a 160x96 picture with vertical seams at x = 48 (SEAM0) and x = 112 "
+                             "(SEAM4) and a horizontal seam at y = 48 (SEAM2) that crosses both. The segments of "
+                             "the three seams are interleaved. The horizontal seam's blocks at x = 36 to 59 and 100 to 123 are "
                              "skipped, because the vertical seams count them. The core beats carry the real "
                              "interior sums.")
-    registers = model.geometry_registers(160, 96, 32, [Seam(48, False, True), Seam(112, False, True),
-                                                       Seam(48, True, True)])
+    registers = model.geometry_registers(160, 96, 32, [Seam(48, False, True), Seam(), Seam(48, True, True),
+                                                       Seam(), Seam(112, False, True)])
     geometry = geometry_of(registers)
     picture = structured_picture(160, 96, 401)
     case.write_geometry(0, registers)
-    case.band = seam_segments(picture, geometry, [0, 1, 2], tag=0, interleave=True)
+    case.band = seam_segments(picture, geometry, [0, 4, 2], tag=0, interleave=True)
     case.core = interior_core_beats(picture, geometry, tag=0)
     case.whole_picture.append((0, picture, geometry))
     return case
 
 
 def case_two_frames():
-    case = Case("two_frames", "Two 128x96 frames with tags 0 and 1. Frame 0 uses CTU 128 (written as code 3, "
+    case = Case("two_frames", "Two 128x96 frames with tags 2 and 3. Frame 0 uses CTU 128 (written as code 3, "
                               "so the picture has one CTU row and no virtual boundary) and a vertical seam at "
                               "x = 64. The entries for frame 1 change the CTU size to 32, move SEAM0 to x = 48 "
                               "and enable a horizontal seam in SEAM2 at y = 64. Frame 1 sends SEAM2 first, so "
@@ -234,8 +234,8 @@ def case_two_frames():
     for frame, registers, seams, seed in ((0, first, [0], 501), (1, second, [2, 0], 502)):
         geometry = geometry_of(registers)
         picture = structured_picture(128, 96, seed)
-        case.band += seam_segments(picture, geometry, seams, tag=frame)
-        case.core += interior_core_beats(picture, geometry, tag=frame)
+        case.band += seam_segments(picture, geometry, seams, tag=frame + 2)
+        case.core += interior_core_beats(picture, geometry, tag=frame + 2)
         case.whole_picture.append((frame, picture, geometry))
     return case
 
