@@ -1,7 +1,7 @@
 // Multiply array
 
 module alf_mac_array #(
-  parameter int COLUMNS = 18
+  parameter int COLUMNS = 12
 ) (
   input  logic         clk,
   input  logic         reset,

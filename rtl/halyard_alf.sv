@@ -1,7 +1,7 @@
 // Halyard-ALF seam statistics block
 
 module halyard_alf #(
-  parameter int COLUMNS = 18
+  parameter int COLUMNS = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -6,7 +6,7 @@ module halyard_alf_tb;
   timeprecision 1ps;
 
   // Array size of the build under test. Both follow the RTL's COLUMNS.
-  localparam int COLUMNS = 18;
+  localparam int COLUMNS = 12;
   localparam int PHASES = (90 + COLUMNS - 1) / COLUMNS;
 
   // Segments and frames
