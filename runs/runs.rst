@@ -1,0 +1,36 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - r01 (COLUMNS 12, 15, 18, 24)
+     - ``a39bfc8``
+     - legal placement
+     - +61.0, +53.0, +99.4, +68.5
+     - 0
+     - -12.6 to -12.9
+     - not run
+     - not run
+     - 8,064 to 9,378
+   * - r02
+     - ``e8d5340``
+     - legal placement
+     - +61.0
+     - 0
+     - -12.6
+     - not run
+     - not run
+     - 8,204
+
+WNS, TNS and hold at placement are at SS with ideal clocks and estimated
+wires, before hold repair.
