@@ -102,3 +102,27 @@ clean:
 # ---------------------------------------------------------------------------
 # Simulation and tests
 # ---------------------------------------------------------------------------
+
+# Scan shift through the placed netlist, and four-state reset runs of the RTL and synthesized netlist
+include tools/sim.mk
+
+SCAN_SIM_DIR := $(BUILD)/scan_sim
+FOURSTATE_DIR := $(BUILD)/fourstate
+PLACED_NETLIST := $(SCAN_SIM_DIR)/$(TOP).v
+
+.PHONY: scan-sim fourstate
+
+$(PLACED_NETLIST): private THREADS := $(SIM_THREADS)
+$(PLACED_NETLIST): $(FLOW_DIR)/legalize.def flow/write_netlist.tcl
+	@mkdir -p $(@D)
+	@FLOW_INPUT=$(FLOW_DIR)/legalize.odb FLOW_OUTPUT=$@ $(PNR_RUN) flow/write_netlist.tcl \
+	> $(SCAN_SIM_DIR)/write_netlist.log 2>&1 || { tail -20 $(SCAN_SIM_DIR)/write_netlist.log; exit 1; }
+	@tail -1 $(SCAN_SIM_DIR)/write_netlist.log
+
+scan-sim: $(PLACED_NETLIST)
+	SIMULATE=$(SIMULATE) SIM_THREADS=$(SIM_THREADS) SIM_SEED=$(SIM_SEED) \
+	tests/scan/run.sh $(PLACED_NETLIST) $(FLOW_DIR)/reports/scan_chains.rpt $(SCAN_SIM_DIR)
+
+fourstate: $(NETLIST)
+	SIMULATE=$(SIMULATE) SIM_THREADS=$(SIM_THREADS) SIM_SEED=$(SIM_SEED) \
+	tests/fourstate/run.sh $(NETLIST) $(FOURSTATE_DIR)
