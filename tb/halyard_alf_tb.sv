@@ -17,10 +17,14 @@ module halyard_alf_tb;
   localparam int SEGMENT_NEW_SAMPLES = 1280;
   localparam int FRAME_WORDS = 475;
 
-  // Resets: two synchronizer cycles, then 250 clearing cycles
+  // Resets: two synchronizer cycles, then 250 clearing cycles. The ready ports rise at the next edge
+  // and take a beat at the one after.
   localparam real RESET_MIN_NS = 10.0;
   localparam int CLEAR_EDGES = 2 + 250;
+  localparam int READY_EDGE = CLEAR_EDGES + 1;
+  localparam int FIRST_TAKE_EDGE = CLEAR_EDGES + 2;
   localparam int READY_SLACK = 8;
+  localparam real EDGE_CLEAR_NS = 0.1;
   localparam real CFG_PERIOD_NS = 5.0;
 
   // Register map
@@ -39,6 +43,15 @@ module halyard_alf_tb;
   localparam logic [31:0] STATUS_BAND_DONE = 32'h08;
   localparam logic [31:0] STATUS_CORE_DONE = 32'h10;
   localparam logic [31:0] STATUS_ALL = 32'h1F;
+
+  // Reset sweep through one block period of the array
+  localparam int BLOCK_CYCLES = 16 * PHASES;
+  localparam int SWEEP_RESETS = 16;
+  localparam int SWEEP_STEP = (BLOCK_CYCLES + SWEEP_RESETS - 1) / SWEEP_RESETS;
+  localparam int SWEEP_FROM = BLOCK_CYCLES * 3 / 2;
+  localparam logic [2:0] SEAM_NONE = 3'd6;
+  localparam logic [6:0] INDEX_NONE = 7'd127;
+  localparam logic [31:0] EMPTY_FRAME_ERRORS = 32'h6;
 
   // Case size limits
   localparam int MAX_BAND = 1 << 16;
@@ -120,6 +133,7 @@ module halyard_alf_tb;
   int seed;
   real period_ns;
   real clk_phase_ns;
+  real clk_rise_ns;
   real cfg_phase_ns;
   bit run_started;
   bit checks_on;
@@ -142,6 +156,10 @@ module halyard_alf_tb;
   logic [31:0] expect_errors;
   int frames;
   bit clean_case;
+  int band_known;
+  int core_known;
+  int words_known;
+  int empty_frame;
 
   // Band framing as the block sees it
   byte unsigned band_frame_of_beat [0:MAX_BAND-1];
@@ -311,6 +329,9 @@ module halyard_alf_tb;
     expect_errors = meta[4];
     frames = int'(meta[5]);
     clean_case = (expect_errors == 0);
+    band_known = band_count;
+    core_known = core_count;
+    words_known = expect_count;
     if (frames == 0 || frames > MAX_FRAMES || band_count > MAX_BAND || core_count > MAX_CORE
         || csr_count > MAX_CSR || expect_count > MAX_WORDS || expect_count != frames * FRAME_WORDS) begin
       finish_run($sformatf("case %s has an unreadable or oversized meta.hex", case_name));
@@ -423,8 +444,19 @@ module halyard_alf_tb;
     end
   endtask
 
+  function automatic bit clear_of_clk_edge();
+    real since;
+    since = $realtime - clk_rise_ns;
+    return since > EDGE_CLEAR_NS && since < period_ns - EDGE_CLEAR_NS;
+  endfunction
+
+  // Keep the rise of rst_n clear of a clk edge, so that the edge that first samples it high is known
+  // and the ready edge can be checked exactly
   task automatic release_reset(bit clk_domain, bit cfg_domain);
     if (clk_domain) begin
+      while (!clear_of_clk_edge()) begin
+        #(EDGE_CLEAR_NS);
+      end
       rst_n = 1'b1;
       rst_low = 0;
       rst_rise_ns = $realtime;
@@ -665,20 +697,32 @@ module halyard_alf_tb;
         end
       end else if (await_ready) begin
         edges_since_rise++;
-        if (band_ready === 1'b1 && !band_ready_seen) begin
-          band_ready_rise_cycle = cycle;
-        end
-        band_ready_seen |= band_ready === 1'b1;
-        core_ready_seen |= core_ready === 1'b1;
-        if (band_ready_seen && core_ready_seen) begin
-          await_ready = 0;
-          clears_done = clk_resets;
-          $display("[%s] clearing done %0d edges after rst_n rose, cycle %0d", test_name, edges_since_rise, cycle);
-        end else if (edges_since_rise > CLEAR_EDGES + READY_SLACK) begin
-          fail($sformatf("band_ready %b core_ready %b still low %0d edges after rst_n rose", band_ready_seen,
-                         core_ready_seen, edges_since_rise));
-          await_ready = 0;
-          clears_done = clk_resets;
+        if (edges_since_rise <= READY_EDGE) begin
+          // Ready rises at this edge, so the value it samples is still low
+          if (band_ready !== 1'b0 || core_ready !== 1'b0) begin
+            fail($sformatf("band_ready %b core_ready %b sampled at edge %0d after rst_n rose, where they rise at edge %0d and are first seen high at edge %0d",
+                           band_ready, core_ready, edges_since_rise, READY_EDGE, FIRST_TAKE_EDGE));
+          end
+        end else begin
+          if (edges_since_rise == FIRST_TAKE_EDGE && (band_ready !== 1'b1 || core_ready !== 1'b1)) begin
+            fail($sformatf("band_ready %b core_ready %b at edge %0d after rst_n rose, where the first beat can be taken",
+                           band_ready, core_ready, edges_since_rise));
+          end
+          if (band_ready === 1'b1 && !band_ready_seen) begin
+            band_ready_rise_cycle = cycle;
+          end
+          band_ready_seen |= band_ready === 1'b1;
+          core_ready_seen |= core_ready === 1'b1;
+          if (band_ready_seen && core_ready_seen) begin
+            await_ready = 0;
+            clears_done = clk_resets;
+            $display("[%s] clearing done %0d edges after rst_n rose, cycle %0d", test_name, edges_since_rise, cycle);
+          end else if (edges_since_rise > CLEAR_EDGES + READY_SLACK) begin
+            fail($sformatf("band_ready %b core_ready %b still low %0d edges after rst_n rose", band_ready_seen,
+                           core_ready_seen, edges_since_rise));
+            await_ready = 0;
+            clears_done = clk_resets;
+          end
         end
       end
 
@@ -739,8 +783,8 @@ module halyard_alf_tb;
       // Solver word taken
       if (sol_take) begin
         progress_cycle = cycle;
-        if (sol_index >= expect_count) begin
-          fail($sformatf("solver word %0d beyond the %0d expected: %h", sol_index, expect_count, sol_data));
+        if (sol_index >= words_known) begin
+          fail($sformatf("solver word %0d beyond the %0d expected: %h", sol_index, words_known, sol_data));
         end else begin
           if (sol_data !== expect_words[sol_index]) begin
             fail($sformatf("solver word %0d (frame %0d, class %0d, word %0d): got %h, expected %h", sol_index,
@@ -751,7 +795,7 @@ module halyard_alf_tb;
           if (sol_index % FRAME_WORDS == 0) begin
             frame_done_cycle[sol_index / FRAME_WORDS - 1] = cycle;
             $display("[%s] frame %0d drained at cycle %0d in %0d cycles, %0d of %0d words checked", test_name,
-                     sol_index / FRAME_WORDS - 1, cycle, cycle - drain_start_cycle + 1, sol_index, expect_count);
+                     sol_index / FRAME_WORDS - 1, cycle, cycle - drain_start_cycle + 1, sol_index, words_known);
           end
         end
       end
@@ -773,7 +817,7 @@ module halyard_alf_tb;
       if (!band_offering) begin
         if (band_gap > 0) begin
           band_gap--;
-        end else if (band_next < band_limit && band_next < band_count && !chance(band_idle_percent)) begin
+        end else if (band_next < band_limit && band_next < band_known && !chance(band_idle_percent)) begin
           band_offering = 1;
           band_offer = band_next;
         end
@@ -782,7 +826,7 @@ module halyard_alf_tb;
       band_data <= band_offering ? band_beats[band_offer] : {4{random_word()}};
 
       // Next core offer
-      if (!core_offering && core_next < core_limit && core_next < core_count && core_beat_allowed(core_next)
+      if (!core_offering && core_next < core_limit && core_next < core_known && core_beat_allowed(core_next)
           && !chance(core_idle_percent)) begin
         core_offering = 1;
         core_offer = core_next;
@@ -1071,12 +1115,104 @@ module halyard_alf_tb;
     close_run();
   endtask
 
+  // Append an empty frame after the case's last: one segment of a seam index above 5 and one core beat
+  // of an index above 91, both flagged FRAME_LAST with the case's tag. Nothing is added, so every
+  // accumulator drains as zero.
+  task automatic add_empty_frame();
+    logic [1:0] tag;
+    logic [127:0] beat;
+    if (frames >= MAX_FRAMES || band_count + SEGMENT_BEATS > MAX_BAND || core_count >= MAX_CORE
+        || expect_count + FRAME_WORDS > MAX_WORDS) begin
+      finish_run($sformatf("case %s leaves no room for an empty frame", case_name));
+      return;
+    end
+    empty_frame = frames;
+    band_known = band_count + SEGMENT_BEATS;
+    core_known = core_count + 1;
+    tag = band_beats[band_frame_start[0]][127:126];
+    for (int n = 0; n < SEGMENT_BEATS; n++) begin
+      beat = {random_word(), random_word(), random_word(), random_word()};
+      beat[120] = n == 0;
+      if (n == 0) begin
+        beat[123:121] = SEAM_NONE;
+        beat[124] = 1'b1;
+        beat[125] = 1'b1;
+        beat[127:126] = tag;
+      end
+      band_beats[band_count + n] = beat;
+      band_frame_of_beat[band_count + n] = 8'(empty_frame);
+      segment_of_beat[band_count + n] = -1;
+    end
+    core_beats[core_count] = {1'b0, tag, 1'b1, 5'd0, INDEX_NONE, 48'h1};
+    core_frame_of_beat[core_count] = 8'(empty_frame);
+    band_frame_start[empty_frame] = band_count;
+    band_frame_end[empty_frame] = band_count + SEGMENT_BEATS;
+    band_last_segment[empty_frame] = band_count;
+    core_frame_start[empty_frame] = core_count;
+    core_frame_last[empty_frame] = core_count;
+    for (int c = 0; c < 25; c++) begin
+      for (int w = 0; w < 19; w++) begin
+        expect_words[expect_count + 19 * c + w] = {3'b000, tag, c == 24 && w == 18, 5'(w), 5'(c), 240'h0};
+      end
+    end
+  endtask
+
+  // Step rst_n through one block period of the array, starting a block and a half after the edge that
+  // takes the first segment's last beat. The first block ends at least one block after that edge, so the
+  // sweep meets a block end wherever the first one falls up to two and a half blocks after it. Each reset
+  // clears the accumulators, so each is followed by the empty frame, whose drain shows any sum that
+  // survived it, and then by a reset while idle.
+  task automatic sweep_block_resets();
+    int offset;
+    add_empty_frame();
+    $display("[%s] sweeping rst_n over %0d points, %0d to %0d cycles after the first segment", test_name,
+             SWEEP_RESETS, SWEEP_FROM, SWEEP_FROM + (SWEEP_RESETS - 1) * SWEEP_STEP);
+    for (int k = 0; k < SWEEP_RESETS && !finished; k++) begin
+      offset = SWEEP_FROM + k * SWEEP_STEP;
+
+      // Start the frame again and reset it part-way
+      program_frame(0);
+      release_sources();
+      wait (band_next >= band_frame_start[0] + SEGMENT_BEATS);
+      wait_cycles(offset);
+
+      // Assert between edges
+      #(period_ns * 0.4);
+      $display("[%s] sweep reset %0d, %0d cycles after the first segment, cycle %0d", test_name, k, offset, cycle);
+      assert_reset(1'b1, 1'b0);
+      restart_at_frame(empty_frame, 1'b0);
+      #(RESET_MIN_NS);
+      release_reset(1'b1, 1'b0);
+      wait_cleared();
+
+      // Empty frame
+      program_frame(0);
+      words_known = expect_count + FRAME_WORDS;
+      band_limit = band_frame_end[empty_frame];
+      core_limit = core_count + 1;
+      wait_words(expect_count + FRAME_WORDS);
+      wait_cycles(40);
+      csr_expect(REG_ERRORS, EMPTY_FRAME_ERRORS, '1, $sformatf("ERRORS after the empty frame of sweep reset %0d", k));
+      csr_expect(REG_FRAME_COUNT, 32'h1, '1, $sformatf("FRAME_COUNT after the empty frame of sweep reset %0d", k));
+      words_known = expect_count;
+
+      // Reset while idle
+      at_random_point();
+      assert_reset(1'b1, 1'b0);
+      restart_at_frame(0, 1'b0);
+      #(RESET_MIN_NS);
+      release_reset(1'b1, 1'b0);
+      wait_cleared();
+    end
+  endtask
+
   // reset_clk: rst_n alone, at the minimum length. Reset A comes in the middle of a band transfer with
   // the array mid-block. A band beat is offered through it and must be taken on the first edge that
   // band_ready is high, and a register read is raised in the first cycle after it. Reset B comes with a
-  // register read in flight, which completes after clearing. Reset C comes in the middle of the drain,
-  // and a register read follows in the first cycle after clearing. After each, the sources start the
-  // frame again from its first beat, and the last run of the frame is checked word for word.
+  // register read in flight, which completes after clearing. A sweep of resets through one block period
+  // follows, each checked by an empty frame. Reset C comes in the middle of the drain, and a register
+  // read follows in the first cycle after clearing. After each, the sources start the frame again from
+  // its first beat, and the last run of the frame is checked word for word.
   task automatic run_reset_clk();
     int target;
     logic [31:0] data;
@@ -1132,6 +1268,7 @@ module halyard_alf_tb;
       end
     join
     wait_cleared();
+    sweep_block_resets();
     program_frame(0);
     errors_lost = 0;
     csr_pause = 0;
@@ -1435,6 +1572,11 @@ module halyard_alf_tb;
     rst_low = 0;
     rst_fall_ns = 0.0;
     rst_rise_ns = 0.0;
+    clk_rise_ns = 0.0;
+    band_known = 0;
+    core_known = 0;
+    words_known = 0;
+    empty_frame = -1;
     clk_quiet = 0;
     quiet_reported = 0;
     edges_since_rise = 0;
@@ -1496,6 +1638,7 @@ module halyard_alf_tb;
       begin
         #(clk_phase_ns);
         forever begin
+          clk_rise_ns = $realtime;
           clk = 1'b1;
           #(period_ns / 2.0);
           clk = 1'b0;
