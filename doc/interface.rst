@@ -448,7 +448,7 @@ least 10 ns, two ``cfg_clk`` periods, with both clocks running.
      - What follows its release
    * - ``rst_n``
      - Every register of the ``clk`` domain, the register file included, and both halves of the register bridge. The input buffer halves are marked empty, and any frame in progress is lost.
-     - Two ``clk`` cycles of synchronizer, then 250 cycles in which both accumulator memories are cleared (``STATUS.CLEARING``). ``band_ready`` and ``core_ready`` rise at the 253rd rising edge of ``clk`` after ``rst_n`` rises, counting the first edge at which the synchronizer samples it high, so the first beat can be taken at the 254th. ``csr_ack`` can rise from then on.
+     - Two ``clk`` cycles of synchronizer, then 250 cycles in which both accumulator memories are cleared (``STATUS.CLEARING``). ``band_ready`` and ``core_ready`` rise at the 253rd rising edge of ``clk`` after ``rst_n`` rises, counting the first edge at which the synchronizer samples it high (``rst_n`` rising at least 0.1 ns away from a ``clk`` edge), so the first beat can be taken at the 254th. ``csr_ack`` can rise from then on.
    * - ``cfg_rst_n``
      - Both halves of the register bridge. The registers and the datapath are not touched.
      - Two cycles of synchronizer in each domain. An access in flight is dropped: a write that had reached the ``clk`` domain takes effect, and one that had not does not.

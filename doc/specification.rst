@@ -66,6 +66,10 @@ A block adds nothing (it is skipped) when any of these holds:
   vertical seam at ``Pv``. The vertical seam counts that crossing block.
 * The segment's seam is above 5 or disabled.
 
+A skipped block still passes through the tap former and the array and takes
+its 16 sample slots, so the array's time per segment does not depend on the
+geometry. Only its flush is dropped.
+
 Virtual boundaries
 ~~~~~~~~~~~~~~~~~~
 
