@@ -101,3 +101,38 @@ set mac_stages {
   accumulate {*u_column.sum_q* *u_column.carry_q*}
              {*u_column.ring_q*}
 }
+
+# Clock tree
+# SLVT buffers shorten the insertion delay, and with it the 5% derates' skew, which halved the hold buffers that
+# the scan paths and the ports take at the fast corner. The memories are clocked about 45 ps ahead of the registers.
+set clock_wire_layer M5
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_cluster_size 30
+set clock_cluster_diameter 60
+set clock_max_skew 10
+set clock_ndr half
+set memory_clock_pin clk
+set memory_clock_buffer BUFx6f_ASAP7_75t_SL
+set memory_clock_advance 70
+set memory_clock_window 30
+
+# Timing repair after the tree and on the global routes
+set cts_setup_margin 10
+set cts_hold_margin 0
+set route_setup_margin 5
+set route_hold_margin 5
+set hold_buffer_percent 20
+
+# Routing, stopping before detailed routing if setup misses by more than 3% of the period
+set route_adjustment 0.25
+set route_setup_limit 25
+
+# Finishing, with fillers of each threshold voltage, since a gap takes the implant of the cells beside it
+set fill_cells [concat {*}[lmap vt $vt_tags { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+set physical_cells {TAPCELL* FILLER* DECAP*}
+set picture_width 800
+
+# GDS merge, with the platform's layer map
+set gds_technology $platform_dir/KLayout/asap7.lyt
+set cell_gds [lmap vt $vt_tags { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
