@@ -16,6 +16,7 @@ SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 PYTHON ?= python3
+VIEWER ?= openroad
 SIGNOFF_DIR ?= /opt/signoff
 
 # Each step reruns only when the content of its inputs changes: a stamp holds their sums and is rewritten only then.
@@ -25,7 +26,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(basename $(@F)) changed"; fi
 endef
 
-.PHONY: all synth floorplan place checks check-floorplan check-placement clean FORCE
+.PHONY: all synth floorplan place cts route gds layout checks check-floorplan check-placement clean FORCE
 all: place
 
 # Synthesis
@@ -43,7 +44,7 @@ $(NETLIST): $(SYNTH_DIR)/synth.sha256
 	@grep -h "^cells\|^registers\|^area\|^worst slack" $(SYNTH_DIR)/results.rpt
 
 # Layout stages, each from the one before
-STAGES := floorplan scan_swap pdn place clone scan_stitch legalize
+STAGES := floorplan scan_swap pdn place clone scan_stitch legalize cts route finish
 FLOW_COMMON := flow/setup.tcl $(SETTINGS) $(SDC) $(PNR_HOOKS)
 
 $(FLOW_DIR)/floorplan.sha256: $(NETLIST) FORCE
@@ -67,6 +68,15 @@ $(FLOW_DIR)/scan_stitch.sha256: $(FLOW_DIR)/clone.def FORCE
 $(FLOW_DIR)/legalize.sha256: $(FLOW_DIR)/scan_stitch.def FORCE
 	$(call stamp,flow/legalize.tcl $(FLOW_COMMON) $<,$(PNR_VERSION))
 
+$(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/legalize.def FORCE
+	$(call stamp,flow/cts.tcl $(FLOW_COMMON) $<,$(PNR_VERSION))
+
+$(FLOW_DIR)/route.sha256: $(FLOW_DIR)/cts.def FORCE
+	$(call stamp,flow/route.tcl $(FLOW_COMMON) $<,$(PNR_VERSION))
+
+$(FLOW_DIR)/finish.sha256: $(FLOW_DIR)/route.def FORCE
+	$(call stamp,flow/finish.tcl $(FLOW_COMMON) $<,$(PNR_VERSION))
+
 $(FLOW_DIR)/floorplan.def: STAGE_INPUT :=
 $(FLOW_DIR)/scan_swap.def: STAGE_INPUT := $(FLOW_DIR)/floorplan.odb
 $(FLOW_DIR)/pdn.def: STAGE_INPUT := $(FLOW_DIR)/scan_swap.odb
@@ -74,18 +84,71 @@ $(FLOW_DIR)/place.def: STAGE_INPUT := $(FLOW_DIR)/pdn.odb
 $(FLOW_DIR)/clone.def: STAGE_INPUT := $(FLOW_DIR)/place.odb
 $(FLOW_DIR)/scan_stitch.def: STAGE_INPUT := $(FLOW_DIR)/clone.odb
 $(FLOW_DIR)/legalize.def: STAGE_INPUT := $(FLOW_DIR)/scan_stitch.odb
+$(FLOW_DIR)/cts.def: STAGE_INPUT := $(FLOW_DIR)/legalize.odb
 
-$(FLOW_DIR)/%.def: $(FLOW_DIR)/%.sha256
-	@mkdir -p $(FLOW_DIR)/logs
-	@echo "Layout stage $*"
+$(FLOW_DIR)/route.def: STAGE_INPUT := $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/final.def: STAGE_INPUT := $(FLOW_DIR)/route.odb
+
+# Run one stage's script, keep its log, print its progress lines and time it
+define layout_stage
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@echo "Layout stage $(1)"
 	@start=$$(date +%s); \
 	FLOW_TOP=$(TOP) FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) FLOW_INPUT=$(STAGE_INPUT) FLOW_SDC=$(SDC) \
-	FLOW_HOOKS=$(PNR_HOOKS) $(PNR_RUN) flow/$*.tcl 2>&1 | tee $(FLOW_DIR)/logs/$*.log | grep -E "^(Stage|Floorplan|Memor|Scan|Cloning|Constraints|Supplies|Global placement|Error|\[ERROR)"; \
-	echo "Layout stage $* took $$(( $$(date +%s) - start )) s"
+	FLOW_HOOKS=$(PNR_HOOKS) $(PNR_RUN) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log \
+	| grep -E "^(Stage|Floorplan|Memor|Scan|Cloning|Constraints|Supplies|Global placement|Slack|Routing|Antennas|Final|Error|\[ERROR)" \
+	|| { echo "Layout stage $(1) failed, see $(FLOW_DIR)/logs/$(1).log"; exit 1; }; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$(1) $$seconds" >> $(FLOW_DIR)/reports/stage_seconds.rpt; \
+	echo "Layout stage $(1) took $$seconds s"
+endef
+
+$(FLOW_DIR)/%.def: $(FLOW_DIR)/%.sha256
+	$(call layout_stage,$*)
+
+# The finishing stage writes the final database, DEF, netlist and SPEF
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/finish.sha256
+	$(call layout_stage,finish)
+
+# Merge the kit's cell layouts into the final DEF; the memories have no layout in the kit
+kit_files = $(shell FLOW_HOME=$(FLOW_HOME) tclsh <<< 'source $(SETTINGS); puts [concat $(1)]')
+
+$(FLOW_DIR)/gds.sha256: $(FLOW_DIR)/final.def FORCE
+	$(call stamp,flow/gds.py $(SETTINGS) $<,$(shell $(PYTHON) -c "import klayout.db; print(klayout.db.__version__)"))
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sha256
+	@echo "GDS merge"
+	@start=$$(date +%s); \
+	$(PYTHON) flow/gds.py --top $(TOP) --def $(FLOW_DIR)/final.def --tech $(call kit_files,$$gds_technology) \
+	  --lef $(call kit_files,$$tech_lef $$cell_lefs $$macro_lefs) --gds $(call kit_files,$$cell_gds) \
+	  --empty '$(call kit_files,[join $$macro_masters |])' --output $@ > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	|| { tail -5 $(FLOW_DIR)/logs/gds.log; exit 1; }; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "gds $$seconds" >> $(FLOW_DIR)/reports/stage_seconds.rpt; \
+	tail -2 $(FLOW_DIR)/logs/gds.log; \
+	echo "GDS merge took $$seconds s"
+
+# Draw the final layout
+$(FLOW_DIR)/picture.sha256: $(FLOW_DIR)/final.def FORCE
+	$(call stamp,flow/picture.tcl $(SETTINGS) $<,$(shell $(VIEWER) -version 2>/dev/null | head -1))
+
+$(FLOW_DIR)/layout.png: $(FLOW_DIR)/picture.sha256
+	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_DIR)/final.def FLOW_PICTURE=$@ \
+	$(VIEWER) -exit -no_splash -threads $(THREADS) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
+	|| { tail -5 $(FLOW_DIR)/logs/picture.log; exit 1; }
+	@echo "Layout picture written to $@"
 
 floorplan: $(FLOW_DIR)/pdn.def
 
 place: $(FLOW_DIR)/legalize.def
+
+cts: $(FLOW_DIR)/cts.def
+
+route: $(FLOW_DIR)/route.def
+
+gds: $(FLOW_DIR)/final.gds
+
+layout: $(FLOW_DIR)/final.gds $(FLOW_DIR)/layout.png
 
 # Project checks on the placed design
 checks: check-floorplan check-placement
