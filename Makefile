@@ -26,7 +26,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(basename $(@F)) changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route gds layout checks check-floorplan check-placement clean FORCE
+.PHONY: all synth floorplan place cts route gds layout checks check-floorplan check-placement checks-routed clean FORCE
 all: place
 
 # Synthesis
@@ -110,6 +110,16 @@ $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.sha256
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/finish.sha256
 	$(call layout_stage,finish)
 
+# Report the multiply-accumulate stages from the final database and its extracted wires
+ROUTED_STAGES := $(FLOW_DIR)/reports/mac_stages_routed.rpt
+
+$(FLOW_DIR)/routed_stages.sha256: $(FLOW_DIR)/final.def FORCE
+	$(call stamp,flow/routed_stages.tcl $(FLOW_COMMON) $< $(FLOW_DIR)/final.spef,$(PNR_VERSION))
+
+$(ROUTED_STAGES): STAGE_INPUT := $(FLOW_DIR)/final.odb
+$(ROUTED_STAGES): $(FLOW_DIR)/routed_stages.sha256
+	$(call layout_stage,routed_stages)
+
 # Merge the kit's cell layouts into the final DEF; the memories have no layout in the kit
 kit_files = $(shell FLOW_HOME=$(FLOW_HOME) tclsh <<< 'source $(SETTINGS); puts [concat $(1)]')
 
@@ -158,6 +168,10 @@ check-floorplan: $(FLOW_DIR)/legalize.def
 
 check-placement: $(FLOW_DIR)/legalize.def
 	$(PYTHON) scripts/check_placement_rules.py --def $< --stages $(FLOW_DIR)/reports/mac_stages.rpt --settings $(SETTINGS)
+
+# The same rules on the routed layout, with the stages timed on its extracted wires
+checks-routed: $(ROUTED_STAGES)
+	$(PYTHON) scripts/check_placement_rules.py --def $(FLOW_DIR)/final.def --stages $< --settings $(SETTINGS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

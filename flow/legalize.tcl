@@ -25,33 +25,7 @@ close $report
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $report_dir/legalize_paths.rpt
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format end > $report_dir/legalize_endpoints.rpt
 
-# Report the worst path of each multiply-accumulate stage
-proc registers_named {patterns} {
-  set found {}
-  foreach cell [all_registers -cells] {
-    set name [get_full_name $cell]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend found $cell
-        break
-      }
-    }
-  }
-  if {![llength $found]} {
-    error "no register matches $patterns"
-  }
-  return $found
-}
-set stage_report $report_dir/mac_stages.rpt
-file delete $stage_report
-foreach {stage from to} $mac_stages {
-  set text [with_output_to_variable path {
-    report_checks -path_delay max -from [registers_named $from] -to [registers_named $to] -format full -digits 2
-  }]
-  set file [open $stage_report a]
-  puts $file "Stage $stage"
-  puts $file $path
-  close $file
-}
+# Report the worst paths of each multiply-accumulate stage
+report_mac_stages $report_dir/mac_stages.rpt
 
 write_stage legalize

@@ -101,6 +101,7 @@ set mac_stages {
   accumulate {*u_column.sum_q* *u_column.carry_q*}
              {*u_column.ring_q*}
 }
+set mac_stage_paths 50
 
 # Clock tree
 # SLVT buffers shorten the insertion delay, and with it the 5% derates' skew, which halved the hold buffers that

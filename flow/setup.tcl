@@ -7,13 +7,15 @@ set build_dir $::env(FLOW_BUILD)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-# Read the slow and fast corners, each with the memories' one typical view
-define_corners slow fast
-foreach file [concat $slow_libraries $macro_libraries] {
-  read_liberty -corner slow $file
+# Read the slow and fast corners, or those that the stage names, each with the memories' one typical view
+if {![info exists flow_corners]} {
+  set flow_corners {slow fast}
 }
-foreach file [concat $fast_libraries $macro_libraries] {
-  read_liberty -corner fast $file
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
+  foreach file [concat [set ${corner}_libraries] $macro_libraries] {
+    read_liberty -corner $corner $file
+  }
 }
 
 # Read the previous stage, or the synthesized netlist
@@ -166,3 +168,38 @@ proc check_constraints {block} {
   }
   puts "Constraints: every endpoint, port and register clock is timed"
 }
+
+# Registers of the multiply-accumulate stages
+proc registers_named {patterns} {
+  set found {}
+  foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $cell
+        break
+      }
+    }
+  }
+  if {![llength $found]} {
+    error "no register matches $patterns"
+  }
+  return $found
+}
+
+# Report the slowest paths of each multiply-accumulate stage, one to an endpoint
+# Clock skew orders the paths by slack rather than by delay, so the check takes the longest delay of them all.
+proc report_mac_stages {file_name} {
+  global mac_stages mac_stage_paths
+  set file [open $file_name w]
+  foreach {stage from to} $mac_stages {
+    with_output_to_variable text {
+      report_checks -path_delay max -from [registers_named $from] -to [registers_named $to] \
+        -group_path_count $mac_stage_paths -endpoint_path_count 1 -format full -digits 2
+    }
+    puts $file "Stage $stage"
+    puts $file $text
+  }
+  close $file
+}
+

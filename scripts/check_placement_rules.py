@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placement rules of the specification: stage balance, register fanout, threshold mix and utilisation."""
+"""Layout rules of the specification: stage balance, register fanout, threshold mix and utilisation."""
 
 import argparse
 import fnmatch
@@ -14,30 +14,43 @@ SLVT_SHARE = 0.32
 UTILISATION_CEILING = 0.63
 
 
+def path_delay(text):
+    """A setup path's arrival less the launch clock, plus the capture's setup time; None if the path is incomplete."""
+    arrival = re.search(r"^\s*(-?[\d.]+)\s+data arrival time", text, re.M)
+    launch = re.search(r"^\s*-?[\d.]+\s+(-?[\d.]+)\s+clock network delay", text, re.M)
+    setup = re.search(r"^\s*(-?[\d.]+)\s+-?[\d.]+\s+library setup time", text, re.M)
+    if not (arrival and launch and setup):
+        return None
+    return float(arrival.group(1)) - float(launch.group(1)) - float(setup.group(1))
+
+
 def stage_delays(path):
-    """{stage: (delay, startpoint, endpoint)}: arrival less the launch clock, plus the capture's setup time."""
+    """{stage: (delay, startpoint, endpoint, paths)} for the longest of the paths reported for each stage."""
     text = Path(path).read_text()
     stages = {}
     for block in re.split(r"^Stage ", text, flags=re.M)[1:]:
         name = block.split()[0]
-        arrival = re.search(r"^\s*(-?[\d.]+)\s+data arrival time", block, re.M)
-        launch = re.search(r"^\s*-?[\d.]+\s+(-?[\d.]+)\s+clock network delay", block, re.M)
-        setup = re.search(r"^\s*(-?[\d.]+)\s+-?[\d.]+\s+library setup time", block, re.M)
-        if not (arrival and launch and setup):
-            raise SystemExit(f"FAIL: the report of stage {name} in {path} holds no complete setup path")
-        start = re.search(r"^Startpoint: (\S+)", block, re.M).group(1)
-        end = re.search(r"^Endpoint: (\S+)", block, re.M).group(1)
-        stages[name] = (float(arrival.group(1)) - float(launch.group(1)) - float(setup.group(1)), start, end)
+        found = []
+        for part in re.split(r"^(?=Startpoint: )", block, flags=re.M)[1:]:
+            delay = path_delay(part)
+            if delay is None:
+                raise SystemExit(f"FAIL: a path of stage {name} in {path} is not a complete setup path")
+            start = re.search(r"^Startpoint: (\S+)", part, re.M).group(1)
+            end = re.search(r"^Endpoint: (\S+)", part, re.M).group(1)
+            found.append((delay, start, end))
+        if not found:
+            raise SystemExit(f"FAIL: the report of stage {name} in {path} holds no setup path")
+        stages[name] = (*max(found), len(found))
     return stages
 
 
 def check_stages(report, path):
     stages = stage_delays(path)
-    for name, (delay, start, end) in stages.items():
-        print(f"    stage {name}: {delay:.1f} ps from {start} to {end}")
+    for name, (delay, start, end, paths) in stages.items():
+        print(f"    stage {name}: {delay:.1f} ps from {start} to {end}, the longest of {paths} paths")
     expected = {"select", "multiply", "accumulate"}
     report.check(expected <= stages.keys(), "report holds the select, multiply and accumulate stages", " ".join(stages))
-    delays = [delay for delay, _, _ in stages.values()]
+    delays = [delay for delay, _, _, _ in stages.values()]
     spread = max(delays) / min(delays) - 1 if delays and min(delays) > 0 else float("inf")
     report.check(spread <= STAGE_SPREAD, "worst stage delays lie within 10% of each other", f"{100 * spread:.1f}% apart")
 
@@ -92,13 +105,13 @@ def check_cells(report, layout, masters):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
-    parser.add_argument("--stages", required=True, help="timing report of the worst path of each stage")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or final DEF")
+    parser.add_argument("--stages", required=True, help="timing report of the worst paths of each stage")
     parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
-    report = Report(f"Placement rules of {args.def_file}")
+    report = Report(f"Layout rules of {args.def_file} and {args.stages}")
     check_stages(report, args.stages)
     masters = read_lef_masters(kit_lefs(settings))
     layout = Def(args.def_file)

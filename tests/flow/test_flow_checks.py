@@ -1,15 +1,20 @@
 #!/usr/bin/env python3
-"""Runs the project's floorplan and placement checks on the placed design and on damaged copies of it."""
+"""Runs the project's floorplan and layout rule checks on the placed and routed design and on damaged copies of them."""
 
+import argparse
+import os
 import re
 import subprocess
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-BUILD = ROOT / "build" / "flow"
+BUILD = Path(os.environ.get("FLOW_DIR", ROOT / "build" / "flow"))
 WORK = ROOT / "build" / "tests" / "flow"
 SETTINGS = ROOT / "flow" / "settings.tcl"
+
+sys.path.insert(0, str(ROOT / "scripts"))
+from check_placement_rules import path_delay  # noqa: E402
 
 
 def run(script, *arguments):
@@ -26,26 +31,68 @@ def placement(def_file, stages):
     return run("check_placement_rules.py", "--def", def_file, "--stages", stages, "--settings", SETTINGS)
 
 
-def scaled_stages(text, factors):
-    """The stage report with each stage's arrival times scaled, so that its delay changes by that factor."""
-    parts = re.split(r"(?m)^(?=Stage )", text)
+def set_stage_delays(text, delays):
+    """The stage report with each named stage's paths stretched alike, so that its longest path takes the given delay."""
     out = []
-    for part in parts:
+    for part in re.split(r"(?m)^(?=Stage )", text):
         name = part.split()[1] if part.startswith("Stage ") else None
-        factor = factors.get(name, 1.0)
-        out.append(re.sub(r"(?m)^(\s*)(-?[\d.]+)(\s+data arrival time)",
-                          lambda m: f"{m.group(1)}{float(m.group(2)) * factor:.2f}{m.group(3)}", part))
+        if name not in delays:
+            out.append(part)
+            continue
+        paths = re.split(r"(?m)^(?=Startpoint: )", part)
+        longest = max(path_delay(path) for path in paths[1:])
+        factor = delays[name] / longest
+
+        def stretch(path):
+            extra = path_delay(path) * (factor - 1)
+            return re.sub(r"(?m)^(\s*)(-?[\d.]+)(\s+data arrival time)",
+                          lambda m: f"{m.group(1)}{float(m.group(2)) + extra:.2f}{m.group(3)}", path)
+
+        out.append(paths[0] + "".join(stretch(path) for path in paths[1:]))
     return "".join(out)
 
 
-def balanced(text):
-    """The stage report with every stage's arrival set to that of the first."""
-    arrivals = [float(value) for value in re.findall(r"(?m)^\s*(-?[\d.]+)\s+data arrival time", text)]
-    first = arrivals[0]
-    return re.sub(r"(?m)^(\s*)(-?[\d.]+)(\s+data arrival time)", lambda m: f"{m.group(1)}{first:.2f}{m.group(3)}", text)
+def stretch_last_path(text, stage, delay):
+    """The stage report with the last path of one stage stretched to the given delay."""
+    parts = re.split(r"(?m)^(?=Stage )", text)
+    index = next(i for i, part in enumerate(parts) if part.startswith(f"Stage {stage}\n"))
+    paths = re.split(r"(?m)^(?=Startpoint: )", parts[index])
+    extra = delay - path_delay(paths[-1])
+    paths[-1] = re.sub(r"(?m)^(\s*)(-?[\d.]+)(\s+data arrival time)",
+                       lambda m: f"{m.group(1)}{float(m.group(2)) + extra:.2f}{m.group(3)}", paths[-1])
+    parts[index] = "".join(paths)
+    return "".join(parts)
+
+
+def routed_cases(expect, results):
+    final = BUILD / "final.def"
+    stages = BUILD / "reports" / "mac_stages_routed.rpt"
+    print("Routed layout rules")
+    if not final.exists() or not stages.exists():
+        print(f"MISS the final layout {final} or its stage report is missing: run make checks-routed first")
+        results.append(False)
+        return
+    text = stages.read_text()
+    even = set_stage_delays(text, {"select": 500, "multiply": 500, "accumulate": 500})
+    path = WORK / "routed_balanced_stages.rpt"
+    path.write_text(even)
+    expect("routed stages balanced", placement(final, path), True)
+    path = WORK / "routed_uneven_stages.rpt"
+    path.write_text(set_stage_delays(text, {"select": 500, "multiply": 500, "accumulate": 560}))
+    expect("routed accumulate stage 12% longer", placement(final, path), False, "FAIL: worst stage delays lie within 10%")
+    path = WORK / "routed_last_path_longer.rpt"
+    path.write_text(stretch_last_path(even, "accumulate", 600))
+    expect("routed accumulate stage's last path stretched to 600 ps", placement(final, path), False,
+           "FAIL: worst stage delays lie within 10%")
+    path = WORK / "routed_cut_short.rpt"
+    path.write_text(even.replace("library setup time", "library hold time", 1))
+    expect("a routed path without its setup time", placement(final, path), False, "is not a complete setup path")
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--routed", action="store_true", help="also test the rules on the final layout")
+    args = parser.parse_args()
     placed = BUILD / "legalize.def"
     stages = BUILD / "reports" / "mac_stages.rpt"
     if not placed.exists() or not stages.exists():
@@ -75,10 +122,10 @@ def main():
     # Each placement rule fails on its own damaged input
     print("Placement rules")
     even = WORK / "balanced_stages.rpt"
-    even.write_text(balanced(stage_text))
+    even.write_text(set_stage_delays(stage_text, {"select": 500, "multiply": 500, "accumulate": 500}))
     expect("balanced stages", placement(placed, even), True)
     uneven = WORK / "uneven_stages.rpt"
-    uneven.write_text(scaled_stages(balanced(stage_text), {"multiply": 1.2}))
+    uneven.write_text(set_stage_delays(stage_text, {"select": 500, "multiply": 600, "accumulate": 500}))
     expect("multiply stage 20% longer", placement(placed, uneven), False, "FAIL: worst stage delays lie within 10%")
 
     merged = WORK / "merged_clones.def"
@@ -103,6 +150,10 @@ def main():
     lowest = sorted(rows, key=lambda row: int(row.split()[4]))[: len(rows) * 3 // 4]
     crowded.write_text(text.replace("".join(rows), "".join(lowest)))
     expect("core cut by a quarter", placement(crowded, even), False, "FAIL: placed utilisation stays under 63%")
+
+    # The same rules on the final layout, with stages timed on propagated clocks and extracted wires
+    if args.routed:
+        routed_cases(expect, results)
 
     passed = sum(results)
     print(f"{passed} passed, {len(results) - passed} failed")
