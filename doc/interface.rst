@@ -159,10 +159,9 @@ Ports
      - Scan chain outputs, driven low in the RTL and connected by scan insertion
 
 All ``clk`` ports are sampled and driven on the rising edge. ``band_ready``,
-``core_ready`` and ``sol_valid`` are ANDed with the reset of the ``clk``
-domain after its synchronizer, which is asserted asynchronously, so they fall
-within the cycle in which ``rst_n`` falls. ``csr_ack`` is ANDed with the
-register port's reset in the same way.
+``core_ready`` and ``sol_valid`` are ANDed with the ``rst_n`` pin, so they
+fall within the cycle in which ``rst_n`` falls. ``csr_ack`` is ANDed with
+both reset pins in the same way.
 
 Data ports
 ----------
@@ -436,8 +435,10 @@ Where requests meet
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in each domain that it reaches. Each must be held low for at
+Each reset acts on the handshake outputs as soon as its pin falls, and on
+the logic through a synchronizer in each domain that it reaches, which
+asserts the reset one edge after the pin falls and releases it three edges
+after the pin rises. Each must be held low for at
 least 10 ns, two ``cfg_clk`` periods, with both clocks running.
 
 .. list-table::
@@ -448,7 +449,7 @@ least 10 ns, two ``cfg_clk`` periods, with both clocks running.
      - What follows its release
    * - ``rst_n``
      - Every register of the ``clk`` domain, the register file included, and both halves of the register bridge. The input buffer halves are marked empty, and any frame in progress is lost.
-     - Two ``clk`` cycles of synchronizer, then 250 cycles in which both accumulator memories are cleared (``STATUS.CLEARING``). ``band_ready`` and ``core_ready`` rise at the 253rd rising edge of ``clk`` after ``rst_n`` rises, counting the first edge at which the synchronizer samples it high (``rst_n`` rising at least 0.1 ns away from a ``clk`` edge), so the first beat can be taken at the 254th. ``csr_ack`` can rise from then on.
+     - Three ``clk`` cycles of synchronizer, then 250 cycles in which both accumulator memories are cleared (``STATUS.CLEARING``). ``band_ready`` and ``core_ready`` rise at the 254th rising edge of ``clk`` after ``rst_n`` rises, counting the first edge at which the synchronizer samples it high (``rst_n`` rising at least 0.1 ns away from a ``clk`` edge), so the first beat can be taken at the 255th. ``csr_ack`` can rise from then on.
    * - ``cfg_rst_n``
      - Both halves of the register bridge. The registers and the datapath are not touched.
      - Two cycles of synchronizer in each domain. An access in flight is dropped: a write that had reached the ``clk`` domain takes effect, and one that had not does not.

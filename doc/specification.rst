@@ -377,7 +377,10 @@ write flag and data are held stable by the request and sampled only after
 the synchronized level rises, and the read data is held while the
 acknowledge is high. ``rst_n`` resets the ``clk`` domain through its
 synchronizer. ``rst_n`` and ``cfg_rst_n`` together reset both halves of the
-bridge, each through a synchronizer of its own domain.
+bridge, each through a synchronizer of its own domain. A reset synchronizer
+has two stages with an asynchronous clear and a third plain register, so the
+logic behind it sees a reset that changes only on a clock edge, while the
+handshake outputs are ANDed with the reset pins themselves and fall at once.
 
 .. list-table::
    :header-rows: 1
@@ -395,8 +398,8 @@ bridge, each through a synchronizer of its own domain.
 Capture is timed as ``func``. Scan insertion builds 16 chains, none of which
 crosses between the two clock domains or ends on the first stage of a
 synchronizer. ASAP7 has no scan flip-flop with an asynchronous reset, so the
-datapath uses synchronous resets and only the reset synchronizers have
-asynchronous ones. ``scan_mode`` bypasses the reset synchronizers. The
+datapath uses synchronous resets and only the first two stages of each reset
+synchronizer have asynchronous ones. ``scan_mode`` bypasses the reset synchronizers. The
 clock gates' test enable is ``scan_en``.
 
 Memories

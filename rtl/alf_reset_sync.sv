@@ -9,6 +9,7 @@ module alf_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic stage3;
 
   // Assert asynchronously, release on the second edge
   always_ff @(posedge clk or negedge reset_in_n) begin
@@ -21,7 +22,12 @@ module alf_reset_sync (
     end
   end
 
+  // Retime once more, so that the logic behind sees a reset that changes only on a clock edge
+  always_ff @(posedge clk) begin
+    stage3 <= stage2;
+  end
+
   // Bypass in test mode so that the tester drives the reset
-  assign reset_out_n = scan_mode ? reset_in_n : stage2;
+  assign reset_out_n = scan_mode ? reset_in_n : stage3;
 
 endmodule

@@ -278,11 +278,11 @@ module halyard_alf #(
     .access_read_data  (access_read_data)
   );
 
-  // Handshake outputs fall as soon as a reset arrives
-  assign band_ready = band_ready_q & clk_reset_n;
-  assign core_ready = core_ready_q & clk_reset_n;
-  assign sol_valid = sol_valid_q & clk_reset_n;
-  assign csr_ack = csr_ack_q & bridge_cfg_reset_n;
+  // Handshake outputs fall as soon as a reset pin falls, before the synchronizers act
+  assign band_ready = band_ready_q & rst_n;
+  assign core_ready = core_ready_q & rst_n;
+  assign sol_valid = sol_valid_q & rst_n;
+  assign csr_ack = csr_ack_q & bridge_reset_in_n;
 
   // Scan chains are stitched after placement
   assign scan_out = 16'h0000;

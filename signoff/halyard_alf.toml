@@ -48,6 +48,17 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.v"]
 
+# Reserved bits of the beats and registers
+[[allow]]
+what = "constant_output"
+names = ["sol_data[253]", "sol_data[254]", "sol_data[255]"]
+reason = "reserved bits of the solver beat, which the interface description fixes at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["core_data[63]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[29]", "csr_wdata[30]"]
+reason = "reserved bits of the core sum beat and of the register writes, which the interface description ignores"
+
 # Register bridge crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -60,6 +71,13 @@ from = ["u_bridge_cfg.held_write", "u_bridge_cfg.held_address", "u_bridge_cfg.he
 reason = "held stable by the request or acknowledge level whose synchronized copy enables their capture"
 
 # Resets and their synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+to = ["band_ready", "core_ready", "sol_valid", "csr_ack"]
+modes = ["func"]
+reason = "the handshake outputs are ANDed with the reset pins, so that no transfer completes on the edge at which a reset arrives; they are held low while a reset is asserted and need no synchronizer"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]

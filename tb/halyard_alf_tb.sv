@@ -17,10 +17,10 @@ module halyard_alf_tb;
   localparam int SEGMENT_NEW_SAMPLES = 1280;
   localparam int FRAME_WORDS = 475;
 
-  // Resets: two synchronizer cycles, then 250 clearing cycles. The ready ports rise at the next edge
+  // Resets: three synchronizer cycles, then 250 clearing cycles. The ready ports rise at the next edge
   // and take a beat at the one after.
   localparam real RESET_MIN_NS = 10.0;
-  localparam int CLEAR_EDGES = 2 + 250;
+  localparam int CLEAR_EDGES = 3 + 250;
   localparam int READY_EDGE = CLEAR_EDGES + 1;
   localparam int FIRST_TAKE_EDGE = CLEAR_EDGES + 2;
   localparam int READY_SLACK = 8;
