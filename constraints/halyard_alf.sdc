@@ -35,7 +35,7 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
-# Functional mode holds scan shift and the test bypass of the reset synchronizers off, and shift mode holds both on.
+# Functional mode holds scan shift and the test hold-off of the synchronized resets off, and shift mode holds both on.
 if {$mode eq "shift"} {
   set test_value 1
 } else {
@@ -125,7 +125,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 # Asynchronous resets
 set reset_bound 5000
 
-# Both resets are asserted asynchronously and released through synchronizers, and in shift mode they reach the
-# registers and the handshake outputs directly, so their delay is bounded and their hold is not checked.
+# Both resets clear the synchronizers' first stages asynchronously and reach the handshake outputs directly, in
+# both modes, so their delay is bounded and their hold is not checked.
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

@@ -144,7 +144,7 @@ Ports
      - 1
      -
      - South
-     - Test mode, bypasses the reset synchronizers, 0 in functional mode
+     - Test mode, holds the synchronized resets off, 0 in functional mode
    * - ``scan_in``
      - in
      - 16
@@ -462,5 +462,6 @@ the cores must start again at the first beat of a frame, with the frame tag
 continuing from the interrupted frame's. Where they don't, the next drain
 sets ``TAG_MISMATCH``. A ``cfg_rst_n`` alone never changes the statistics.
 
-In ``scan_mode`` the reset synchronizers are bypassed, so ``rst_n`` and
-``cfg_rst_n`` act directly.
+In ``scan_mode`` the synchronized resets are held off, and ``rst_n`` and
+``cfg_rst_n`` reach only the handshake outputs and the synchronizers' first
+two stages.

@@ -399,7 +399,8 @@ Capture is timed as ``func``. Scan insertion builds 16 chains, none of which
 crosses between the two clock domains or ends on the first stage of a
 synchronizer. ASAP7 has no scan flip-flop with an asynchronous reset, so the
 datapath uses synchronous resets and only the first two stages of each reset
-synchronizer have asynchronous ones. ``scan_mode`` bypasses the reset synchronizers. The
+synchronizer have asynchronous ones. ``scan_mode`` holds the synchronized resets off, so that the chains alone set
+every register in test. The
 clock gates' test enable is ``scan_en``.
 
 Memories

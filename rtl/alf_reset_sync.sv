@@ -27,7 +27,7 @@ module alf_reset_sync (
     stage3 <= stage2;
   end
 
-  // Bypass in test mode so that the tester drives the reset
-  assign reset_out_n = scan_mode ? reset_in_n : stage3;
+  // Hold the reset off in test mode, where the chains set every register
+  assign reset_out_n = stage3 | scan_mode;
 
 endmodule

@@ -72,13 +72,6 @@ reason = "held stable by the request or acknowledge level whose synchronized cop
 
 # Resets and their synchronizers
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-to = ["band_ready", "core_ready", "sol_valid", "csr_ack"]
-modes = ["func"]
-reason = "the handshake outputs are ANDed with the reset pins, so that no transfer completes on the edge at which a reset arrives; they are held low while a reset is asserted and need no synchronizer"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
@@ -88,7 +81,7 @@ reason = "asynchronous resets, released through a synchronizer in each domain"
 scheme = "other"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers and the tester holds the resets inactive"
+reason = "scan_mode holds the synchronized resets off, and the tester holds the reset pins inactive"
 
 # Scan is added after synthesis
 [[inserted]]
