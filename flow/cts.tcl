@@ -198,6 +198,7 @@ report_clock_skew -hold -scenes fast -digits 1 >> $report_dir/cts_skew.rpt
 # Repair setup at the slow corner and hold at both, then legalize the new cells
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
+repair_mac_stages $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/cts_placement.rpt

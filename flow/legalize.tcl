@@ -9,6 +9,7 @@ check_constraints $block
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+repair_mac_stages $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $report_dir/legalize_placement.rpt

@@ -40,6 +40,7 @@ set step_start [clock milliseconds]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
+repair_mac_stages $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/route_placement.rpt

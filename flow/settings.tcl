@@ -103,6 +103,12 @@ set mac_stages {
 }
 set mac_stage_paths 50
 
+# Repair aims every stage at one delay, in the flow only and never in the sign-off constraints. The stages have over
+# 200 ps of slack at the period, so repair left them as placement and area recovery made them, with weak drivers on
+# long wires, and the routed accumulate and multiply stages ended 14 to 16% over the select stage. The aim lies a
+# little under the select stage's own routed delay, so that all three stages are pressed to it.
+set mac_stage_repair_aim 500
+
 # Clock tree
 # SLVT buffers shorten the insertion delay, and with it the 5% derates' skew, which halved the hold buffers that
 # the scan paths and the ports take at the fast corner. The memories are clocked about 45 ps ahead of the registers.
@@ -119,7 +125,8 @@ set memory_clock_advance 70
 set memory_clock_window 30
 
 # Timing repair after the tree and on the global routes
-set cts_setup_margin 10
+# After the tree the repair aims 30 ps past the target, which on one placement gave 14 ps more setup slack than 10 ps.
+set cts_setup_margin 30
 set cts_hold_margin 0
 set route_setup_margin 5
 set route_hold_margin 5

@@ -203,3 +203,45 @@ proc report_mac_stages {file_name} {
   close $file
 }
 
+# Repair the multiply-accumulate stages to the flow's aim with every other cell held, then the rest with the stages held
+# The aims come off at once, since the sign-off constraints bound no stage. Without the holds, a repair that sees the
+# aims missed resizes the whole design for area and loses slack elsewhere. Registers stay held for their hold paths.
+proc repair_mac_stages {margin} {
+  global block mac_stages mac_stage_repair_aim
+  set ends {}
+  foreach {stage from to} $mac_stages {
+    foreach register [registers_named $to] {
+      lappend ends [get_pins [get_full_name $register]/D]
+    }
+  }
+  set stage_cells [dict create]
+  foreach cell [get_fanin -to $ends -only_cells] {
+    if {![get_property [get_property $cell liberty_cell] is_sequential]} {
+      dict set stage_cells [get_full_name $cell] 1
+    }
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $stage_cells [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      lappend held [$inst getName]
+    }
+  }
+  set held [get_cells $held]
+
+  set_dont_touch $held
+  foreach {stage from to} $mac_stages {
+    set_max_delay -ignore_clock_latency $mac_stage_repair_aim -from [registers_named $from] -to [registers_named $to]
+  }
+  repair_timing -setup -setup_margin $margin
+  foreach {stage from to} $mac_stages {
+    unset_path_exceptions -setup -from [registers_named $from] -to [registers_named $to]
+  }
+  unset_dont_touch $held
+  puts "Stages: repaired to $mac_stage_repair_aim ps with [dict size $stage_cells] cells free"
+
+  # Repair the rest of the design once more with the stages held
+  set stage_cells [get_cells [dict keys $stage_cells]]
+  set_dont_touch $stage_cells
+  repair_timing -setup -setup_margin $margin
+  unset_dont_touch $stage_cells
+}
