@@ -7,40 +7,58 @@ import sys
 from pathlib import Path
 
 STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
+REPEATER = re.compile(r"^(BUF|INV|HB)")
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 OPEN_NET = "scan_test_open"
 
 
 def parse(text):
-    """Return the statements and, for each scan flip-flop, its statement index and SI and QN nets."""
+    """Return the statements, for each scan flip-flop its statement index and SI and QN nets, and the repeaters' nets."""
     statements = text.split(";")
     flops = {}
+    repeaters = {}
     for index, statement in enumerate(statements):
         match = STATEMENT.match(statement)
-        if not match or not match.group(1).startswith("SDF"):
+        if not match:
             continue
         pins = {name: net.strip() for name, net in PIN.findall(match.group(3))}
+        if REPEATER.match(match.group(1)) and "A" in pins and "Y" in pins:
+            repeaters.setdefault(pins["A"], []).append(pins["Y"])
+        if not match.group(1).startswith("SDF"):
+            continue
         if "SI" not in pins or "QN" not in pins:
             sys.exit(f"scan flip-flop {match.group(2)} lacks SI or QN")
         flops[match.group(2)] = (index, pins["SI"], pins["QN"])
-    return statements, flops
+    return statements, flops, repeaters
 
 
-def trace(flops, chains):
+def next_scan_input(net, by_input, repeaters):
+    """The net that carries a chain on to the next scan input, through any buffers that repair put on the way."""
+    found = [net] if net in by_input else []
+    nets = [net]
+    while nets and not found:
+        nets = [output for net in nets for output in repeaters.get(net, [])]
+        found = [net for net in nets if net in by_input]
+    if len(found) > 1:
+        sys.exit(f"net {net} reaches {len(found)} scan input nets through repeaters")
+    return found[0] if found else None
+
+
+def trace(flops, repeaters, chains):
     """Follow each chain from its scan input through SI and QN."""
     by_input = {}
     for name, (_, scan_input, _) in flops.items():
         by_input.setdefault(scan_input, []).append(name)
     order = []
     for chain in range(chains):
-        net = f"scan_in[{chain}]"
+        net = next_scan_input(f"scan_in[{chain}]", by_input, repeaters)
         names = []
-        while net in by_input:
+        while net is not None:
             if len(by_input[net]) != 1:
                 sys.exit(f"net {net} drives {len(by_input[net])} scan inputs")
             name = by_input[net][0]
             names.append(name)
-            net = flops[name][2]
+            net = next_scan_input(flops[name][2], by_input, repeaters)
         order.append(names)
         print(f"  chain {chain}: {len(names)} flip-flops in the netlist")
     return order
@@ -73,8 +91,8 @@ def main():
         sys.exit(f"{args.netlist} already has a net {OPEN_NET}")
     args.out_dir.mkdir(parents=True, exist_ok=True)
     print(f"tracing the chains of {args.netlist}")
-    statements, flops = parse(text)
-    order = trace(flops, args.chains)
+    statements, flops, repeaters = parse(text)
+    order = trace(flops, repeaters, args.chains)
 
     # Swap the scan inputs of flip-flop 100 of chain 2 and flip-flop 600 of chain 9
     damaged = list(statements)
