@@ -67,29 +67,48 @@ foreach inst [$block getInsts] {
   } elseif {[string match [string map {stage1 stage2} $synchronizer_first_stage] $name]} {
     continue
   }
-  dict lappend units $clock [list {*}[inst_centre $inst] $unit]
+  dict lappend units $clock [list {*}[inst_centre $inst] $unit [[[$inst findITerm CLK] getNet] getName]]
 }
 
-# Order a stripe of units up its western half and back down its eastern half, so that it starts and ends in the south
-proc serpentine {stripe} {
-  set by_x [lsort -integer -index 0 $stripe]
+# Order a group of units up its western half and back down its eastern half
+proc serpentine {group} {
+  set by_x [lsort -integer -index 0 $group]
   set half [expr {[llength $by_x] / 2}]
   concat [lsort -integer -index 1 [lrange $by_x 0 $half-1]] [lsort -integer -decreasing -index 1 [lrange $by_x $half end]]
 }
 
-# Cut the clk units into stripes of equal count from west to east, and give cfg_clk its own chain
-set clk_units [lsort -integer -index 0 [dict get $units clk]]
+# Order a clock's units branch by branch from west to east, each branch in groups of the tree's cluster size
+# The tree builder gives each clock gate's branch a tree of its own and puts nearby registers under one leaf buffer.
+# A chain step between leaves needs hold buffers in shift mode, so the chain should finish one group before the next.
+proc leaf_order {units} {
+  global clock_cluster_size
+  set branches [dict create]
+  foreach unit $units {
+    dict lappend branches [lindex $unit 3] $unit
+  }
+  set ranked [lmap {branch members} $branches { list [lindex [centre_of $members] 0] $branch }]
+  set order {}
+  foreach item [lsort -integer -index 0 $ranked] {
+    foreach group [split_by_place [dict get $branches [lindex $item 1]] $clock_cluster_size] {
+      lappend order {*}[serpentine $group]
+    }
+  }
+  return $order
+}
+
+# Cut the clk units into chains of equal count, and give cfg_clk its own chain
+set clk_units [leaf_order [dict get $units clk]]
 set clk_chains [expr {$scan_chains - 1}]
 set chains {}
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set first [expr {$chain * [llength $clk_units] / $clk_chains}]
   set last [expr {($chain + 1) * [llength $clk_units] / $clk_chains - 1}]
-  lappend chains [serpentine [lrange $clk_units $first $last]]
+  lappend chains [lrange $clk_units $first $last]
 }
 if {$cfg_scan_chain != $clk_chains} {
   error "the cfg_clk chain must be the last one"
 }
-lappend chains [serpentine [dict get $units cfg_clk]]
+lappend chains [leaf_order [dict get $units cfg_clk]]
 
 # Free the scan outputs from the constants that the RTL drives them with
 proc free_output {block port} {
