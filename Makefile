@@ -203,3 +203,29 @@ scan-sim: $(PLACED_NETLIST)
 fourstate: $(NETLIST)
 	SIMULATE=$(SIMULATE) SIM_THREADS=$(SIM_THREADS) SIM_SEED=$(SIM_SEED) \
 	tests/fourstate/run.sh $(NETLIST) $(FOURSTATE_DIR)
+
+# Tests that CI runs, and the whole sign-off
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_JOBS := 8
+
+.PHONY: test test-model test-function early test-flow-checks signoff
+
+test: test-model test-function place checks early test-flow-checks scan-sim fourstate
+	@echo "make test: all steps passed"
+
+test-model:
+	$(PYTHON) -m pytest -q model
+
+test-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+early: $(FLOW_DIR)/legalize.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
+
+test-flow-checks: $(FLOW_DIR)/legalize.def
+	$(PYTHON) tests/flow/test_flow_checks.py
+
+signoff: layout checks-routed scan-sim fourstate
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
