@@ -5,10 +5,6 @@ source [file join [file dirname [info script]] setup.tcl]
 check_memories $block
 set stage_start [clock milliseconds]
 
-# Put a buffer between every port that switches and its logic, and legalize the buffers
-buffer_ports
-detailed_placement
-
 # Estimate clock wires on the trunk layer, since the platform's one clock value is about M2's
 # Extraction rules, where the hooks give them, price every wire by its layer and take over again.
 set_wire_rc -clock -layer $clock_wire_layer

@@ -5,6 +5,9 @@ source [file join [file dirname [info script]] setup.tcl]
 check_memories $block
 check_constraints $block
 
+# Put a buffer beside the pin of every port that switches, once scan has taken its ports
+buffer_ports
+
 # Repair slew and load on the nets that cloning and scan added, and setup on the placed wires, then legalize
 estimate_parasitics -placement
 repair_design
