@@ -126,9 +126,11 @@ set memory_clock_window 30
 
 # Timing repair after the tree and on the global routes
 # After the tree the repair aims 30 ps past the target, which on one placement gave 14 ps more setup slack than 10 ps.
+# On the global routes it aims 80 ps past, since with 5 ps it found nothing to repair and left the classifier's adder
+# paths at +63 ps, and with 80 ps it took them to +101 ps for 43 um2 more cell area.
 set cts_setup_margin 30
 set cts_hold_margin 0
-set route_setup_margin 5
+set route_setup_margin 80
 set route_hold_margin 5
 set hold_buffer_percent 20
 

@@ -204,8 +204,9 @@ proc report_mac_stages {file_name} {
 }
 
 # Repair the multiply-accumulate stages to the flow's aim with every other cell held, then the rest with the stages held
-# The aims come off at once, since the sign-off constraints bound no stage. Without the holds, a repair that sees the
-# aims missed resizes the whole design for area and loses slack elsewhere. Registers stay held for their hold paths.
+# The aims come off at once, since the sign-off constraints bound no stage, and take no margin, so that a wide margin
+# for the rest does not press the stages further. Without the holds, a repair that sees the aims missed resizes the
+# whole design for area and loses slack elsewhere. Registers stay held for their hold paths.
 proc repair_mac_stages {margin} {
   global block mac_stages mac_stage_repair_aim
   set ends {}
@@ -232,7 +233,7 @@ proc repair_mac_stages {margin} {
   foreach {stage from to} $mac_stages {
     set_max_delay -ignore_clock_latency $mac_stage_repair_aim -from [registers_named $from] -to [registers_named $to]
   }
-  repair_timing -setup -setup_margin $margin
+  repair_timing -setup -setup_margin 0
   foreach {stage from to} $mac_stages {
     unset_path_exceptions -setup -from [registers_named $from] -to [registers_named $to]
   }
