@@ -110,6 +110,23 @@ if {$cfg_scan_chain != $clk_chains} {
 }
 lappend chains [leaf_order [dict get $units cfg_clk]]
 
+# Run each chain in the direction that puts its ends nearer its scan ports, since the wire from a far port is long
+proc port_distance {block port unit} {
+  lassign [[$block findBTerm $port] getFirstPinLocation] found x y
+  expr {abs([lindex $unit 0] - $x) + abs([lindex $unit 1] - $y)}
+}
+set index 0
+foreach chain $chains {
+  set forward [expr {[port_distance $block "scan_in\[$index\]" [lindex $chain 0]] +
+                     [port_distance $block "scan_out\[$index\]" [lindex $chain end]]}]
+  set backward [expr {[port_distance $block "scan_in\[$index\]" [lindex $chain end]] +
+                      [port_distance $block "scan_out\[$index\]" [lindex $chain 0]]}]
+  if {$backward < $forward} {
+    lset chains $index [lreverse $chain]
+  }
+  incr index
+}
+
 # Free the scan outputs from the constants that the RTL drives them with
 proc free_output {block port} {
   set bterm [$block findBTerm $port]
