@@ -206,9 +206,10 @@ proc report_mac_stages {file_name} {
 # Repair the multiply-accumulate stages to the flow's aim with every other cell held, then the rest with the stages held
 # The aims come off at once, since the sign-off constraints bound no stage, and take no margin, so that a wide margin
 # for the rest does not press the stages further. Without the holds, a repair that sees the aims missed resizes the
-# whole design for area and loses slack elsewhere. Registers stay held for their hold paths.
+# whole design for area and loses slack elsewhere. Registers stay held for their hold paths, and the nets of the cloned
+# registers too, since a rebuilt cone would otherwise join them and break their limit of loads.
 proc repair_mac_stages {margin} {
-  global block mac_stages mac_stage_repair_aim
+  global block mac_stages mac_stage_repair_aim clone_patterns
   set ends {}
   foreach {stage from to} $mac_stages {
     foreach register [registers_named $to] {
@@ -228,8 +229,10 @@ proc repair_mac_stages {margin} {
     }
   }
   set held [get_cells $held]
+  set register_nets [get_nets -of_objects [get_pins -of_objects [registers_named $clone_patterns] -filter "direction == output"]]
 
   set_dont_touch $held
+  set_dont_touch $register_nets
   foreach {stage from to} $mac_stages {
     set_max_delay -ignore_clock_latency $mac_stage_repair_aim -from [registers_named $from] -to [registers_named $to]
   }
@@ -237,6 +240,7 @@ proc repair_mac_stages {margin} {
   foreach {stage from to} $mac_stages {
     unset_path_exceptions -setup -from [registers_named $from] -to [registers_named $to]
   }
+  unset_dont_touch $register_nets
   unset_dont_touch $held
   puts "Stages: repaired to $mac_stage_repair_aim ps with [dict size $stage_cells] cells free"
 
