@@ -210,7 +210,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS := 8
 
-.PHONY: test test-model test-function early test-flow-checks signoff
+.PHONY: test test-model test-function early test-flow-checks test-flow-checks-routed signoff
 
 test: test-model test-function place checks early test-flow-checks scan-sim fourstate
 	@echo "make test: all steps passed"
@@ -225,7 +225,11 @@ early: $(FLOW_DIR)/legalize.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
 
 test-flow-checks: $(FLOW_DIR)/legalize.def
-	$(PYTHON) tests/flow/test_flow_checks.py
+	FLOW_DIR=$(FLOW_DIR) $(PYTHON) tests/flow/test_flow_checks.py
+
+# The same tests with those of the routed layout's rules, outside CI
+test-flow-checks-routed: $(FLOW_DIR)/legalize.def $(ROUTED_STAGES)
+	FLOW_DIR=$(FLOW_DIR) $(PYTHON) tests/flow/test_flow_checks.py --routed
 
 signoff: layout checks-routed scan-sim fourstate
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
