@@ -31,6 +31,17 @@ Runs
      - not run
      - not run
      - 8,204
+   * - r04
+     - ``7d64d42``
+     - final layout
+     - +91.8
+     - 0
+     - +6.0
+     - 1 track
+     - 0
+     - 9,930
 
 WNS, TNS and hold at placement are at SS with ideal clocks and estimated
-wires, before hold repair.
+wires, before hold repair. On the final layout they come from the extracted wires,
+with setup at SS and hold at FF, and overflow is that of the last global
+route.
