@@ -22,3 +22,5 @@ SIM_RUN = $(SIM) sim
 EQUIV := eqcheck
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null | head -1)
 EQUIV_RUN = $(EQUIV) --config
+EQUIV_CHECK = EQUIV=$(EQUIV) SYNTH=$(SYNTH) tclsh tools/equiv.tcl
+EQUIV_BUDGET := 1200
