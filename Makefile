@@ -225,9 +225,9 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS := 8
 
-.PHONY: test test-model test-function early test-flow-checks test-flow-checks-routed signoff
+.PHONY: test test-model test-function early test-flow-checks test-flow-checks-routed equiv-fault signoff
 
-test: test-model test-function place checks early test-flow-checks scan-sim fourstate
+test: test-model test-function place checks early test-flow-checks equiv equiv-fault scan-sim fourstate
 	@echo "make test: all steps passed"
 
 test-model:
@@ -239,6 +239,9 @@ test-function:
 early: $(FLOW_DIR)/legalize.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
 
+equiv-fault: $(EQUIV_NETLIST)
+	tests/flow/equiv_fault.sh
+
 test-flow-checks: $(FLOW_DIR)/legalize.def
 	FLOW_DIR=$(FLOW_DIR) $(PYTHON) tests/flow/test_flow_checks.py
 
@@ -246,5 +249,5 @@ test-flow-checks: $(FLOW_DIR)/legalize.def
 test-flow-checks-routed: $(FLOW_DIR)/legalize.def $(ROUTED_STAGES)
 	FLOW_DIR=$(FLOW_DIR) $(PYTHON) tests/flow/test_flow_checks.py --routed
 
-signoff: layout checks-routed scan-sim fourstate
+signoff: layout checks-routed test-flow-checks-routed equiv scan-sim fourstate
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
