@@ -83,6 +83,12 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "scan_mode holds the synchronized resets off, and the tester holds the reset pins inactive"
 
+# Registers that synthesis restructures: operand multiples recoded into other
+# registers, unread bits dropped, arrays of arrays renamed
+[[retimed]]
+registers = ["u_front_end.u_classifier.*", "u_front_end.u_tap_former.*", "u_mac_array.u_sequencer.*", "u_mac_array.g_column*"]
+reason = "make equiv proves the placed netlist equal to the RTL through the synthesized netlist, with eqcheck, and the equiv check proves the final netlist equal to the synthesized one; these units' registers do not pair one to one with the RTL's"
+
 # Scan is added after synthesis
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
