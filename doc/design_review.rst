@@ -59,8 +59,8 @@ testbench, named by their ``+test`` plusarg.
        A registered ``sol_ready`` either repeated a word or halved the drain
        rate, and words read during the memory latency had nowhere to wait.
      - High
-     - Ready and valid outputs are ANDed with the asynchronously asserted
-       reset. The band and core inputs have two-entry skid buffers.
+     - Ready and valid outputs are ANDed with the reset pins, so they fall
+       at once. The band and core inputs have two-entry skid buffers.
        ``sol_ready`` loads the output register directly, behind a buffer of at
        least three words.
      - Bench runs ``reset_clk``, ``reset_cfg`` and ``reset_both`` (resets in
