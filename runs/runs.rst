@@ -31,12 +31,30 @@ Runs
      - not run
      - not run
      - 8,204
+   * - r03
+     - ``7da12a5`` (RTL ``e8d5340``)
+     - whole sign-off
+     - +79.8
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 10,188
    * - r04
      - ``7d64d42``
      - final layout
      - +91.8
      - 0
      - +6.0
+     - 1 track
+     - 0
+     - 9,930
+   * - r05
+     - ``015984a`` (RTL ``816fd45``)
+     - whole sign-off
+     - +91.4
+     - 0
+     - +6.2
      - 1 track
      - 0
      - 9,930
