@@ -78,3 +78,17 @@ under ``[[retimed]]``, and on random cycles for 234 compare points.
 Not run or not judged: antenna rules (the kit has none), the memories'
 layout (black boxes), and timing on paths through the memories beyond their
 typical views, derated by 10%.
+
+r06: the same layout with every figure recorded
+-----------------------------------------------
+
+A third whole run, ``signoff run signoff/halyard_alf.toml -j 8 --record`` at
+commit ``a533251`` (``build/signoff/full3``, 22 minutes), wrote all 17 main
+figures to ``runs/signoff.csv`` and ended:
+
+.. code-block:: text
+
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS halyard_alf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of ``full2`` above.

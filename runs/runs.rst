@@ -58,6 +58,15 @@ Runs
      - 1 track
      - 0
      - 9,930
+   * - r06
+     - ``a533251`` (layout of ``015984a``)
+     - whole sign-off, SIGNOFF PASS
+     - +91.4
+     - 0
+     - +6.2
+     - 1 track
+     - 0
+     - 9,930
 
 WNS, TNS and hold at placement are at SS with ideal clocks and estimated
 wires, before hold repair. On the final layout they come from the extracted wires,
