@@ -26,11 +26,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the utilisation and aspect ratio
-# Heights step by two rows and widths by 0.432 um, so that sites and the M5 tracks meet.
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / 0.54) * 0.54}]
-set core_width [expr {round($aspect_ratio * $core_height / 0.432) * 0.432}]
+# The outline is fixed (settings); the utilisation it gives is reported
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \

@@ -38,8 +38,12 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*}
 set asynchronous_inputs {rst_n cfg_rst_n}
 
 # Floorplan
+# The outline is fixed at RTL freeze: 53% utilisation of the freeze
+# candidate's synthesized cell and memory area in a 1.2:1 core
 set utilisation 0.53
 set aspect_ratio 1.2
+set core_width 193.968
+set core_height 161.46
 set core_margin 2.16
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L

@@ -9,6 +9,9 @@ from layout_db import PHYSICAL, REPEATER, Def, Report, kit_lefs, netlist_cells, 
 
 TARGET_UTILISATION = 0.53
 TARGET_ASPECT = 1.2
+# Outline fixed at RTL freeze (specification, Floorplan)
+CORE_UM = (193.968, 161.46)
+DIE_UM = (198.288, 165.78)
 SCAN_CHAINS = 16
 TOP_SIGNAL_LAYER = 7
 SUPPLY_PIN_LAYERS = {"M8", "M9"}
@@ -43,6 +46,12 @@ def check_outline(report, layout, masters, netlist):
     width, height = right - left, top - bottom
     area = width * height
     aspect = width / height
+    report.check(abs(width - CORE_UM[0]) < 0.001 and abs(height - CORE_UM[1]) < 0.001,
+                 "core is the outline fixed at RTL freeze, 193.968 x 161.46 um", f"{width:.3f} x {height:.3f} um")
+    die_width = layout.die[2] - layout.die[0]
+    die_height = layout.die[3] - layout.die[1]
+    report.check(abs(die_width - DIE_UM[0]) < 0.001 and abs(die_height - DIE_UM[1]) < 0.001,
+                 "die is the outline fixed at RTL freeze, 198.288 x 165.78 um", f"{die_width:.3f} x {die_height:.3f} um")
     report.check(abs(aspect - TARGET_ASPECT) <= 0.01 * TARGET_ASPECT, "core is 1.2:1, wider east to west",
                  f"{width:.2f} x {height:.2f} um, {aspect:.3f}")
     macro_area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"]
@@ -52,7 +61,7 @@ def check_outline(report, layout, masters, netlist):
                           for master in netlist_cells(netlist).values()
                           if master in masters and not masters[master]["class"].startswith("BLOCK"))
         utilisation = (synthesized + macro_area) / area
-        report.check(abs(utilisation - TARGET_UTILISATION) <= 0.01, "outline holds the synthesized cells and memories at 53%",
+        report.check(abs(utilisation - TARGET_UTILISATION) <= 0.02, "fixed outline holds the synthesized cells and memories at 53% +-2 points",
                      f"{100 * utilisation:.1f}%")
     placed = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"] for c in layout.components.values()
                  if not re.match(r"^(FILLER|DECAP)", c["master"]))

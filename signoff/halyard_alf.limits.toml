@@ -69,3 +69,10 @@ output_ns = [0.0, 2.5]
 [[goal]]
 figure = "bench_band_msamples_per_s"
 min = 138.0
+
+# Outline fixed at RTL freeze: 53% utilization in a 1.2:1 core of
+# 193.968 x 161.46 um, die 198.288 x 165.78 um
+[[goal]]
+figure = "die_area_um2"
+min = 32872.0
+max = 32872.4

@@ -118,6 +118,10 @@ def main():
     turned.write_text(text.replace(match.group(0), match.group(1) + "FN ;"))
     expect("eastern accumulator memory mirrored", floorplan(turned), False,
            "FAIL: accumulator memories face each other")
+    wider = WORK / "wider_die.def"
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    wider.write_text(text.replace(die.group(0), f"DIEAREA ( {die.group(1)} {die.group(2)} ) ( {int(die.group(3)) + 432} {die.group(4)} )", 1))
+    expect("die made 0.432 um wider", floorplan(wider), False, "FAIL: die is the outline fixed at RTL freeze")
 
     # Each placement rule fails on its own damaged input
     print("Placement rules")
