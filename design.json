@@ -57,7 +57,9 @@
     "files": [
       "tb/halyard_alf_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

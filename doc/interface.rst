@@ -327,6 +327,104 @@ the geometry of the frame that the segment belongs to, when its blocks start. Wh
 geometry is loaded into the active set, ``FRAME_COUNT`` is incremented, and
 both ports resume.
 
+Starting the ports
+~~~~~~~~~~~~~~~~~~
+
+After ``rst_n`` both input ports are stopped: ``band_ready`` and
+``core_ready`` stay low until the host writes ``CONTROL.START``. The block
+knows nothing then of where either source stands in its stream, so a started
+port first seeks a frame boundary that it can prove, and the two ports then
+agree on a frame by its tag. The host's sequence after every ``rst_n`` is:
+
+#. Write 1 to ``ERRORS.RESET``, which ``rst_n`` sets.
+#. Write the geometry and ``CONTROL.APPLY``.
+#. Write ``CONTROL.START`` alone (the start write). At bring-up, when
+   neither source has sent a beat since ``rst_n``, set ``CONTROL.NO_SEEK``
+   in the same write.
+#. Read ``STATUS``. If ``STARTED`` is 0, a reset came after step 1: start
+   again at step 1.
+
+A start write is ignored while ``ERRORS.RESET`` is 1, and once the ports are
+started, so a start write that a reset catches, and that completes after the
+reset on a cleared register file, starts nothing. Each port then works in
+one of four states, which ``STATUS`` shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Ready
+     - What the port does
+   * - Stopped
+     - Low
+     - Takes nothing. Every port is stopped after ``rst_n``.
+   * - Seeking
+     - High
+     - Takes and discards beats up to and including the next frame end
+       marker, then waits without taking the beat after it.
+   * - Waiting
+     - Low
+     - Stands at the first beat of a frame, which its source offers and
+       holds, and reads that beat's ``FRAME_TAG`` without taking it.
+   * - Running
+     - As in "Data ports"
+     - Normal work, from the beat at which it began.
+
+The band port's frame end marker is the 256th beat of a segment whose first
+beat had ``FRAME_LAST`` set. While seeking it counts the beats of each
+segment from the segment's ``SEG_FIRST`` beat, a ``SEG_FIRST`` beat restarts
+the count, and the beats before the first ``SEG_FIRST`` beat are discarded
+uncounted. The core port's frame end marker is a beat with ``FRAME_LAST``
+set. A ``SEG_FIRST`` beat or a tag alone is never taken for the start of a
+frame, so a port always seeks through the frame that its source is sending,
+and through one more frame if its source stood exactly at a frame's first
+beat. Seeking sets no error bit, and discarded beats add nothing, set no
+``BUSY`` and are counted nowhere but in ``DROPPED``.
+
+When both ports are waiting and both sources offer a beat, the two tags
+decide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tags
+     - Outcome
+   * - Equal
+     - Both ports run, from the beats offered.
+   * - Band tag one behind the core tag (modulo 4)
+     - The band port seeks again, through one more frame. The core port waits.
+   * - Core tag one behind the band tag (modulo 4)
+     - The core port seeks again, through one more frame. The band port waits.
+   * - Two apart
+     - ``ERRORS.TAG_MISMATCH`` is set and both ports seek again.
+
+A seeking port stays ready, so that the two ports never wait on each other
+while either discards. A waiting port waits for the other port to reach a
+frame start, which can stall its source until the other source has sent the
+rest of its frame. The band beat that a waiting port reads is taken as a
+segment's first beat once the port runs; if it has no ``SEG_FIRST``, it is
+taken and discarded as in "Malformed beats".
+
+With ``NO_SEEK`` both ports run from the first beat that each source sends,
+and the tags are checked at the first drain as at every drain. ``DROPPED``
+counts the frames that the ports discarded since ``rst_n``: the larger of
+the number of frame end markers discarded by the band port and by the core
+port. A frame whose drain a reset cut short had both of its end markers
+taken before the reset, so it is lost but not counted there.
+
+After the first frame, the tags advance by one per drain in both streams,
+and a drain whose band and core tags differ sets ``TAG_MISMATCH`` as before.
+A ``cfg_rst_n`` alone neither stops nor restarts the ports.
+
+Solver port at a reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+``sol_valid`` falls as soon as ``rst_n`` falls, and a word offered then is
+withdrawn without a transfer, so a drain in progress ends without its
+``FRAME_LAST`` beat. The solver must count a frame only once its
+``FRAME_LAST`` beat is taken. A beat of class 0, word 0 that arrives before
+it voids the frame in progress, whose words the solver then discards.
+
 Register port
 -------------
 
@@ -344,7 +442,8 @@ Registers
 ~~~~~~~~~
 
 ``csr_addr`` is a register index. An index not listed reads 0 and ignores
-writes. Every register resets to 0 on ``rst_n``.
+writes. Every register resets to 0 on ``rst_n``, except ``ERRORS.RESET``,
+which is set.
 
 .. list-table::
    :header-rows: 1
@@ -360,19 +459,23 @@ writes. Every register resets to 0 on ``rst_n``.
    * - 0x01
      - ``CONTROL``
      - WO
-     - bit 0 ``APPLY``: load the pending geometry into the active set if the block is idle
+     - bit 0 ``APPLY``: load the pending geometry into the active set if the block is idle. bit 1 ``START``: start both input ports (the start write). bit 2 ``NO_SEEK``: with ``START``, the ports run from the first beat without seeking
    * - 0x02
      - ``STATUS``
      - RO
-     - bit 0 ``BUSY``, bit 1 ``DRAINING``, bit 2 ``CLEARING``, bit 3 ``BAND_DONE``, bit 4 ``CORE_DONE``
+     - bit 0 ``BUSY``, bit 1 ``DRAINING``, bit 2 ``CLEARING``, bit 3 ``BAND_DONE``, bit 4 ``CORE_DONE``, bit 5 ``STARTED``, bit 6 ``BAND_SEEKING``, bit 7 ``CORE_SEEKING``
    * - 0x03
      - ``ERRORS``
      - RW1C
-     - bit 0 ``BAND_FRAMING``, bit 1 ``BAND_SEAM``, bit 2 ``CORE_INDEX``, bit 3 ``TAG_MISMATCH``
+     - bit 0 ``BAND_FRAMING``, bit 1 ``BAND_SEAM``, bit 2 ``CORE_INDEX``, bit 3 ``TAG_MISMATCH``, bit 4 ``RESET``
    * - 0x04
      - ``FRAME_COUNT``
      - RO
      - Frames drained since reset, modulo 2^32
+   * - 0x05
+     - ``DROPPED``
+     - RO
+     - bits 15:0: frames discarded by the ports since reset, modulo 2^16
    * - 0x08
      - ``PICTURE``
      - RW
@@ -388,17 +491,25 @@ writes. Every register resets to 0 on ``rst_n``.
 
 ``BUSY`` is set from the first band or core beat of a frame until its drain
 ends, and while clearing. ``BAND_DONE`` and ``CORE_DONE`` show that the
-frame's end marker has been taken on that port. ``ERRORS`` bits are set by the
-cases in "Malformed beats", stay set, and are cleared by writing 1. A write
-that clears a bit in the same cycle as a new error leaves it set.
+frame's end marker has been taken on that port. ``STARTED`` is set by a start
+write that was acted on. ``BAND_SEEKING`` and ``CORE_SEEKING`` are set while
+that port is seeking or waiting (see "Starting the ports"). ``ERRORS`` bits
+0 to 3 are set by the cases in "Malformed beats" and by the tag rule of
+"Starting the ports", ``RESET`` by ``rst_n``. They stay set and are cleared by
+writing 1. A write that clears a bit in the same cycle as a new error leaves
+it set.
+
+A write with ``START`` set is a start write and does nothing else: its
+``APPLY`` is ignored. It is acted on only if ``ERRORS.RESET`` is 0 and the
+ports are stopped, both judged in the ``clk`` cycle of the write.
 
 ``PICTURE``, ``CTU`` and ``SEAM0`` to ``SEAM5`` are the pending geometry, and
 a read returns the pending value. The block works from an active copy, which
 is loaded from the pending set when a drain ends, and when ``APPLY`` is
 written while ``BUSY`` is 0. A write of ``APPLY`` while ``BUSY`` is 1 is
 ignored. So the host writes the next frame's geometry at any time during a
-frame, and every block of a frame uses one complete set. Before the first
-frame after ``rst_n`` the host writes the geometry and then ``APPLY``.
+frame, and every block of a frame uses one complete set. Before the start
+write after ``rst_n`` the host writes the geometry and then ``APPLY``.
 
 A seam position must be a multiple of 4, at least 16, and at most the picture
 dimension across the seam less 16. Enabled seams of one orientation must lie
@@ -449,7 +560,7 @@ least 10 ns, two ``cfg_clk`` periods, with both clocks running.
      - What follows its release
    * - ``rst_n``
      - Every register of the ``clk`` domain, the register file included, and both halves of the register bridge. The input buffer halves are marked empty, and any frame in progress is lost.
-     - Three ``clk`` cycles of synchronizer, then 250 cycles in which both accumulator memories are cleared (``STATUS.CLEARING``). ``band_ready`` and ``core_ready`` rise at the 254th rising edge of ``clk`` after ``rst_n`` rises, counting the first edge at which the synchronizer samples it high (``rst_n`` rising at least 0.1 ns away from a ``clk`` edge), so the first beat can be taken at the 255th. ``csr_ack`` can rise from then on.
+     - Three ``clk`` cycles of synchronizer, then 250 cycles in which both accumulator memories are cleared (``STATUS.CLEARING``). The clearing ends at the 254th rising edge of ``clk`` after ``rst_n`` rises, counting the first edge at which the synchronizer samples it high (``rst_n`` rising at least 0.1 ns away from a ``clk`` edge), and ``csr_ack`` can rise from then on. The input ports are stopped until the start write (see "Starting the ports"). ``band_ready`` and ``core_ready`` rise at the second rising edge of ``clk`` after the edge at which the start write is performed in the ``clk`` domain, so before ``csr_ack`` rises for it, and a waiting port lowers its ready again.
    * - ``cfg_rst_n``
      - Both halves of the register bridge. The registers and the datapath are not touched.
      - Two cycles of synchronizer in each domain. An access in flight is dropped: a write that had reached the ``clk`` domain takes effect, and one that had not does not.
@@ -457,10 +568,12 @@ least 10 ns, two ``cfg_clk`` periods, with both clocks running.
      - The union of the two.
      - As for ``rst_n``.
 
-A reset of ``clk`` alone loses the frame in progress. The seam router and
-the cores must start again at the first beat of a frame, with the frame tag
-continuing from the interrupted frame's. Where they don't, the next drain
-sets ``TAG_MISMATCH``. A ``cfg_rst_n`` alone never changes the statistics.
+A reset of ``clk`` alone loses the frame in progress, and the ports find
+the next whole frame that both streams send, as "Starting the ports"
+describes. The seam router and the cores can simply go on sending in order,
+or start again at a frame's first beat. Every frame that is drained after
+the resynchronization pairs band segments and core sums of one frame. A
+``cfg_rst_n`` alone never changes the statistics.
 
 In ``scan_mode`` the synchronized resets are held off, and ``rst_n`` and
 ``cfg_rst_n`` reach only the handshake outputs and the synchronizers' first

@@ -295,8 +295,9 @@ Multiply array
 ~~~~~~~~~~~~~~
 
 ``PHASES = ceil(90 / COLUMNS)``. Product ``k`` is formed by column
-``k mod COLUMNS`` in phase ``k / COLUMNS``. With 18 columns a sample takes
-five cycles and a block 80. The sequencer holds the thirteen operand
+``k mod COLUMNS`` in phase ``k / COLUMNS``. The block is built with 12
+columns, the count whose first synthesis came nearest 50,000 placed cells, so
+a sample takes eight cycles and a block 128. The sequencer holds the thirteen operand
 registers (``E[0]`` to ``E[11]`` and ``T``), the phase register and the stall
 register, which reach every column. A column has three register stages:
 
@@ -349,11 +350,12 @@ the solver port's output register.
 Throughput
 ----------
 
-At 18 columns a segment's 60 blocks take 4,800 cycles, 4.04 us, while the
+At 12 columns a segment's 60 blocks take 7,680 cycles, 6.47 us, while the
 seam router delivers 1,280 new band samples, counting each band row once.
-That is 317 Msample/s of band samples, against the 138 Msample/s of an 8K120
-frame's seam bands, and 237.6 Msample/s through the array. The workload run
-of the testbench prints the accepted rate as ``FIGURE band_msamples_per_s``.
+That is about 198 Msample/s of band samples, against the 138 Msample/s of an
+8K120 frame's seam bands, and 148.5 Msample/s through the array. The workload
+run of the testbench prints the accepted rate as
+``FIGURE band_msamples_per_s``.
 
 Clocks, resets and modes
 ------------------------

@@ -1518,6 +1518,9 @@ module halyard_alf_tb;
     close_run();
   endtask
 
+  // Reset runs
+  `include "runs_reset.svh"
+
   // Main sequence
   initial begin : main
     rst_n = 1'b1;
@@ -1706,7 +1709,13 @@ module halyard_alf_tb;
         "reset_cfg": run_reset_cfg();
         "reset_both": run_reset_both();
         "registers": run_registers();
-        default: fail($sformatf("unknown test %s", test_name));
+        default: begin
+          bit known;
+          run_reset_test(test_name, known);
+          if (!known) begin
+            fail($sformatf("unknown test %s", test_name));
+          end
+        end
       endcase
     end
     finish_run("");
