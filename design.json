@@ -16,6 +16,7 @@
     "rtl/alf_csr_bridge_clk.sv",
     "rtl/alf_flush.sv",
     "rtl/alf_frame_control.sv",
+    "rtl/alf_port_start.sv",
     "rtl/alf_front_end.sv",
     "rtl/alf_input_buffer.sv",
     "rtl/alf_mac_array.sv",

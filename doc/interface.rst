@@ -378,7 +378,10 @@ uncounted. The core port's frame end marker is a beat with ``FRAME_LAST``
 set. A ``SEG_FIRST`` beat or a tag alone is never taken for the start of a
 frame, so a port always seeks through the frame that its source is sending,
 and through one more frame if its source stood exactly at a frame's first
-beat. Seeking sets no error bit, and discarded beats add nothing, set no
+beat. The band port recognizes a frame end only in a segment whose
+``SEG_FIRST`` beat it took while seeking, so if its source was part-way
+through a frame's last segment, the port seeks through the following frame
+too. Seeking sets no error bit, and discarded beats add nothing, set no
 ``BUSY`` and are counted nowhere but in ``DROPPED``.
 
 When both ports are waiting and both sources offer a beat, the two tags
@@ -407,10 +410,11 @@ taken and discarded as in "Malformed beats".
 
 With ``NO_SEEK`` both ports run from the first beat that each source sends,
 and the tags are checked at the first drain as at every drain. ``DROPPED``
-counts the frames that the ports discarded since ``rst_n``: the larger of
-the number of frame end markers discarded by the band port and by the core
-port. A frame whose drain a reset cut short had both of its end markers
-taken before the reset, so it is lost but not counted there.
+gives the larger of two counts since ``rst_n``: the frame end markers that
+the band port recognized while seeking, and those that the core port
+recognized while seeking. The frame in progress at the reset is lost too,
+and is counted only where a port recognized its end marker after the reset.
+A frame whose drain a reset cut short is never counted.
 
 After the first frame, the tags advance by one per drain in both streams,
 and a drain whose band and core tags differ sets ``TAG_MISMATCH`` as before.
@@ -560,7 +564,7 @@ least 10 ns, two ``cfg_clk`` periods, with both clocks running.
      - What follows its release
    * - ``rst_n``
      - Every register of the ``clk`` domain, the register file included, and both halves of the register bridge. The input buffer halves are marked empty, and any frame in progress is lost.
-     - Three ``clk`` cycles of synchronizer, then 250 cycles in which both accumulator memories are cleared (``STATUS.CLEARING``). The clearing ends at the 254th rising edge of ``clk`` after ``rst_n`` rises, counting the first edge at which the synchronizer samples it high (``rst_n`` rising at least 0.1 ns away from a ``clk`` edge), and ``csr_ack`` can rise from then on. The input ports are stopped until the start write (see "Starting the ports"). ``band_ready`` and ``core_ready`` rise at the second rising edge of ``clk`` after the edge at which the start write is performed in the ``clk`` domain, so before ``csr_ack`` rises for it, and a waiting port lowers its ready again.
+     - Three ``clk`` cycles of synchronizer, then 250 cycles in which both accumulator memories are cleared (``STATUS.CLEARING``). The clearing ends at the 254th rising edge of ``clk`` after ``rst_n`` rises, counting the first edge at which the synchronizer samples it high (``rst_n`` rising at least 0.1 ns away from a ``clk`` edge), and ``csr_ack`` can rise from then on. The input ports are stopped until the start write (see "Starting the ports"). ``band_ready`` and ``core_ready`` rise at the first rising edge of ``clk`` after the edge at which the start write is performed in the ``clk`` domain, so before ``csr_ack`` rises for it, and a waiting port lowers its ready again.
    * - ``cfg_rst_n``
      - Both halves of the register bridge. The registers and the datapath are not touched.
      - Two cycles of synchronizer in each domain. An access in flight is dropped: a write that had reached the ``clk`` domain takes effect, and one that had not does not.

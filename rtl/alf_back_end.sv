@@ -23,7 +23,12 @@ module alf_back_end (
   output logic         core_done,
   output logic         core_beat_taken,
   output logic         err_core_index,
-  output logic         err_tag_mismatch
+  output logic         err_tag_mismatch,
+  input  logic         core_seek,
+  input  logic         core_run,
+  output logic         core_frame_end,
+  output logic         core_offer_valid,
+  output logic [1:0]   core_offer_tag
 );
 
   logic         request_valid;
@@ -54,6 +59,8 @@ module alf_back_end (
     .core_ready      (core_ready),
     .core_data       (core_data),
     .clearing        (clearing),
+    .port_seek       (core_seek),
+    .port_run        (core_run),
     .drain_done      (drain_done),
     .request_valid   (request_valid),
     .request_taken   (request_taken),
@@ -65,7 +72,10 @@ module alf_back_end (
     .last_tag        (core_last_tag),
     .core_done       (core_done),
     .core_beat_taken (core_beat_taken),
-    .err_core_index  (err_core_index)
+    .err_core_index  (err_core_index),
+    .seek_frame_end  (core_frame_end),
+    .offer_valid     (core_offer_valid),
+    .offer_tag       (core_offer_tag)
   );
 
   alf_accumulator u_accumulator (

@@ -7,6 +7,7 @@ module alf_band_input (
   output logic         band_ready,
   input  logic [127:0] band_data,
   input  logic         port_enable,
+  input  logic         port_seek,
   input  logic         frame_resume,
   output logic         write_enable,
   output logic         write_half,
@@ -24,7 +25,10 @@ module alf_band_input (
   output logic         band_beat_taken,
   output logic         band_occupied,
   output logic         band_last_taken,
-  output logic         err_band_framing
+  output logic         err_band_framing,
+  output logic         seek_frame_end,
+  output logic         offer_valid,
+  output logic [1:0]   offer_tag
 );
 
   // Port registers
@@ -32,6 +36,7 @@ module alf_band_input (
   logic         port_ready;
   logic [127:0] port_data;
   logic         port_taken;
+  logic         run_taken;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -48,6 +53,7 @@ module alf_band_input (
   end
 
   assign port_taken = port_valid & port_ready;
+  assign run_taken = port_taken & ~port_seek;
 
   // Skid buffer
   logic [1:0]   skid_count;
@@ -59,11 +65,11 @@ module alf_band_input (
   logic         push;
   logic         pop;
 
-  assign head_valid = (skid_count != 2'd0) | port_taken;
+  assign head_valid = (skid_count != 2'd0) | run_taken;
   assign head_data = (skid_count != 2'd0) ? skid_data[0] : port_data;
   assign consume = head_valid & head_accept;
   assign pop = consume & (skid_count != 2'd0);
-  assign push = port_taken & ~(consume & (skid_count == 2'd0));
+  assign push = run_taken & ~(consume & (skid_count == 2'd0));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -90,15 +96,62 @@ module alf_band_input (
   logic [2:0] pending_beats;
   logic       ready_q;
 
-  assign pending_beats = {1'b0, skid_count} + {2'b00, port_taken} - {2'b00, consume} + {2'b00, ready_q};
+  assign pending_beats = {1'b0, skid_count} + {2'b00, run_taken} - {2'b00, consume} + {2'b00, ready_q};
+
+  // Seek the end of a frame, discarding beats
+  // Segments are counted from the port register, a cycle behind the pins, so
+  // ready falls whenever the beat that the next edge may take could be the
+  // frame's last, and no beat of the next frame is taken.
+  logic       seek_active;
+  logic [8:0] seek_count;
+  logic       seek_last;
+  logic       seek_counted;
+  logic [8:0] seek_count_next;
+  logic       seek_last_next;
+  logic       seek_segment_end;
+  logic       seek_now_active;
+  logic [8:0] seek_now_count;
+  logic       seek_now_last;
+  logic       seek_ready;
+
+  assign seek_counted = port_data[120] | seek_active;
+  assign seek_count_next = port_data[120] ? 9'd1 : seek_count + 9'd1;
+  assign seek_last_next = port_data[120] ? port_data[125] : seek_last;
+  assign seek_segment_end = port_taken & port_seek & seek_counted & (seek_count_next == 9'd256);
+  assign seek_frame_end = seek_segment_end & seek_last_next;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      seek_active <= 1'b0;
+      seek_count <= 9'd0;
+      seek_last <= 1'b0;
+    end else if (~port_seek) begin
+      seek_active <= 1'b0;
+    end else if (port_taken & seek_counted) begin
+      seek_active <= ~seek_segment_end;
+      seek_count <= seek_count_next;
+      seek_last <= seek_last_next;
+    end
+  end
+
+  assign seek_now_active = (port_taken & seek_counted) ? ~seek_segment_end : seek_active;
+  assign seek_now_count = (port_taken & seek_counted) ? seek_count_next : seek_count;
+  assign seek_now_last = (port_taken & seek_counted) ? seek_last_next : seek_last;
+  assign seek_ready = ~seek_frame_end & (~(seek_now_active & seek_now_last) | ((9'd256 - seek_now_count) > {8'd0, ready_q}));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ready_q <= 1'b0;
+    end else if (port_seek) begin
+      ready_q <= seek_ready;
     end else begin
       ready_q <= port_enable & (pending_beats <= 3'd1);
     end
   end
+
+  // Beat offered at a frame start, read without taking it
+  assign offer_valid = port_valid & ~port_ready;
+  assign offer_tag = port_data[127:126];
 
   assign band_ready = ready_q;
 
@@ -281,8 +334,8 @@ module alf_band_input (
   // Status
   // The half that is held for the frame end belongs to the finished frame,
   // so it does not count as occupied.
-  assign band_beat_taken = port_taken;
+  assign band_beat_taken = run_taken;
   assign band_occupied = in_segment | complete_q | half_full[~read_half] | (half_full[read_half] & ~segment_hold)
-                       | (skid_count != 2'd0) | port_taken;
+                       | (skid_count != 2'd0) | run_taken;
 
 endmodule

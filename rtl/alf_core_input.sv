@@ -7,6 +7,8 @@ module alf_core_input (
   output logic        core_ready,
   input  logic [63:0] core_data,
   input  logic        clearing,
+  input  logic        port_seek,
+  input  logic        port_run,
   input  logic        drain_done,
   output logic        request_valid,
   input  logic        request_taken,
@@ -18,7 +20,10 @@ module alf_core_input (
   output logic [1:0]  last_tag,
   output logic        core_done,
   output logic        core_beat_taken,
-  output logic        err_core_index
+  output logic        err_core_index,
+  output logic        seek_frame_end,
+  output logic        offer_valid,
+  output logic [1:0]  offer_tag
 );
 
   logic        unused_reserved;
@@ -63,7 +68,7 @@ module alf_core_input (
     if (reset) begin
       port_valid <= 1'b0;
     end else begin
-      port_valid <= core_valid & core_ready;
+      port_valid <= core_valid & core_ready & ~port_seek;
     end
   end
 
@@ -103,22 +108,30 @@ module alf_core_input (
   end
 
   // Hold the port from the FRAME_LAST beat until the drain ends
-  assign frame_last_accepted = core_valid & core_ready & core_data[60];
+  assign frame_last_accepted = core_valid & core_ready & core_data[60] & ~port_seek;
   assign held_next = frame_last_accepted | (held & ~drain_done);
+
+  // While seeking, discard beats through the next FRAME_LAST beat and stop before the one after it
+  assign seek_frame_end = core_valid & core_ready & core_data[60] & port_seek;
 
   // Keep room for the beat in the port register and one more behind it,
   // because the ready seen by the source is one cycle old
-  assign ready_next = ~clearing & ~held_next & ((buffer_count_next == 2'd0) | ((buffer_count_next == 2'd1) & ~core_ready));
+  assign ready_next = port_seek ? ~seek_frame_end
+                    : port_run & ~clearing & ~held_next & ((buffer_count_next == 2'd0) | ((buffer_count_next == 2'd1) & ~core_ready));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       held <= 1'b0;
       core_ready <= 1'b0;
+      offer_valid <= 1'b0;
     end else begin
       held <= held_next;
       core_ready <= ready_next;
+      offer_valid <= core_valid & ~core_ready;
     end
   end
+
+  assign offer_tag = port_data[62:61];
 
   assign core_done = held;
 

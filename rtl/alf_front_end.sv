@@ -13,6 +13,7 @@ module alf_front_end #(
   output logic         band_ready,
   input  logic [127:0] band_data,
   input  logic         port_enable,
+  input  logic         port_seek,
   input  logic [12:0]  pic_width,
   input  logic [12:0]  pic_height,
   input  logic [1:0]   ctu_size,
@@ -35,7 +36,10 @@ module alf_front_end #(
   output logic         band_occupied,
   output logic         band_last_taken,
   output logic         err_band_framing,
-  output logic         err_band_seam
+  output logic         err_band_seam,
+  output logic         band_frame_end,
+  output logic         band_offer_valid,
+  output logic [1:0]   band_offer_tag
 );
 
   // Buffer writes
@@ -92,6 +96,7 @@ module alf_front_end #(
     .band_ready          (band_ready),
     .band_data           (band_data),
     .port_enable         (port_enable),
+    .port_seek           (port_seek),
     .frame_resume        (frame_resume),
     .write_enable        (write_enable),
     .write_half          (write_half),
@@ -109,7 +114,10 @@ module alf_front_end #(
     .band_beat_taken     (band_beat_taken),
     .band_occupied       (band_occupied),
     .band_last_taken     (band_last_taken),
-    .err_band_framing    (err_band_framing)
+    .err_band_framing    (err_band_framing),
+    .seek_frame_end      (band_frame_end),
+    .offer_valid         (band_offer_valid),
+    .offer_tag           (band_offer_tag)
   );
 
   alf_input_buffer u_input_buffer (

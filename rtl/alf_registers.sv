@@ -20,6 +20,12 @@ module alf_registers (
   input  logic        err_band_seam,
   input  logic        err_core_index,
   input  logic        err_tag_mismatch,
+  input  logic        started,
+  input  logic        band_seeking,
+  input  logic        core_seeking,
+  input  logic [15:0] dropped,
+  output logic        start,
+  output logic        no_seek,
   output logic [12:0] pic_width,
   output logic [12:0] pic_height,
   output logic [1:0]  ctu_size,
@@ -35,6 +41,7 @@ module alf_registers (
   localparam logic [7:0] AddrStatus     = 8'h02;
   localparam logic [7:0] AddrErrors     = 8'h03;
   localparam logic [7:0] AddrFrameCount = 8'h04;
+  localparam logic [7:0] AddrDropped    = 8'h05;
   localparam logic [7:0] AddrPicture    = 8'h08;
   localparam logic [7:0] AddrCtu        = 8'h09;
   localparam logic [7:0] AddrSeamFirst  = 8'h10;
@@ -47,19 +54,19 @@ module alf_registers (
   logic [5:0]  pending_enable;
   logic        frame_active_q;
   logic        busy;
-  logic [3:0]  errors_q;
+  logic [4:0]  errors_q;
   logic [31:0] frame_count_q;
   logic        write_access;
   logic        apply_request;
   logic        load_active;
-  logic [3:0]  error_set;
-  logic [3:0]  error_clear;
+  logic [4:0]  error_set;
+  logic [4:0]  error_clear;
   logic        busy_next;
 
   assign write_access = access & write;
 
   // Load the active geometry at a drain end, or on APPLY while idle
-  assign apply_request = write_access & (address == AddrControl) & write_data[0];
+  assign apply_request = write_access & (address == AddrControl) & write_data[0] & ~write_data[1];
   assign load_active = drain_done | (apply_request & ~busy & ~band_beat_taken & ~core_beat_taken);
 
   // Pending geometry
@@ -130,13 +137,17 @@ module alf_registers (
 
   assign busy = frame_active_q | clearing | draining;
 
-  // Sticky errors, cleared by writing 1
-  assign error_set = {err_tag_mismatch, err_core_index, err_band_seam, err_band_framing};
-  assign error_clear = (write_access & (address == AddrErrors)) ? write_data[3:0] : 4'b0000;
+  // Start the input ports, unless a reset has come since RESET was cleared
+  assign start = write_access & (address == AddrControl) & write_data[1] & ~errors_q[4] & ~started;
+  assign no_seek = write_data[2];
+
+  // Sticky errors, cleared by writing 1; RESET is set by the reset itself
+  assign error_set = {1'b0, err_tag_mismatch, err_core_index, err_band_seam, err_band_framing};
+  assign error_clear = (write_access & (address == AddrErrors)) ? write_data[4:0] : 5'b00000;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      errors_q <= '0;
+      errors_q <= 5'b10000;
     end else begin
       errors_q <= (errors_q & ~error_clear) | error_set;
     end
@@ -156,9 +167,10 @@ module alf_registers (
     read_data = '0;
     case (address)
       AddrId: read_data = IdValue;
-      AddrStatus: read_data = {27'd0, core_done, band_last_taken, clearing, draining, busy};
-      AddrErrors: read_data = {28'd0, errors_q};
+      AddrStatus: read_data = {24'd0, core_seeking, band_seeking, started, core_done, band_last_taken, clearing, draining, busy};
+      AddrErrors: read_data = {27'd0, errors_q};
       AddrFrameCount: read_data = frame_count_q;
+      AddrDropped: read_data = {16'd0, dropped};
       AddrPicture: read_data = {3'd0, pending_height, 3'd0, pending_width};
       AddrCtu: read_data = {30'd0, pending_ctu};
       default: begin

@@ -82,6 +82,24 @@ module halyard_alf #(
   logic         err_band_seam;
   logic         err_core_index;
   logic         err_tag_mismatch;
+  logic         err_drain_tag_mismatch;
+  logic         err_start_tag_mismatch;
+  logic         band_seek;
+  logic         band_run;
+  logic         core_seek;
+  logic         core_run;
+  logic         band_frame_end;
+  logic         band_offer_valid;
+  logic [1:0]   band_offer_tag;
+  logic         core_frame_end;
+  logic         core_offer_valid;
+  logic [1:0]   core_offer_tag;
+  logic         port_start;
+  logic         port_no_seek;
+  logic         ports_started;
+  logic         band_seeking;
+  logic         core_seeking;
+  logic [15:0]  frames_dropped;
 
   logic         request_level;
   logic         acknowledge_level;
@@ -133,7 +151,8 @@ module halyard_alf #(
     .band_valid       (band_valid),
     .band_ready       (band_ready_q),
     .band_data        (band_data),
-    .port_enable      (~clearing),
+    .port_enable      (band_run & ~clearing),
+    .port_seek        (band_seek),
     .pic_width        (pic_width),
     .pic_height       (pic_height),
     .ctu_size         (ctu_size),
@@ -156,7 +175,10 @@ module halyard_alf #(
     .band_occupied    (band_occupied),
     .band_last_taken  (band_last_taken),
     .err_band_framing (err_band_framing),
-    .err_band_seam    (err_band_seam)
+    .err_band_seam    (err_band_seam),
+    .band_frame_end   (band_frame_end),
+    .band_offer_valid (band_offer_valid),
+    .band_offer_tag   (band_offer_tag)
   );
 
   // Multiply array
@@ -211,8 +233,38 @@ module halyard_alf #(
     .core_done        (core_done),
     .core_beat_taken  (core_beat_taken),
     .err_core_index   (err_core_index),
-    .err_tag_mismatch (err_tag_mismatch)
+    .err_tag_mismatch (err_drain_tag_mismatch),
+    .core_seek        (core_seek),
+    .core_run         (core_run),
+    .core_frame_end   (core_frame_end),
+    .core_offer_valid (core_offer_valid),
+    .core_offer_tag   (core_offer_tag)
   );
+
+  // Input port start and resynchronization
+  alf_port_start u_port_start (
+    .clk              (clk),
+    .reset            (reset),
+    .start            (port_start),
+    .no_seek          (port_no_seek),
+    .band_frame_end   (band_frame_end),
+    .band_offer_valid (band_offer_valid),
+    .band_offer_tag   (band_offer_tag),
+    .core_frame_end   (core_frame_end),
+    .core_offer_valid (core_offer_valid),
+    .core_offer_tag   (core_offer_tag),
+    .band_seek        (band_seek),
+    .band_run         (band_run),
+    .core_seek        (core_seek),
+    .core_run         (core_run),
+    .started          (ports_started),
+    .band_seeking     (band_seeking),
+    .core_seeking     (core_seeking),
+    .err_tag_mismatch (err_start_tag_mismatch),
+    .dropped          (frames_dropped)
+  );
+
+  assign err_tag_mismatch = err_drain_tag_mismatch | err_start_tag_mismatch;
 
   // Registers
   alf_registers u_registers (
@@ -235,6 +287,12 @@ module halyard_alf #(
     .err_band_seam    (err_band_seam),
     .err_core_index   (err_core_index),
     .err_tag_mismatch (err_tag_mismatch),
+    .started          (ports_started),
+    .band_seeking     (band_seeking),
+    .core_seeking     (core_seeking),
+    .dropped          (frames_dropped),
+    .start            (port_start),
+    .no_seek          (port_no_seek),
     .pic_width        (pic_width),
     .pic_height       (pic_height),
     .ctu_size         (ctu_size),
