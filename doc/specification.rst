@@ -261,6 +261,9 @@ Units
    * - Frame control
      - ``alf_frame_control``
      - End-of-frame markers, port holds, drain start and end
+   * - Port start
+     - ``alf_port_start``
+     - State of each input port after ``rst_n``, tag comparison, frames dropped
    * - Register file
      - ``alf_registers``
      - Registers, pending and active geometry
@@ -278,6 +281,23 @@ The four ``fakeram_256x64`` memories hold the reconstructed and the original
 samples of each half. Beat ``n`` is written at address ``n``, 60 of 64 bits
 used. A half is full after its 256th beat and free once the window former has
 read its last block. The band port is ready while a half is free or filling.
+
+Port start
+~~~~~~~~~~
+
+Each input port is stopped, seeking, waiting or running, as the interface
+description's section "Starting the ports" defines. The port logic itself
+stays in the band and core inputs, and ``alf_port_start`` holds the two
+states, compares the tags and counts the frames dropped. The core port
+recognizes its ``FRAME_LAST`` beat at the pins, as it already does for the
+port hold, and drops ``core_ready`` for the next edge. The band port counts a
+segment's beats from its port register, a cycle behind the pins, so while it
+seeks its ready is low whenever the beat that the next edge could take may be
+the frame's last. Near the end of a frame's last segment it then takes at
+most one beat every two cycles, and never a beat of the next frame. A
+waiting port reads the tag from the beat held in its port register, which
+the source must keep offering until it is taken. Discarded beats never
+enter the skid buffers, so they set no ``BUSY`` and no error bit.
 
 Window former
 ~~~~~~~~~~~~~
