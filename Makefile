@@ -44,7 +44,7 @@ $(NETLIST): $(SYNTH_DIR)/synth.sha256
 	@grep -h "^cells\|^registers\|^area\|^worst slack" $(SYNTH_DIR)/results.rpt
 
 # Layout stages, each from the one before
-STAGES := floorplan scan_swap pdn place clone scan_stitch legalize cts route finish
+STAGES := floorplan scan_swap pdn place clone scan_stitch legalize cts route finish eco
 FLOW_COMMON := flow/setup.tcl $(SETTINGS) $(SDC) $(PNR_HOOKS)
 
 $(FLOW_DIR)/floorplan.sha256: $(NETLIST) FORCE
@@ -77,6 +77,9 @@ $(FLOW_DIR)/route.sha256: $(FLOW_DIR)/cts.def FORCE
 $(FLOW_DIR)/finish.sha256: $(FLOW_DIR)/route.def FORCE
 	$(call stamp,flow/finish.tcl $(FLOW_COMMON) $<,$(PNR_VERSION))
 
+$(FLOW_DIR)/eco.sha256: $(FLOW_DIR)/finish.def FORCE
+	$(call stamp,flow/eco.tcl $(FLOW_COMMON) $< $(FLOW_DIR)/finish.spef,$(PNR_VERSION))
+
 $(FLOW_DIR)/floorplan.def: STAGE_INPUT :=
 $(FLOW_DIR)/scan_swap.def: STAGE_INPUT := $(FLOW_DIR)/floorplan.odb
 $(FLOW_DIR)/pdn.def: STAGE_INPUT := $(FLOW_DIR)/scan_swap.odb
@@ -87,7 +90,8 @@ $(FLOW_DIR)/legalize.def: STAGE_INPUT := $(FLOW_DIR)/scan_stitch.odb
 $(FLOW_DIR)/cts.def: STAGE_INPUT := $(FLOW_DIR)/legalize.odb
 
 $(FLOW_DIR)/route.def: STAGE_INPUT := $(FLOW_DIR)/cts.odb
-$(FLOW_DIR)/final.def: STAGE_INPUT := $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/finish.def: STAGE_INPUT := $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/final.def: STAGE_INPUT := $(FLOW_DIR)/finish.odb
 
 # Run one stage's script, keep its log, print its progress lines and time it
 define layout_stage
@@ -96,7 +100,7 @@ define layout_stage
 	@start=$$(date +%s); \
 	FLOW_TOP=$(TOP) FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) FLOW_INPUT=$(STAGE_INPUT) FLOW_SDC=$(SDC) \
 	FLOW_HOOKS=$(PNR_HOOKS) $(PNR_RUN) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log \
-	| grep -E "^(Stage|Floorplan|Memor|Scan|Cloning|Constraints|Supplies|Global placement|Slack|Routing|Antennas|Final|Error|\[ERROR)" \
+	| grep -E "^(Stage|Floorplan|Memor|Scan|Cloning|Constraints|Supplies|Global placement|Slack|Routing|Antennas|Finish|ECO|Final|Error|\[ERROR)" \
 	|| { echo "Layout stage $(1) failed, see $(FLOW_DIR)/logs/$(1).log"; exit 1; }; \
 	seconds=$$(( $$(date +%s) - start )); \
 	echo "$(1) $$seconds" >> $(FLOW_DIR)/reports/stage_seconds.rpt; \
@@ -106,9 +110,9 @@ endef
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.sha256
 	$(call layout_stage,$*)
 
-# The finishing stage writes the final database, DEF, netlist and SPEF
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/finish.sha256
-	$(call layout_stage,finish)
+# The ECO stage writes the final database, DEF, netlist and SPEF
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/eco.sha256
+	$(call layout_stage,eco)
 
 # Report the multiply-accumulate stages from the final database and its extracted wires
 ROUTED_STAGES := $(FLOW_DIR)/reports/mac_stages_routed.rpt

@@ -9,18 +9,16 @@ set stage_start [clock milliseconds]
 # Fill every gap in the rows, keeping the taps, and join the fillers' supply pins
 filler_placement $fill_cells
 global_connect
-check_placement -verbose -report_file_name $report_dir/final_placement.rpt
+check_placement -verbose -report_file_name $report_dir/finish_placement.rpt
 check_supplies $block
 
 # Check the routing once more
-set antennas [check_antennas -report_file $report_dir/final_antennas.rpt]
-set violations [count_route_violations $report_dir/final_drc.rpt]
-puts "Routing: $violations violations and $antennas antenna faults in the final layout"
+set antennas [check_antennas -report_file $report_dir/finish_antennas.rpt]
+set violations [count_route_violations $report_dir/finish_drc.rpt]
+puts "Routing: $violations violations and $antennas antenna faults in the finished layout"
 
 # Write the database and DEF before extraction, which drops the router's patches
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-puts "Stage final written to $build_dir/final.odb and .def"
+write_stage finish
 
 # Write the netlist without the cells that have no logic
 set physical_masters {}
@@ -34,13 +32,13 @@ foreach library [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical_masters $build_dir/final.v
+write_verilog -remove_cells $physical_masters $build_dir/finish.v
 
 # Extract the routed wires and report timing at both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+write_spef $build_dir/finish.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/final.spef
+  read_spef -corner $corner $build_dir/finish.spef
 }
 set figures {}
 foreach corner {slow fast} {
@@ -61,19 +59,19 @@ foreach inst [$block getInsts] {
   }
 }
 lappend figures "cells $cells" [format "cell area um2 %.1f" $cell_area] "router violations $violations" "antenna faults $antennas"
-set report [open $report_dir/final.rpt w]
+set report [open $report_dir/finish.rpt w]
 puts $report [join $figures \n]
 close $report
 foreach line $figures {
-  puts "Final: $line"
+  puts "Finish: $line"
 }
 report_design_area
 
 # Report the clocks and the worst paths
-report_clock_latency -scenes slow -digits 1 > $report_dir/final_latency_slow.rpt
-report_clock_latency -scenes fast -digits 1 > $report_dir/final_latency_fast.rpt
-report_clock_skew -scenes slow -digits 1 > $report_dir/final_skew.rpt
-report_clock_skew -hold -scenes fast -digits 1 >> $report_dir/final_skew.rpt
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $report_dir/final_paths.rpt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $report_dir/final_hold_paths.rpt
-puts [format "Final: stage took %.0f s" [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
+report_clock_latency -scenes slow -digits 1 > $report_dir/finish_latency_slow.rpt
+report_clock_latency -scenes fast -digits 1 > $report_dir/finish_latency_fast.rpt
+report_clock_skew -scenes slow -digits 1 > $report_dir/finish_skew.rpt
+report_clock_skew -hold -scenes fast -digits 1 >> $report_dir/finish_skew.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout capacitance slew} -digits 1 > $report_dir/finish_paths.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $report_dir/finish_hold_paths.rpt
+puts [format "Finish: stage took %.0f s" [expr {([clock milliseconds] - $stage_start) / 1000.0}]]

@@ -147,6 +147,15 @@ set fill_cells [concat {*}[lmap vt $vt_tags { list FILLER_ASAP7_75t_$vt FILLERxp
 set physical_cells {TAPCELL* FILLER* DECAP*}
 set picture_width 800
 
+# Timing ECO on the finished layout
+# The ECO keeps 7 ps of hold slack at the fast corner, because hold inside a block reads up to 6 ps worse in the
+# flat timing of a top, and the flow's final hold has read up to 0.3 ps above sign-off's. The repair aims 0.2 ps
+# further, since the new buffers' own wires are routed after it: aimed at 7 ps, a layout read 6.996 ps once routed.
+# Setup keeps no margin beyond the clock's uncertainty.
+set eco_setup_margin 0
+set eco_hold_margin 7
+set eco_hold_repair_margin 7.2
+
 # GDS merge, with the platform's layer map
 set gds_technology $platform_dir/KLayout/asap7.lyt
 set cell_gds [lmap vt $vt_tags { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
