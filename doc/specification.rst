@@ -397,12 +397,18 @@ The bridge carries a request level from ``cfg_clk`` to ``clk`` and an
 acknowledge level back, each through a two-stage synchronizer. The address,
 write flag and data are held stable by the request and sampled only after
 the synchronized level rises, and the read data is held while the
-acknowledge is high. ``rst_n`` resets the ``clk`` domain through its
-synchronizer. ``rst_n`` and ``cfg_rst_n`` together reset both halves of the
-bridge, each through a synchronizer of its own domain. A reset synchronizer
-has two stages with an asynchronous clear and a third plain register, so the
-logic behind it sees a reset that changes only on a clock edge, while the
-handshake outputs are ANDed with the reset pins themselves and fall at once.
+acknowledge is high. Both crossings are bounded to one ``clk`` period in the
+constraints, and their hold checks are cut, because the two clocks are
+asynchronous.
+
+``rst_n`` resets the ``clk`` domain through its synchronizer. ``rst_n`` and
+``cfg_rst_n`` together reset both halves of the bridge, each through a
+synchronizer of its own domain. A reset synchronizer has two stages with an
+asynchronous clear and a third plain register, so the logic behind it sees a
+reset that changes only on a clock edge, while the handshake outputs are
+ANDed with the reset pins themselves and fall at once. The minimum reset
+lengths, and what each reset clears, are given in the interface description,
+section "Resets".
 
 .. list-table::
    :header-rows: 1
@@ -421,9 +427,9 @@ Capture is timed as ``func``. Scan insertion builds 16 chains, none of which
 crosses between the two clock domains or ends on the first stage of a
 synchronizer. ASAP7 has no scan flip-flop with an asynchronous reset, so the
 datapath uses synchronous resets and only the first two stages of each reset
-synchronizer have asynchronous ones. ``scan_mode`` holds the synchronized resets off, so that the chains alone set
-every register in test. The
-clock gates' test enable is ``scan_en``.
+synchronizer have asynchronous ones. ``scan_mode`` holds the synchronized
+resets off, so that the chains alone set every register in test. The clock
+gates' test enable is ``scan_en``.
 
 Memories
 --------
@@ -448,26 +454,377 @@ Memories
      - Even and odd words, 240 of 256 bits used
 
 Both are single-port with one cycle of read latency and their pins on the
-left edge on M4. They have only a typical timing view, which is derated by
-10%. The project's simulation models write the new word, where the kit's
-model ORs it into the old one.
+left edge on M4. Their LEF views obstruct M1 to M4 only, so signals cross
+them on M5 to M7. They have only a typical timing view, which is derated by
+10%, so every figure on a path through them is an estimate. The project's
+simulation models write the new word, where the kit's model ORs it into the
+old one. For the IR drop analysis each ``fakeram_256x64`` is taken to draw
+3 mW and each ``fakeram7_256x256`` 8 mW.
 
 Floorplan
 ---------
 
-The two accumulator memories face each other in the east half, the eastern
-one in R0 with its pins to the west and the western one mirrored (MY) with
-its pins to the east, and the two lanes sit in the channel between them. A
-strip along the east edge holds the solver output registers and pins. The
-flush registers and the lanes' word selects sit west of the western memory,
-so that only the selected 135 bits a lane cross it, on M5 to M7.
+Measured positions, widths and pin places of the current layout are in the
+page "Physical figures", which is generated from each layout and its
+sign-off run and names that run in every table. This section gives the plan
+and its reasons.
 
-The input buffer memories sit in the north as two facing pairs, one pair per
-half, with the write and read registers in each pair's channel. The band pins
-lie on the north edge between the pairs, with their input registers below.
-The window former and classifier sit south of the input buffer, and the
-multiply array fills the centre, with the operand registers in its middle.
-The core sums pins are on the west edge, and the register port, clocks,
-resets and scan pins on the south edge, with the register bridge in the
-south-west. Signal routing uses M1 to M7, and the power grid has its top
-straps on M8 and M9, which are also the block's supply pins.
+Outline
+~~~~~~~
+
+The outline was fixed at RTL freeze from the synthesis of the freeze
+candidate (run r02, 12 columns), at 53% utilisation in a 1.2:1 core that is
+wider east to west. Heights step by two rows (0.54 um), so that the core
+starts and ends on a VSS rail. Widths step by 0.432 um, a whole number of
+both the 0.054 um site and the 0.048 um M4 and M5 track pitch, so that sites
+and tracks meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - Synthesized cell area, memories aside (run r02)
+     - 8,204 um2
+   * - Memory area, 4 x 16.72 x 42.0 + 2 x 33.25 x 84.0
+     - 8,395 um2
+   * - Core area at 53%, (8,204 + 8,395) / 0.53
+     - 31,319 um2
+   * - Core height, the square root of 31,319 / 1.2 = 161.55 um, in whole row pairs
+     - 161.46 um (299 pairs)
+   * - Core width, 1.2 x 161.46 = 193.75 um, to the nearest whole 0.432 um step (448.5, rounded up)
+     - 193.968 um (449 steps)
+   * - Core
+     - 193.968 x 161.46 um, 31,318.1 um2, 53.0%, 1.201:1
+   * - Die, with a 2.16 um margin on every side
+     - 198.288 x 165.78 um, 32,872.2 um2
+
+The 2.16 um margin between the die edge, where the pins lie, and the rows is
+a whole number of both steps. Later netlists are placed in the same outline,
+and the floorplan stage reports the utilisation that each synthesis gives in
+it. Timing repair, hold buffers and the clock tree add cells, so the routed
+utilisation is higher (table "Outline and utilisation").
+
+Memories and channels
+~~~~~~~~~~~~~~~~~~~~~
+
+The two accumulator memories are 84 um tall and cannot stand one above the
+other, so they face each other at the south edge of the east half. The
+eastern one is placed in R0 with its pins to the west, and the western one
+mirrored (MY) with its pins to the east. The two lanes sit in the channel
+between them, next to both pin edges. A strip along the east edge holds the
+solver output registers and pins. The flush registers and the lanes' word selects sit west
+of the western memory, so that only the selected 135 bits a lane cross it,
+on M5 to M7.
+
+The input buffer memories sit along the north edge as two facing pairs, one
+pair per buffer half, the western memory of each pair mirrored (MY) and the
+eastern one in R0, so that both face the pair's channel, where the write and
+read registers sit. The band pins lie on the north edge between the pairs,
+with their input registers below. The window former and classifier sit south
+of the input buffer, and the multiply array fills the centre, with the
+operand registers in its middle, so that the broadcast runs both ways.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width (um)
+     - Reason
+   * - Accumulator channel
+     - 16.0
+     - Holds both lanes' read, add and write registers between the two pin edges
+   * - Solver strip
+     - 13.0
+     - Holds the three-word buffer and output register of the solver port beside its pins
+   * - Input buffer channel, each pair
+     - 10.0
+     - Holds the pair's write and read registers between its two pin edges
+   * - Band pin gap, between the pairs
+     - 40.0
+     - Holds the 130 band pins and, below them, their input registers
+   * - Halo round each memory
+     - 2.0
+     - Placement blockage, which leaves room for the pin access and the supply connections of the memory
+
+The floorplan places the memories exactly, puts their x origins on the
+0.432 um step and the input buffer's y origin on the 0.048 um M4 grid, so
+that their M4 pins meet the tracks. Rounding to these steps makes the
+measured widths differ from the table above by up to 0.43 um (table "Channel
+widths").
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Region
+     - Layer
+   * - North
+     - ``band_*``
+     - Between the two input buffer pairs
+     - M5
+   * - West
+     - ``core_*``
+     - Whole edge
+     - M4
+   * - East
+     - ``sol_*``
+     - Whole edge
+     - M4
+   * - South
+     - ``csr_*``, ``cfg_clk``, ``cfg_rst_n``
+     - West 40% of the edge, below the register bridge
+     - M5
+   * - South
+     - ``clk``, ``rst_n``
+     - Middle fifth of the edge
+     - M5
+   * - South
+     - ``scan_*``
+     - East 40% of the edge
+     - M5
+
+The pin placer orders the pins inside each region to shorten their wires, so
+the bits of a bus do not follow their index along the edge. The table
+"Signal pins by edge" gives each port's span and order, and the LEF view
+gives every pin's place. Signals are routed on M1 to M7, and the power grid
+has its top straps on M8 and M9, which are also the block's supply pins.
+
+Power grid
+----------
+
+Every row has VDD and VSS rails on M1 and M2. Straps on M5 to M9 carry the
+supply down from the M8 and M9 pin straps, with VDD and VSS alternating on
+each layer, so that straps of the two nets lie half a pitch apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per net (um)
+     - Share of the layer
+   * - M1, M2
+     - Rails along the rows
+     - 0.018
+     - 0.54
+     - Every row
+   * - M5
+     - Vertical
+     - 0.12
+     - 5.4
+     - 4.4%
+   * - M6
+     - Horizontal
+     - 0.288
+     - 5.4
+     - 10.7%
+   * - M7
+     - Vertical
+     - 0.544
+     - 10.8
+     - 10.1%
+   * - M8
+     - Horizontal
+     - 1.6
+     - 21.6
+     - 14.8%
+   * - M9
+     - Vertical
+     - 1.6
+     - 21.6
+     - 14.8%
+
+The share of a layer is twice the width over the pitch, for both nets. The
+rails join the M5 straps directly, so M3 and M4 stay free for signals. The
+vias from M6 to M7 and from M8 to M9 use a wider cut pitch (0.078 and
+0.114 um) than the grid generator's default arrays, as the kit's rules ask.
+The memories' M4 supply pins are joined to the M5 straps that cross them,
+inside their halo.
+
+The static IR drop limit is 3% of the 0.7 V supply, 21 mV, on each rail. The
+sign-off check takes the power of the workload run at the typical corner,
+with the memories at the power given in "Memories", and ideal supplies at
+every M9 pin strap. Since the memories' power is assumed, the drop is an
+estimate. The table "Static IR drop" gives the worst drop of each net, its
+place and its share of the limit (1.74% on VDD in run r03, 58% of the
+limit), and the two tile tables give a coarse map. In run r03 the worst VDD
+drop lies on the north edge beside the input buffer memories. No picture of the map is
+drawn. The sign-off IR check writes the voltage at every supply pin of every
+cell to ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` in its run folder,
+and the tile tables are taken from those.
+
+Clock tree
+----------
+
+Each clock has one tree from its pin on the south edge. The clock gates are
+the kit's ICG cells, and each gate's branch gets a tree of its own, balanced
+against the free registers of its clock. The memories' clock pins are taken
+off the tree and given their own buffers, clocked early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Choice
+     - Setting
+     - Reason
+   * - Root buffer
+     - ``BUFx24_ASAP7_75t_SL``
+     - The largest buffer, at the root, which the whole tree loads
+   * - Tree buffers
+     - ``BUFx12_ASAP7_75t_SL``, ``BUFx12f_ASAP7_75t_SL``, ``BUFx16f_ASAP7_75t_SL``
+     - SLVT buffers shorten the insertion delay, and with it the skew that the 5% derates add, which halved the hold buffers on the scan paths and ports at the fast corner
+   * - Sink clusters
+     - At most 30 sinks within 60 um under one leaf buffer
+     - The scan stitch groups registers by the same count, so that chain neighbours share a leaf
+   * - Skew bound
+     - 10 ps, given to the tree builder
+     - The builder otherwise spends skew on timing
+   * - Wire estimate while building
+     - M5
+     - The platform's single clock wire value is about M2's, far from the trunk layers
+   * - Routing layers
+     - M4 to M7 in global routing
+     - The detailed router reaches M2 and M3 near the sinks
+   * - Non-default rule
+     - Double spacing on the upper half of the non-leaf levels
+     - Lowers coupling on the long trunk nets
+   * - Memory clock
+     - One ``BUFx6f_ASAP7_75t_SL`` beside each memory's clock pin, fed from the nearest tree net that switches 70 to 100 ps before the registers' mean arrival
+     - See below
+
+The memories need 50 ps of hold time on every input and have setup time to
+spare there, so an early clock saves hold buffers on their inputs and gives
+their read data more time. The buffer keeps the wire to a far tree net off
+the memory's 25 fF clock pin. Net of the buffer's own delay, each memory is
+clocked about 45 ps ahead of the registers (table "Memory clock advance").
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Enable
+     - Registers behind it
+   * - ``u_select_gate``, per column
+     - 12
+     - Phase-valid, held by the stall, on in reset
+     - Partial-product registers
+   * - ``u_multiply_gate``, per column
+     - 12
+     - Phase-valid delayed to the multiply stage, held by the stall, on in reset
+     - Carry-save registers
+   * - ``u_accumulate_gate``, per column
+     - 12
+     - Phase-valid delayed to the accumulate stage, held by the stall, on in reset
+     - The ring of partial sums
+   * - ``u_operand_gate``, sequencer
+     - 1
+     - A new sample taken
+     - Operand registers
+   * - ``u_end_gate``, sequencer
+     - 1
+     - A block's end leaving the array
+     - The finished block's class, skip and tags
+   * - ``u_flush_gate``, flush
+     - 1
+     - The copy of the rings, or reset
+     - Flush registers
+
+Every gate's test enable is ``scan_en``. The table "Clock gate branches"
+gives each branch's registers and its mean arrival against the free
+registers, and the tables "Insertion delay on the routed layout" and "Mean
+clock arrival and port register skew" give the insertion delay and skew at
+each corner. The sign-off command limits the clock pin slew to 60 ps at the
+typical corner and the skew of the port registers to 5% of the period
+(42.1 ps for ``clk``).
+
+Scan chains
+-----------
+
+Every flip-flop is swapped for its scan twin after the floorplan, except the
+asynchronous first two stages of the three reset synchronizers, which have
+none. After the first global placement the scan flip-flops are stitched into
+16 chains by place. Chains 0 to 14 hold the ``clk`` flip-flops in 15 parts
+of equal count, and chain 15 holds the ``cfg_clk`` flip-flops alone, so no
+chain crosses between the clocks. The two stages of each data synchronizer
+stay next to each other in their chain, so no chain ends on a first stage.
+
+Since run r04 the order follows the clock tree. Each clock branch (the free
+clock or one clock gate's output) is taken from west to east, in groups of
+the tree's cluster size, and each group runs up its western half and down
+its eastern half. A step between two leaves needs hold buffers in shift
+mode, and a step inside one leaf needs none. Each chain then runs in the
+direction that puts its ends nearer its scan ports. The scan enable gets a
+buffer tree of its own, with at most 24 loads on a leaf buffer and 12 on a
+branch.
+
+The scan flip-flops have only an inverted output, so every stage inverts the
+shifted data. The table "Scan chains" gives each chain's clock, length, ends
+and units for its run. The scan shift simulation shifts through every chain
+of the placed netlist.
+
+Port budgets
+------------
+
+The budgets are the time that each port leaves outside the block, counted
+from the clock edge as it arrives on average at the block's own registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Outside the block, ``func``
+     - Inside the block
+   * - ``band_*``
+     - North
+     - ``clk``
+     - 547 ps
+     - 295 ps, 35% of the period
+   * - ``core_*``
+     - West
+     - ``clk``
+     - 340 ps
+     - 502 ps
+   * - ``sol_*``
+     - East
+     - ``clk``
+     - 380 ps
+     - 462 ps
+   * - ``csr_*``
+     - South
+     - ``cfg_clk``
+     - 2.5 ns
+     - 2.5 ns
+   * - ``scan_*``
+     - South
+     - ``clk``, and ``cfg_clk`` for chain 15
+     - A quarter period, since they carry nothing
+     - The rest
+
+In ``shift`` mode every port has 2.5 ns of the 10 ns period outside the
+block, because the tester drives them all at 100 MHz. The inside share loses
+the 25 ps setup uncertainty as well. Every input is taken into a register at
+its port, except ``sol_ready``, which loads the solver output register
+directly, and every output comes from a register, the handshake outputs
+through an AND with a reset pin.
+
+The constraints set each port's maximum input or output delay to its budget
+and the minimum to 0, so hold is checked with no delay outside. The delays
+count from the mean arrival. Before the clock tree they refer to the ideal
+clock, and once the tree is built the constraints are read again and refer
+to the register whose clock arrives nearest the mean, at every corner. The
+limits file holds the same budgets by port prefix and mode, and the sign-off
+command checks that the constraints give them, times setup and hold at every
+corner and mode with them, and limits the skew of the port registers. The
+tables "Port delays as signed off", "Register that the port delays count
+from" and "Worst output port slack" give what the sign-off run applied and
+found. ``rst_n`` and ``cfg_rst_n`` have no budget, and their delay to the
+synchronizers and handshake outputs is bounded to 5 ns.

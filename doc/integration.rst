@@ -1,0 +1,322 @@
+Halyard-ALF integration guide
+=============================
+
+Halyard-ALF is one flat ASAP7 macro, ``halyard_alf``, of 198.288 x 165.78 um.
+It takes seam bands on its north edge and the cores' sums on its west edge,
+and drains merged statistics to the solver on its east edge. The register
+port, clocks, resets and scan pins are on its south edge. It runs on ``clk``
+at 842 ps and on a register clock ``cfg_clk`` at 5 ns, asynchronous to each
+other, from one supply pair, VDD and VSS. This guide tells you how to place,
+power, clock and constrain the block, and how to bring it up and test it.
+What is seen at the ports and registers is defined in the interface
+description, and the figures measured on the layout are in the page
+"Physical figures", which names the run that each comes from.
+
+Views
+-----
+
+``make handoff`` builds the views from the final layout in ``build/flow``
+and writes them to ``build/handoff``. ``make handoff-views`` copies the
+abstract and the two timing models into ``views/``, and ``make
+handoff-check`` checks their contents and compares the models' port timing
+with that of the flat layout in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Use
+   * - Layout
+     - ``halyard_alf.gds``
+     - The block's layout with the kit's cells merged in. The memories are black boxes, to be replaced by their own layouts.
+   * - Abstract
+     - ``halyard_alf.lef``
+     - Outline, pins, supply pins and the obstructions of M1 to M7, for placement and routing of your design
+   * - Timing models
+     - ``halyard_alf_SS.lib``, ``halyard_alf_FF.lib``
+     - The block's port timing at the slow and the fast corner in ``func`` mode, with the die area and the leakage at that corner
+   * - Routed netlist
+     - ``halyard_alf.v``
+     - Gate-level netlist of the final layout, without fill and tap cells
+   * - Parasitics
+     - ``halyard_alf_SS.spef``, ``halyard_alf_FF.spef``
+     - Extracted wires of the final layout, with the kit's via resistance, for flat timing of your design with the netlist
+   * - Constraints
+     - ``constraints/halyard_alf_integration.sdc``
+     - The block's clocks, port budgets and exceptions, stated against its pins
+
+The corners are SS (0.63 V, 100 C) and FF (0.77 V, 0 C), both with 5%
+on-chip variation. ASAP7 has one set of extraction rules, so the FF file is a
+copy of the SS file.
+
+Placing the block
+-----------------
+
+The block was designed and signed off in R0, and the edges below are those
+of R0. The band port is on the north edge, the core sums port on the west,
+the solver port on the east, and the register port, clocks, resets and scan
+pins on the south. The pins lie on the die edge, on M5 on the north and
+south edges and on M4 on the west and east edges. Their order along an edge
+follows placement, not the bit index, so take their places from the LEF. The
+table "Signal pins by edge" gives each port's span.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget outside the block, ``func``
+   * - North
+     - ``band_valid``, ``band_data``
+     - in
+     - 1, 128
+     - ``clk``
+     - 547 ps
+   * - North
+     - ``band_ready``
+     - out
+     - 1
+     - ``clk``
+     - 547 ps
+   * - West
+     - ``core_valid``, ``core_data``
+     - in
+     - 1, 64
+     - ``clk``
+     - 340 ps
+   * - West
+     - ``core_ready``
+     - out
+     - 1
+     - ``clk``
+     - 340 ps
+   * - East
+     - ``sol_valid``, ``sol_data``
+     - out
+     - 1, 256
+     - ``clk``
+     - 380 ps
+   * - East
+     - ``sol_ready``
+     - in
+     - 1
+     - ``clk``
+     - 380 ps
+   * - South
+     - ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``
+     - in
+     - 1, 1, 8, 32
+     - ``cfg_clk``
+     - 2.5 ns
+   * - South
+     - ``csr_ack``, ``csr_rdata``
+     - out
+     - 1, 32
+     - ``cfg_clk``
+     - 2.5 ns
+   * - South
+     - ``clk``, ``cfg_clk``
+     - in
+     - 1, 1
+     - (clocks)
+     - Clock pins
+   * - South
+     - ``rst_n``, ``cfg_rst_n``
+     - in
+     - 1, 1
+     - async
+     - 5 ns bound inside the block
+   * - South
+     - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - static
+     - Held constant in each mode
+   * - South
+     - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - ``clk``, ``cfg_clk`` for bit 15
+     - 210.5 ps, a quarter of the ``clk`` period (2.5 ns in ``shift``)
+
+The block routes its signals on M1 to M7 over its whole area and carries its
+supply straps on M8 and M9. Keep your cells out of its outline. The abstract
+obstructs M1 to M7 over the whole die and holds nothing on M8 and M9 but the
+supply straps, which are pins. Your router can cross the block on M8 and M9
+between the straps, but such wires lie over the block's M7 signal wires,
+whose timing was signed off without them. Its outline includes a 2.16 um margin without cells
+between the die edge and the rows. Leave your own routing room along each
+edge for the wires to the pins, above all along the north edge, where the
+130 band pins lie between the two input buffer pairs, and along the east
+edge, which carries 258 solver pins.
+
+Supplies
+--------
+
+The supply pins are the block's top straps, each 1.6 um wide at 21.6 um
+pitch per net, with VDD and VSS alternating: nine vertical M9 straps per net,
+and seven (VDD) or eight (VSS) horizontal M8 straps (table "Supply pins").
+Connect your grid to every M9 strap of both nets. The block's IR drop check
+assumes an ideal supply at each of its M9 straps.
+
+The block's own static IR drop, from those straps to its cells, is limited
+to 3% of 0.7 V (21 mV) on each rail. The drop of your grid up to the straps
+adds to it, so your grid must keep its own drop within your chip's budget
+less the block's 3%. The block used 58% of its limit on VDD in run r03, and
+the table "Static IR drop" gives the worst drop and its share for the current
+run. The memories' power in that analysis is assumed (3 mW for each
+``fakeram_256x64`` and 8 mW for each ``fakeram7_256x256``), so the drop is
+an estimate, and you should check it again with the memories' own power.
+
+Clocks
+------
+
+``clk`` and ``cfg_clk`` each drive one buffered tree inside the block. The
+clock reaches the block's registers a set time after the clock pin: the
+table "Mean clock arrival and port register skew" gives the mean arrival at
+each corner (for ``clk`` 207.0 ps at SS, 160.1 ps at TT and 135.5 ps at FF in
+run r03), and the table "Insertion delay on the routed layout" the earliest
+and latest sinks. Balance your clock tree so that the block's clock pin is
+reached this much earlier than your registers that exchange data with the
+block. The memories inside are clocked about 45 ps ahead of the block's
+registers, which is part of the block's design and needs nothing from you.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the time that a port leaves outside the block, counted from
+the clock edge as it arrives at the block's registers. For an input it is
+the latest time after that edge at which the data may arrive at the pin, and
+for an output the time that the data may take from the pin to your register.
+The minimum delay outside is 0, so the block's inputs may change at the clock
+edge as it reaches the block's registers, and its outputs change no earlier
+than that edge. Every input is taken into a register at its port except
+``sol_ready``, which loads the solver output register directly, and every
+output comes from a register, the handshake outputs through an AND with a
+reset pin.
+
+``constraints/halyard_alf_integration.sdc`` states the same budgets against
+the block's pins, with the block's register arrival added, for timing the
+block's models in your design. It also holds the block's exceptions: the
+paths between ``clk`` and ``cfg_clk`` are bounded to 842 ps with their hold
+checks cut, since both crossings go through two-stage synchronizers, and the
+reset pins are bounded to 5 ns with their hold checks cut.
+
+Timing models and their limits
+------------------------------
+
+The Liberty models are written from the routed layout with its extracted
+wires and the integration constraints, one corner at a time. Their delay
+arcs carry no on-chip variation derate and take yours (5% in the integration
+constraints), while their setup, hold and recovery checks already hold the
+block's 5% derates. Early delays stand in the timing groups that carry an
+``sdf_cond``, beside the late ones, so read both. For flat timing, read the
+routed netlist with its SPEF instead, and the integration constraints derate
+the memories by 10% as the block's sign-off did. Note these limits:
+
+* The memories have only a typical timing view, derated by 10% for both
+  corners, so every figure on a path through a memory is an estimate. This
+  covers the input buffer reads, the accumulator read-modify-write and the
+  drain to the solver port.
+* One set of extraction rules serves every corner.
+* The hold slack inside the block is thin at FF (table "Worst slack"), and
+  flat timing in your design can read a few ps worse than the block's own.
+
+Resets
+------
+
+Each reset acts on the handshake outputs as soon as its pin falls, and on the
+logic through a synchronizer in each domain that it reaches. The interface
+description, section "Resets", defines them in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it alone does
+   * - ``rst_n``
+     - 10 ns, with both clocks running
+     - Clears the ``clk`` domain, the register file and the bridge, loses any frame in progress, clears the accumulator memories for 250 cycles, and stops both input ports until the next start write
+   * - ``cfg_rst_n``
+     - 10 ns, with both clocks running
+     - Clears the register bridge alone. An access in flight is dropped, and the statistics are not touched.
+
+At power-up, assert both resets together, hold them for at least 10 ns with
+both clocks running, and release them. Register accesses wait until the
+accumulator memories are cleared.
+
+Bring-up and recovery
+---------------------
+
+After every ``rst_n`` the input ports are stopped, and your host starts them.
+The sequence is given in the interface description, section "Starting the
+ports": clear ``ERRORS.RESET``, write the geometry and ``CONTROL.APPLY``,
+then write ``CONTROL.START`` alone and check ``STATUS.STARTED``. At
+bring-up, when neither source has sent a beat since the reset, set
+``CONTROL.NO_SEEK`` in the start write.
+
+After a reset of ``clk`` alone, in traffic, run the same sequence without
+``NO_SEEK``. The frame in progress is lost, and each port then seeks a frame
+boundary that it can prove, and the two ports agree on a frame by its tag.
+The seam router and the cores can go on sending in order. The solver must
+count a frame only once its ``FRAME_LAST`` beat is taken (interface
+description, section "Solver port at a reset"). After a ``cfg_rst_n`` alone,
+repeat the register access that it caught, since a write in flight may or
+may not have taken effect. The ports and the statistics go on undisturbed.
+
+Scan and test
+-------------
+
+The block has full scan in 16 chains and two modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 842 ps, ``cfg_clk`` 5 ns
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk`` and ``cfg_clk`` at 10 ns (100 MHz)
+
+Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``cfg_clk``, and each
+runs from ``scan_in[N]`` to ``scan_out[N]``. The table "Scan chains" gives
+each chain's length. The scan flip-flops have only an inverted output, so
+the data at ``scan_out[N]`` is inverted once for every flip-flop of the
+chain. ``scan_mode`` holds the synchronized resets off, so the chains alone
+set every register, and the clock gates' test enable is ``scan_en``. Hold
+``rst_n`` and ``cfg_rst_n`` high in test. The two asynchronous stages of
+each of the three reset synchronizers are not on any chain. Capture is timed
+as ``func``.
+
+A scan shift simulation of the placed netlist shifts through every chain.
+No test patterns are delivered, and fault coverage has not been measured.
+
+Known limits
+------------
+
+* The block is signed off only for the layout and run that the project
+  overview names in its section "Status". Take the views from that layout.
+* Figures on paths through the memories, the power and the IR drop rest on
+  the memories' typical views and assumed power, and are estimates.
+* A reset of ``clk`` alone loses the frame in progress. The ports find the
+  next whole frame of both streams again, as "Bring-up and recovery"
+  describes.
+* The kit has no antenna rules, and its design rule deck is the flow's own.
+  The layout breaks some of the kit's rules as every stock block does, and
+  LVS traces the metal to the cells' pins without extracting devices.
+* The memories have no layout in the kit and stand in the GDS as black boxes.
+* The equivalence check of the placed netlist has been shown to find a fault
+  only at the reset gate. Changes deep in the datapath ended without an
+  answer.
