@@ -229,13 +229,22 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS := 8
 
-.PHONY: test test-model test-function early test-flow-checks test-flow-checks-routed equiv-fault signoff
+.PHONY: test test-model test-docs figures test-function early test-flow-checks test-flow-checks-routed equiv-fault signoff
 
-test: test-model test-function place checks early test-flow-checks equiv equiv-fault scan-sim fourstate
+test: test-model test-docs test-function place checks early test-flow-checks equiv equiv-fault scan-sim fourstate
 	@echo "make test: all steps passed"
 
 test-model:
 	$(PYTHON) -m pytest -q model
+
+test-docs:
+	$(PYTHON) -m pytest -q tests/docs
+
+# Regenerate the physical figures page from the routed layout and a whole sign-off run, naming the run
+FIGURES_RUN ?= $(error name the sign-off run, for example FIGURES_RUN=r10)
+figures:
+	$(PYTHON) scripts/physical_figures.py --flow $(FLOW_DIR) --signoff $(SIGNOFF_OUT)/full \
+	  --lef $(call kit_files,$$macro_lefs) --run $(FIGURES_RUN) --output doc/physical_figures.rst
 
 test-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
