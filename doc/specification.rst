@@ -291,11 +291,12 @@ stays in the band and core inputs, and ``alf_port_start`` holds the two
 states, compares the tags and counts the frames dropped. The core port
 recognizes its ``FRAME_LAST`` beat at the pins, as it already does for the
 port hold, and drops ``core_ready`` for the next edge. The band port counts a
-segment's beats from its port register, a cycle behind the pins, so while it
-seeks its ready is low whenever the beat that the next edge could take may be
-the frame's last. Near the end of a frame's last segment it then takes at
-most one beat every two cycles, and never a beat of the next frame. A
-waiting port reads the tag from the beat held in its port register, which
+segment's beats from its port register, a cycle behind the pins. When 255
+beats of a frame's last segment are counted and ready is high, ``band_valid``
+at the pin marks the edge that takes the last beat, and ready falls at that
+edge, so the port stays ready while it seeks and never takes a beat of the
+next frame. This adds one gate between ``band_valid`` and the ready register
+to the band port's input paths. A waiting port reads the tag from the beat held in its port register, which
 the source must keep offering until it is taken. Discarded beats never
 enter the skid buffers, so they set no ``BUSY`` and no error bit.
 

@@ -100,8 +100,8 @@ module alf_band_input (
 
   // Seek the end of a frame, discarding beats
   // Segments are counted from the port register, a cycle behind the pins, so
-  // ready falls whenever the beat that the next edge may take could be the
-  // frame's last, and no beat of the next frame is taken.
+  // the frame's last beat is recognized by band_valid at the pin, and ready
+  // falls at the edge that takes it.
   logic       seek_active;
   logic [8:0] seek_count;
   logic       seek_last;
@@ -137,7 +137,7 @@ module alf_band_input (
   assign seek_now_active = (port_taken & seek_counted) ? ~seek_segment_end : seek_active;
   assign seek_now_count = (port_taken & seek_counted) ? seek_count_next : seek_count;
   assign seek_now_last = (port_taken & seek_counted) ? seek_last_next : seek_last;
-  assign seek_ready = ~seek_frame_end & (~(seek_now_active & seek_now_last) | ((9'd256 - seek_now_count) > {8'd0, ready_q}));
+  assign seek_ready = ~seek_frame_end & ~(seek_now_active & seek_now_last & (seek_now_count == 9'd255) & band_valid & ready_q);
 
   always_ff @(posedge clk) begin
     if (reset) begin
