@@ -36,6 +36,8 @@ estimate_parasitics -global_routing
 corner_slacks global_route
 
 # Repair timing on the global routes, then route the changed nets again
+# The incremental route prints its final congestion report only when verbose, and that report gives the overflow that
+# detailed routing starts from.
 set step_start [clock milliseconds]
 global_route -start_incremental
 repair_design
@@ -45,7 +47,7 @@ repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_bu
 detailed_placement
 check_placement -verbose -report_file_name $report_dir/route_placement.rpt
 global_connect
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
+global_route -verbose -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
 puts "Routing: repair on global routes took [seconds_since $step_start] s"
 estimate_parasitics -global_routing
 corner_slacks global_route_repaired

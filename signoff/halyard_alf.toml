@@ -83,11 +83,14 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "scan_mode holds the synchronized resets off, and the tester holds the reset pins inactive"
 
-# Registers that synthesis restructures: operand multiples recoded into other
-# registers, unread bits dropped, arrays of arrays renamed
+# Registers that do not pair one to one with the RTL
 [[retimed]]
-registers = ["u_front_end.u_classifier.*", "u_front_end.u_tap_former.*", "u_mac_array.u_sequencer.*", "u_mac_array.g_column*"]
-reason = "make equiv proves the placed netlist equal to the RTL through the synthesized netlist, with eqcheck, and the equiv check proves the final netlist equal to the synthesized one; these units' registers do not pair one to one with the RTL's"
+registers = ["u_mac_array.u_sequencer.phase_q"]
+reason = "the layout copies each phase bit for its loads in the columns, so the bit has several partners; the equivalence check (make equiv) pairs the copies and proves the placed netlist equal to the RTL"
+
+[[retimed]]
+registers = ["u_front_end.u_classifier.counted", "u_front_end.u_classifier.stage1_counted", "u_front_end.u_classifier.stage2_negative", "u_front_end.u_classifier.stage2_magnitude", "u_front_end.u_classifier.gradient_sum"]
+reason = "synthesis names the bits of the unpacked arrays counted, stage2_negative and stage2_magnitude by element and the RTL check by packed row, so they pair with other elements or with none, and stage1_counted and gradient_sum read them; the equivalence check (make equiv) proves the placed netlist equal to the RTL"
 
 # Scan is added after synthesis
 [[inserted]]
