@@ -270,7 +270,7 @@ if {![llength $repairs]} {
 
   # Route the touched nets again
   global_connect
-  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+  global_route -verbose -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
   lassign [split $signal_layers -] bottom_layer top_layer
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $report_dir/eco_route_drc.rpt -verbose 1
