@@ -68,17 +68,17 @@
     "timescale": "1ps/1ps",
     "plusargs": [
       "+test=workload +case=workload +seed=1",
-      "+test=vertical +case=vertical +seed=2 +verilator+rand+reset+2",
-      "+test=horizontal +case=horizontal +seed=3 +verilator+rand+reset+2",
-      "+test=crossings +case=crossings +seed=4 +verilator+rand+reset+2",
+      "+test=pictures +seed=2 +verilator+rand+reset+2",
       "+test=two_frames +case=two_frames +seed=5 +verilator+rand+reset+2",
       "+test=collide +case=collide +seed=6 +verilator+rand+reset+2",
       "+test=gaps +case=two_frames +seed=7 +verilator+rand+reset+2",
       "+test=reset_clk +case=collide +seed=8 +verilator+rand+reset+2",
       "+test=reset_cfg +case=collide +seed=9 +verilator+rand+reset+2",
       "+test=reset_both +case=collide +seed=10 +verilator+rand+reset+2",
+      "+test=reset_sweep +case=collide +seed=14 +verilator+rand+reset+2 +verilator+seed+14",
       "+test=malformed +case=malformed +seed=11 +verilator+rand+reset+2",
-      "+test=registers +case=two_frames +seed=12 +verilator+rand+reset+2"
+      "+test=registers +case=two_frames +seed=12 +verilator+rand+reset+2",
+      "+test=resync +seed=13 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -26,7 +26,7 @@ testbench, named by their ``+test`` plusarg.
        boundary, except in the picture's last CTU row.
      - Reference model cases ``horizontal`` (seam on a CTU boundary),
        ``vertical`` (seam crossing CTU rows, last CTU row without a boundary),
-       run by bench runs ``horizontal`` and ``vertical``.
+       run by bench run ``pictures``.
    * - The next frame's sums could join the current frame: frame N+1's first
        segment filled the free buffer half and was processed into frame N's
        accumulators while the cores were still sending frame N's sums, and
@@ -89,9 +89,8 @@ testbench, named by their ``+test`` plusarg.
        from different frames for every later frame, with no error flagged.
      - Medium
      - Both input streams carry a two-bit frame tag, and a drain whose band and
-       core tags differ sets ``TAG_MISMATCH``. The sources must restart at a
-       frame's first beat after the reset. Realignment inside the block was
-       not added.
+       core tags differ sets ``TAG_MISMATCH``. The ports later gained their own
+       resynchronization, which the next three rows cover.
      - Reference model case ``malformed`` (differing tags), bench runs
        ``malformed`` and ``reset_clk``.
    * - New seam geometry could not be applied between back-to-back frames: a
@@ -104,3 +103,58 @@ testbench, named by their ``+test`` plusarg.
        frame, classification included, starts before that load.
      - Reference model case ``two_frames`` (different geometry in each
        frame), bench run ``two_frames``.
+   * - The first form of the resynchronization locked each port on the first
+       beat that carried a start tag written by the host. With frame N's last
+       segment being processed, the band port holding segment 0 and two beats
+       of segment 1 of frame N+1, and the cores part-way through frame N, the
+       band port locked on segment 2 of N+1, because every segment's first beat
+       carries the tag, while the core port locked on N+1's first beat. Frame
+       N+1 drained two segments short, with equal tags and no error. With
+       short frames a port could lock four frames later.
+     - High
+     - A started port seeks a frame boundary that it can prove. It discards
+       beats through the next frame end marker that it takes whole and waits
+       at the beat after it. Two waiting ports compare tags, and a port whose
+       tag is one behind, modulo 4, seeks through one more frame. No start tag
+       is written. The host sets ``NO_SEEK`` at bring-up, when no beat has been
+       sent.
+     - Reference model cases ``resync_band_done`` (the failing case, with a
+       next frame of four segments), ``resync_core_done``, ``resync_mid``,
+       ``resync_between``, ``resync_restart``, ``resync_drain`` and
+       ``resync_wrap`` (tags 3 and 0), each followed by two frames checked word
+       for word, in bench run ``resync``, and the model tests of the seek and
+       tag rules, one of which shows a port that locks on a segment's first
+       beat pairing the wrong frames. The rule still fails when the frame after
+       the reset's frame has one or two segments: the band port's run-ahead
+       takes it past that frame's marker, and the tags are then two or three
+       apart. The model test ``test_short_next_frame`` is kept as an expected
+       failure for this, and the interface now asks for frames of at least
+       three segments, or sources that start again at one frame's first beat,
+       after ``rst_n``.
+   * - A reset during the drain left the solver with a frame that never ended.
+       If frame N's drain had delivered k words when ``rst_n`` fell, a solver
+       that counted 475 beats joined those k words to the first 475 - k of the
+       next frame drained, and every later frame was shifted by k.
+     - Medium
+     - The interface states that ``sol_valid`` falls at ``rst_n`` without a
+       transfer, that the solver counts a frame only once its ``FRAME_LAST``
+       beat is taken, and that a class 0, word 0 beat before it voids the open
+       frame. ``DROPPED`` counts the frames that the ports discard.
+     - Reference model case ``resync_drain`` in bench run ``resync``
+       (``rst_n`` between words 1 and 474 of a drain, the words checked against
+       the model, one frame voided by the bench's solver, ``DROPPED`` 1), and
+       the model test of the solver's rule.
+   * - A start write caught by ``rst_n`` started the ports on a cleared register
+       file. At bring-up the held request completed after the clearing, every
+       seam was disabled, a second ``APPLY`` was ignored because the block was
+       busy, and the write-only ``CONTROL`` register showed nothing.
+     - Low
+     - ``rst_n`` sets ``ERRORS.RESET``, and a start write is ignored while it is
+       set and once the ports are started. ``STATUS.STARTED`` shows whether a
+       start write acted, and the host repeats its sequence when it reads 0.
+     - Reference model case ``start_caught`` in bench run ``resync``
+       (``rst_n`` within 0.7 ns of the start write's request, then ``STATUS`` 0
+       and ``ERRORS.RESET`` 1, a start write ignored while ``RESET`` is set, the
+       whole sequence again, and a start write ignored while started), the
+       model test of the start rules, and bench run ``reset_sweep``, which
+       sweeps ``rst_n`` over every ``clk`` cycle of a start write.

@@ -576,8 +576,17 @@ A reset of ``clk`` alone loses the frame in progress, and the ports find
 the next whole frame that both streams send, as "Starting the ports"
 describes. The seam router and the cores can simply go on sending in order,
 or start again at a frame's first beat. Every frame that is drained after
-the resynchronization pairs band segments and core sums of one frame. A
-``cfg_rst_n`` alone never changes the statistics.
+the resynchronization pairs band segments and core sums of one frame.
+
+Going on in order needs frames of at least three band segments. The band
+port may have taken one segment and two beats of the next frame when the
+reset comes, and those beats are lost with it. In a next frame of one or two
+segments the band source then stands inside that frame's last segment,
+whose end the port cannot recognize, so the two ports wait two or three
+frames apart. Tags two apart then never agree, and tags three apart read
+as one behind, so frames four apart are paired. Where frames can be that short, the seam router and the cores must
+both start again at the first beat of one frame after ``rst_n``, which works
+for any frame length. A ``cfg_rst_n`` alone never changes the statistics.
 
 In ``scan_mode`` the synchronized resets are held off, and ``rst_n`` and
 ``cfg_rst_n`` reach only the handshake outputs and the synchronizers' first

@@ -31,6 +31,7 @@ REGISTER_CONTROL = 0x01
 REGISTER_STATUS = 0x02
 REGISTER_ERRORS = 0x03
 REGISTER_FRAME_COUNT = 0x04
+REGISTER_DROPPED = 0x05
 REGISTER_PICTURE = 0x08
 REGISTER_CTU = 0x09
 REGISTER_SEAM0 = 0x10
@@ -39,6 +40,19 @@ BAND_FRAMING = 1
 BAND_SEAM = 2
 CORE_INDEX = 4
 TAG_MISMATCH = 8
+RESET = 16
+
+CONTROL_APPLY = 1
+CONTROL_START = 2
+CONTROL_NO_SEEK = 4
+
+STATUS_BUSY = 0x01
+STATUS_STARTED = 0x20
+STATUS_BAND_SEEKING = 0x40
+STATUS_CORE_SEEKING = 0x80
+
+TAGS = 4
+DROPPED_MASK = 0xFFFF
 
 VAR_TABLE = (0, 1, 2, 2, 2, 2, 2, 3, 3, 3, 3, 3, 3, 3, 3, 4)
 TRANSPOSE_TABLE = (0, 1, 0, 2, 2, 3, 1, 3)
@@ -729,3 +743,268 @@ def run_frames(band_beats, core_beats, csr_entries):
 def drained_counts(values):
     """Sample count of each class from drained accumulator values."""
     return [values[class_index][ACCUMULATORS - 1] for class_index in range(CLASSES)]
+
+
+# Port start after rst_n
+
+class PortControl:
+    """CONTROL, ERRORS.RESET and STATUS.STARTED as the host sees them."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.errors = RESET
+        self.started = False
+        self.no_seek = False
+        self.applied = 0
+
+    def write_errors(self, value):
+        self.errors &= ~value
+
+    def write_control(self, value):
+        # A start write does nothing else, and acts only once, after ERRORS.RESET is cleared
+        if value & CONTROL_START:
+            if not self.errors & RESET and not self.started:
+                self.started = True
+                self.no_seek = bool(value & CONTROL_NO_SEEK)
+            return
+        if value & CONTROL_APPLY:
+            self.applied += 1
+
+    def status(self):
+        return STATUS_STARTED if self.started else 0
+
+
+def band_tag(value):
+    return (value >> 126) & 3
+
+
+def core_tag(value):
+    return (value >> 61) & 3
+
+
+def band_marker_after(band_beats, start):
+    """Index after the next band frame end marker that a port seeking from start takes, or None.
+
+    The marker is the 256th beat of a segment whose first beat has FRAME_LAST. Beats before the first
+    SEG_FIRST beat, and beats after a complete segment, are not counted."""
+    count = 0
+    last = False
+    for index in range(start, len(band_beats)):
+        value = band_beats[index]
+        if (value >> 120) & 1:
+            count = 1
+            last = bool((value >> 125) & 1)
+        elif count:
+            count += 1
+        if count == SEGMENT_BEATS:
+            if last:
+                return index + 1
+            count = 0
+    return None
+
+
+def core_marker_after(core_beats, start):
+    for index in range(start, len(core_beats)):
+        if (core_beats[index] >> 60) & 1:
+            return index + 1
+    return None
+
+
+@dataclass
+class Resynchronization:
+    band_start: int = None
+    core_start: int = None
+    band_markers: int = 0
+    core_markers: int = 0
+    errors: int = 0
+    steps: list = field(default_factory=list)
+
+    @property
+    def dropped(self):
+        return max(self.band_markers, self.core_markers) & DROPPED_MASK
+
+    @property
+    def locked(self):
+        return self.band_start is not None
+
+
+def tag_outcome(band, core):
+    """What two waiting ports do with their tags: run, or which port seeks again."""
+    if band == core:
+        return "run"
+    if (band + 1) % TAGS == core:
+        return "band"
+    if (core + 1) % TAGS == band:
+        return "core"
+    return "both"
+
+
+def resynchronize(band_beats, core_beats, band_from, core_from, no_seek=False,
+                  band_seek=band_marker_after, core_seek=core_marker_after):
+    """Where both started ports begin to run, given where each source stands at the start write.
+
+    Each entry of steps is (band wait, core wait, outcome) for one comparison of two waiting ports."""
+    result = Resynchronization()
+    if no_seek:
+        result.band_start = band_from
+        result.core_start = core_from
+        return result
+
+    band_at = band_seek(band_beats, band_from)
+    core_at = core_seek(core_beats, core_from)
+    result.band_markers = int(band_at is not None)
+    result.core_markers = int(core_at is not None)
+
+    # Compare while both sources offer a beat at a frame start
+    while band_at is not None and core_at is not None and band_at < len(band_beats) and core_at < len(core_beats):
+        outcome = tag_outcome(band_tag(band_beats[band_at]), core_tag(core_beats[core_at]))
+        result.steps.append((band_at, core_at, outcome))
+        if outcome == "run":
+            result.band_start = band_at
+            result.core_start = core_at
+            break
+        if outcome == "both":
+            result.errors |= TAG_MISMATCH
+        if outcome in ("band", "both"):
+            band_at = band_seek(band_beats, band_at)
+            result.band_markers += int(band_at is not None)
+        if outcome in ("core", "both"):
+            core_at = core_seek(core_beats, core_at)
+            result.core_markers += int(core_at is not None)
+    return result
+
+
+def band_frame_bounds(band_beats):
+    """(first, end) beat indices of each band frame of a stream sent from its start."""
+    bounds = []
+    start = 0
+    end = band_marker_after(band_beats, start)
+    while end is not None:
+        bounds.append((start, end))
+        start = end
+        end = band_marker_after(band_beats, start)
+    return bounds
+
+
+def core_frame_bounds(core_beats):
+    bounds = []
+    start = 0
+    end = core_marker_after(core_beats, start)
+    while end is not None:
+        bounds.append((start, end))
+        start = end
+        end = core_marker_after(core_beats, start)
+    return bounds
+
+
+def pairing_faults(band_beats, core_beats, band_start, core_start):
+    """Frames drained from the given start beats that are not one whole frame of both sources."""
+    band_bounds = band_frame_bounds(band_beats)
+    core_bounds = core_frame_bounds(core_beats)
+    faults = []
+    band_at = band_start
+    core_at = core_start
+    number = 0
+    while True:
+        band_end = band_marker_after(band_beats, band_at)
+        core_end = core_marker_after(core_beats, core_at)
+        if band_end is None or core_end is None:
+            break
+        band_frame = band_bounds.index((band_at, band_end)) if (band_at, band_end) in band_bounds else None
+        core_frame = core_bounds.index((core_at, core_end)) if (core_at, core_end) in core_bounds else None
+        if band_frame is None or band_frame != core_frame:
+            faults.append((number, (band_at, band_end), (core_at, core_end), band_frame, core_frame))
+        band_at = band_end
+        core_at = core_end
+        number += 1
+    return faults
+
+
+def band_window(band_beats, position):
+    """First and last band positions from which a seeking port takes the same frame end marker.
+
+    The result depends only on the first SEG_FIRST beat at or after the position."""
+    firsts = [index for index, value in enumerate(band_beats) if (value >> 120) & 1]
+    later = [number for number, index in enumerate(firsts) if index >= position]
+    if not later:
+        return None
+    target = band_marker_after(band_beats, position)
+    low = high = later[0]
+    while low > 0 and band_marker_after(band_beats, firsts[low - 1]) == target:
+        low -= 1
+    while high + 1 < len(firsts) and band_marker_after(band_beats, firsts[high + 1]) == target:
+        high += 1
+    return (firsts[low - 1] + 1 if low > 0 else 0), firsts[high]
+
+
+def core_window(core_beats, position):
+    """First and last core positions from which a seeking port takes the same FRAME_LAST beat."""
+    end = core_marker_after(core_beats, position)
+    if end is None:
+        return None
+    previous = [index for index in range(end - 1) if (core_beats[index] >> 60) & 1]
+    return (previous[-1] + 1 if previous else 0), end - 1
+
+
+# Solver at a reset
+
+class SolverFrames:
+    """Frames as the solver counts them: a frame counts at its FRAME_LAST beat, and a class 0, word 0
+    beat while a frame is open voids the open one."""
+
+    def __init__(self):
+        self.frames = []
+        self.open = []
+        self.voided = []
+
+    def take(self, value):
+        beat = unpack_solver_beat(value)
+        if beat.class_index == 0 and beat.word == 0 and self.open:
+            self.voided.append(self.open)
+            self.open = []
+        self.open.append(value)
+        if beat.frame_last:
+            self.frames.append(self.open)
+            self.open = []
+
+    def take_all(self, values):
+        for value in values:
+            self.take(value)
+        return self
+
+
+@dataclass
+class ResetOutcome:
+    resync: Resynchronization
+    band_from: int
+    core_from: int
+    lock_frame: int = None
+    after: RunResult = None
+    solver_beats: list = field(default_factory=list)
+    solver: SolverFrames = None
+
+
+def reset_outcome(band_beats, core_beats, csr_entries, band_taken, core_taken, words_taken,
+                  band_restart=None, core_restart=None, no_seek=False, normal=None, **rules):
+    """What follows a reset of clk with the ports at band beat band_taken, core beat core_taken and
+    solver word words_taken of the reset-free run, when each source goes on in order or restarts at
+    the given beat. The host writes the frame 0 geometry after the reset."""
+    if normal is None:
+        normal = run_frames(band_beats, core_beats, csr_entries)
+    band_from = band_taken if band_restart is None else band_restart
+    core_from = core_taken if core_restart is None else core_restart
+    resync = resynchronize(band_beats, core_beats, band_from, core_from, no_seek, **rules)
+    outcome = ResetOutcome(resync, band_from, core_from)
+    outcome.solver_beats = normal.solver_beats[:words_taken]
+    if resync.locked:
+        geometry = [entry for entry in csr_entries if entry[0] == 0]
+        outcome.after = run_frames(band_beats[resync.band_start:], core_beats[resync.core_start:], geometry)
+        outcome.after.errors |= resync.errors
+        starts = [start for start, _ in band_frame_bounds(band_beats)]
+        if resync.band_start in starts:
+            outcome.lock_frame = starts.index(resync.band_start)
+        outcome.solver_beats = outcome.solver_beats + outcome.after.solver_beats
+    outcome.solver = SolverFrames().take_all(outcome.solver_beats)
+    return outcome

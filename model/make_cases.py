@@ -105,6 +105,8 @@ class Case:
     csr: list = field(default_factory=list)
     whole_picture: list = field(default_factory=list)
     result: model.RunResult = None
+    plan: object = None
+    outcome: model.ResetOutcome = None
 
     def write_geometry(self, frame, registers):
         for index in sorted(registers):
@@ -324,11 +326,211 @@ def case_malformed():
     return case
 
 
+# Reset and resynchronization cases
+
+# Procedures of the testbench that reach each kind of reset point
+SCENARIO_BAND_DONE = 1
+SCENARIO_CORE_DONE = 2
+SCENARIO_MID = 3
+SCENARIO_BETWEEN = 4
+SCENARIO_RESTART = 5
+SCENARIO_DRAIN = 6
+
+NONE = 0xFFFFFFFF
+RESYNC_WIDTH = 64
+RESYNC_HEIGHT = 160
+RESYNC_SEAM = Seam(32, False, True)
+RESYNC_CORE_BEATS = 6
+
+
+@dataclass
+class ResetPlan:
+    """A reset of clk alone at a representative point: beats taken by each port and solver words taken,
+    and where each source starts again (None: it goes on in order). The testbench holds the source of
+    the port named by hold before its first frame end marker, so that the other port is seen waiting."""
+    scenario: int
+    frame: int
+    band_taken: int
+    core_taken: int
+    words_taken: tuple
+    band_restart: int = None
+    core_restart: int = None
+    hold: str = "core"
+
+
+def frame_stream(case, sizes, first_tag, seed):
+    """Frames of one vertical seam at x = 32 in a 64x160 picture, sizes[f] segments each, and six random
+    core beats a frame. Every frame has its own picture and its own core sums."""
+    registers = model.geometry_registers(RESYNC_WIDTH, RESYNC_HEIGHT, 64, [RESYNC_SEAM])
+    case.write_geometry(0, registers)
+    rng = random.Random(seed)
+    for frame, size in enumerate(sizes):
+        picture = structured_picture(RESYNC_WIDTH, RESYNC_HEIGHT, seed + 1 + frame)
+        tag = (first_tag + frame) % model.TAGS
+        for k in range(size):
+            rec, org = model.segment_samples(picture, RESYNC_SEAM, k)
+            case.band += model.segment_beats(rec, org, 0, seam_first=k == 0, frame_last=k == size - 1, tag=tag)
+        case.core += random_core_beats(rng, RESYNC_CORE_BEATS, tag)
+
+
+def band_bounds(case):
+    return model.band_frame_bounds(case.band)
+
+
+def core_bounds(case):
+    return model.core_frame_bounds(case.core)
+
+
+def case_resync_band_done():
+    case = Case("resync_band_done", "Frames of 1, 4, 1 and 1 segments with tags 0 to 3. Frame 0's only segment "
+                                    "is being processed, the band port has taken segment 0 of frame 1 and two "
+                                    "beats of its segment 1 and waits, and the cores are part-way through frame 0, "
+                                    "when rst_n is pulsed. Both sources go on in order. The band port seeks through "
+                                    "frame 1, counting its segments 2 and 3, and waits at frame 2 (tag 2). The "
+                                    "core port seeks through frame 0 and waits at frame 1 (tag 1), one behind, so "
+                                    "it seeks through frame 1 too. Frames 2 and 3 drain and DROPPED is 2.")
+    frame_stream(case, (1, 4, 1, 1), 0, 1100)
+    case.plan = ResetPlan(SCENARIO_BAND_DONE, 0, band_bounds(case)[0][1] + model.SEGMENT_BEATS + 2, 3, (0, 0))
+    return case
+
+
+def case_resync_core_done():
+    case = Case("resync_core_done", "The mirror of resync_band_done. Frames of 2, 1, 1 and 1 segments with tags 0 "
+                                    "to 3. The core port has taken frame 0's FRAME_LAST beat and holds frame 1's "
+                                    "first beat, and the band port is part-way through segment 0 of frame 0, when "
+                                    "rst_n is pulsed. The core port stood at a frame's first beat, so it seeks "
+                                    "through frame 1 and waits at frame 2. The band port seeks through frame 0 and "
+                                    "waits at frame 1, one behind, and seeks through frame 1 too. Frames 2 and 3 "
+                                    "drain and DROPPED is 2.")
+    frame_stream(case, (2, 1, 1, 1), 0, 1200)
+    case.plan = ResetPlan(SCENARIO_CORE_DONE, 0, 128, core_bounds(case)[0][1], (0, 0), hold="band")
+    return case
+
+
+def case_resync_mid():
+    case = Case("resync_mid", "Frames of 2, 1 and 1 segments with tags 0 to 2. Both ports are part-way through "
+                              "frame 0 (band beat 128, core beat 2) when rst_n is pulsed. Both seek through frame 0 "
+                              "and meet at frame 1 with equal tags. Frames 1 and 2 drain and DROPPED is 1.")
+    frame_stream(case, (2, 1, 1), 0, 1300)
+    case.plan = ResetPlan(SCENARIO_MID, 0, 128, 2, (0, 0))
+    return case
+
+
+def case_resync_between():
+    case = Case("resync_between", "Frames of one segment with tags 0 to 3. Frame 0 has drained and both sources "
+                                  "hold frame 1's first beat when rst_n is pulsed, and they go on in order. Both "
+                                  "ports seek through frame 1, since a frame's first beat is never taken for a "
+                                  "frame start. Frames 2 and 3 drain and DROPPED is 1.")
+    frame_stream(case, (1, 1, 1, 1), 0, 1400)
+    case.plan = ResetPlan(SCENARIO_BETWEEN, 0, band_bounds(case)[0][1], core_bounds(case)[0][1],
+                          (model.DRAIN_BEATS, model.DRAIN_BEATS), hold="band")
+    return case
+
+
+def case_resync_restart():
+    case = Case("resync_restart", "Frames of one segment with tags 0 to 2. The reset point is that of "
+                                  "resync_between, but both sources start again at frame 0's first beat. Both "
+                                  "ports seek through frame 0 a second time, so frames 1 and 2 drain and DROPPED "
+                                  "is 1.")
+    frame_stream(case, (1, 1, 1), 0, 1500)
+    case.plan = ResetPlan(SCENARIO_RESTART, 0, band_bounds(case)[0][1], core_bounds(case)[0][1],
+                          (model.DRAIN_BEATS, model.DRAIN_BEATS), band_restart=0, core_restart=0)
+    return case
+
+
+def case_resync_drain():
+    case = Case("resync_drain", "Frames of 1, 4, 1 and 1 segments with tags 0 to 3. rst_n is pulsed while "
+                                "frame 0 drains, between its solver words 1 and 474, with the core port held at "
+                                "frame 1's first beat and the band port part-way into frame 1. Frame 0 is lost "
+                                "and not counted in DROPPED. Both ports seek through frame 1, frames 2 and 3 "
+                                "drain, and DROPPED is 1. The solver voids frame 0 when frame 2's class 0, word 0 "
+                                "arrives.")
+    frame_stream(case, (1, 4, 1, 1), 0, 1600)
+    case.plan = ResetPlan(SCENARIO_DRAIN, 0, band_bounds(case)[0][1] + model.SEGMENT_BEATS + 2,
+                          core_bounds(case)[0][1], (1, model.DRAIN_BEATS - 1), hold="band")
+    return case
+
+
+def case_resync_wrap():
+    case = Case("resync_wrap", "The reset point of resync_core_done with tags 2, 3, 0 and 1. The band port waits "
+                               "at frame 1 (tag 3) and the core port at frame 2 (tag 0), so the band tag is one "
+                               "behind modulo 4. Frames 2 and 3 drain and DROPPED is 2.")
+    frame_stream(case, (2, 1, 1, 1), 2, 1700)
+    case.plan = ResetPlan(SCENARIO_CORE_DONE, 0, 128, core_bounds(case)[0][1], (0, 0))
+    return case
+
+
+def case_start_caught():
+    case = Case("start_caught", "Two frames of one segment with tags 0 and 1, for a start write that rst_n "
+                                "catches at bring-up. The host then sees STARTED 0 and ERRORS.RESET 1 and repeats "
+                                "its whole sequence with NO_SEEK, and both frames drain.")
+    frame_stream(case, (1, 1), 0, 1800)
+    return case
+
+
+def case_band_ahead():
+    case = Case("band_ahead", "Frames of 1 and 2 segments with tags 0 and 1, sent by sources that never "
+                              "stall, to measure how many band beats of frame 1 are taken before frame 0's "
+                              "drain ends.")
+    frame_stream(case, (1, 2), 0, 1900)
+    return case
+
+
 CASES = (case_workload, case_vertical, case_horizontal, case_crossings, case_two_frames, case_collide,
-         case_malformed)
+         case_malformed, case_resync_band_done, case_resync_core_done, case_resync_mid, case_resync_between,
+         case_resync_restart, case_resync_drain, case_resync_wrap, case_start_caught, case_band_ahead)
 
 
 # Checks and summaries
+
+def plan_outcome(case):
+    """The model's outcome at both ends of the plan's solver word range, which must agree after the reset."""
+    plan = case.plan
+    outcomes = [model.reset_outcome(case.band, case.core, case.csr, plan.band_taken, plan.core_taken, words,
+                                    plan.band_restart, plan.core_restart, normal=case.result)
+                for words in plan.words_taken]
+    outcome = outcomes[0]
+    if not outcome.resync.locked:
+        raise SystemExit(f"{case.name}: the ports never find a common frame")
+    faults = model.pairing_faults(case.band, case.core, outcome.resync.band_start, outcome.resync.core_start)
+    if faults:
+        raise SystemExit(f"{case.name}: frames drained after the reset pair different frames: {faults}")
+    if any(other.after.solver_beats != outcome.after.solver_beats for other in outcomes):
+        raise SystemExit(f"{case.name}: the solver words taken before the reset change the outcome")
+    start = outcome.lock_frame * model.DRAIN_BEATS
+    if outcome.after.solver_beats != case.result.solver_beats[start:]:
+        raise SystemExit(f"{case.name}: the frames after the reset differ from the same frames without it")
+    return outcome
+
+
+def resync_lines(case):
+    plan = case.plan
+    outcome = case.outcome
+    resync = outcome.resync
+
+    # Positions at the reset that lead to the same outcome. After a restart only the restart counts.
+    if plan.band_restart is None:
+        band_low, band_high = model.band_window(case.band, plan.band_taken)
+    else:
+        band_low, band_high = 0, len(case.band)
+    if plan.core_restart is None:
+        core_low, core_high = model.core_window(case.core, plan.core_taken)
+    else:
+        core_low, core_high = 0, len(case.core)
+
+    # The free port has taken one marker when it first waits, the held port none
+    dropped_at_hold = 1
+    lines = [plan.scenario, plan.frame, band_low, band_high, core_low, core_high, plan.words_taken[0],
+             plan.words_taken[1],
+             NONE if plan.band_restart is None else plan.band_restart,
+             NONE if plan.core_restart is None else plan.core_restart,
+             resync.band_start, resync.core_start, outcome.lock_frame, resync.dropped, dropped_at_hold,
+             outcome.after.errors, int(plan.hold == "band"), len(outcome.solver.voided),
+             resync.steps[0][0], resync.steps[0][1], len(resync.steps)]
+    for band_wait, core_wait, _ in resync.steps:
+        lines += [band_wait, core_wait]
+    return lines
+
 
 def check_whole_picture(case):
     for frame, picture, geometry in case.whole_picture:
@@ -378,6 +580,8 @@ def write_case(folder, case):
     meta = [len(case.band), len(case.core), len(csr), len(case.result.solver_beats), case.result.errors,
             case.result.frames]
     write_hex(os.path.join(folder, "meta.hex"), meta, 8)
+    if case.plan is not None:
+        write_hex(os.path.join(folder, "resync.hex"), resync_lines(case), 8)
 
 
 def readme_text(cases, summaries):
@@ -423,12 +627,16 @@ def readme_text(cases, summaries):
         "     - 8",
         "     - Six lines: band beats, core beats, register writes, solver beats, ``ERRORS`` after the"
         " last frame, frames",
+        "   * - ``resync.hex``",
+        "     - 8",
+        "     - Reset cases only: the reset point and what follows it, one value a line (see \"Reset cases\")",
         "",
         "Register writes with ``f = 0`` are made before any traffic, and the testbench follows them with a",
-        "write of 1 to ``CONTROL`` (``APPLY``). A write with ``f >= 1`` is made during frame ``f - 1``, after",
-        "that frame's first band beat has been taken, so it goes to the pending set and takes effect when",
-        "frame ``f - 1`` has drained. The ``ERRORS`` bits are ``BAND_FRAMING`` (1), ``BAND_SEAM`` (2),",
-        "``CORE_INDEX`` (4) and ``TAG_MISMATCH`` (8).",
+        "write of 1 to ``CONTROL`` (``APPLY``) and the start write. A write with ``f >= 1`` is made during",
+        "frame ``f - 1``, after that frame's first band beat has been taken, so it goes to the pending set and",
+        "takes effect when frame ``f - 1`` has drained. The ``ERRORS`` bits are ``BAND_FRAMING`` (1),",
+        "``BAND_SEAM`` (2), ``CORE_INDEX`` (4) and ``TAG_MISMATCH`` (8). ``expect.hex`` holds the frames as",
+        "they drain without a reset.",
         "",
         "Cases",
         "-----",
@@ -469,7 +677,90 @@ def readme_text(cases, summaries):
     ]
     for case in cases:
         lines += [f"``{case.name}``", "~" * (len(case.name) + 4), "", textwrap.fill(case.description, 100), ""]
+    lines += reset_readme(cases)
     return "\n".join(lines)
+
+
+RESYNC_FIELDS = (
+    "Procedure that reaches the reset point: 1 band done, 2 core done, 3 both mid-frame, 4 between frames, "
+    "5 between frames with the sources starting again, 6 during the drain",
+    "Frame in progress at the reset",
+    "First band beat that the band source may stand at when the reset falls",
+    "Last such band beat",
+    "First core beat that the core source may stand at",
+    "Last such core beat",
+    "Fewest solver words taken before the reset",
+    "Most solver words taken before the reset",
+    "Band beat at which the band source starts again, or ffffffff if it goes on in order",
+    "Core beat at which the core source starts again, or ffffffff",
+    "Band beat from which the band port runs",
+    "Core beat from which the core port runs",
+    "First frame drained after the reset",
+    "``DROPPED`` after the resynchronization",
+    "``DROPPED`` while the free port first waits",
+    "``ERRORS`` after the last frame",
+    "Port whose source is held before its first frame end marker: 0 core, 1 band",
+    "Frames that the solver voids",
+    "Band beat at which the band port first waits",
+    "Core beat at which the core port first waits",
+    "Number of tag comparisons ``K``",
+)
+
+
+def reset_readme(cases):
+    lines = [
+        "Reset cases",
+        "-----------",
+        "",
+        "A reset case sends several frames of one vertical seam, and ``rst_n`` alone is pulsed at the point",
+        "that its ``resync.hex`` describes. The model gives the outcome for any source position within the",
+        "given ranges, and the testbench fails if the reset falls outside them. After the reset the host",
+        "starts the ports without ``NO_SEEK``. Each line of ``resync.hex`` holds:",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - Line",
+        "     - Entry",
+    ]
+    for number, text in enumerate(RESYNC_FIELDS):
+        lines += [f"   * - {number}", f"     - {text}"]
+    lines += [
+        f"   * - {len(RESYNC_FIELDS)} to {len(RESYNC_FIELDS) + 1}, and so on",
+        "     - Band beat and core beat at which the two ports wait for each tag comparison, ``K`` pairs",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - Case",
+        "     - Segments a frame",
+        "     - Tags",
+        "     - Runs from frame",
+        "     - ``DROPPED``",
+        "     - Comparisons",
+    ]
+    for case in cases:
+        if case.outcome is None:
+            continue
+        frames = model.band_frame_bounds(case.band)
+        sizes = [(end - start) // model.SEGMENT_BEATS for start, end in frames]
+        tags = [model.band_tag(case.band[start]) for start, _ in frames]
+        steps = ", ".join(outcome for _, _, outcome in case.outcome.resync.steps)
+        lines += [
+            f"   * - ``{case.name}``",
+            f"     - {' '.join(str(size) for size in sizes)}",
+            f"     - {' '.join(str(tag) for tag in tags)}",
+            f"     - {case.outcome.lock_frame}",
+            f"     - {case.outcome.resync.dropped}",
+            f"     - {steps}",
+        ]
+    lines += [
+        "",
+        "A comparison ends with ``run`` when both tags are equal, or names the port that seeks through one",
+        "more frame.",
+        "",
+    ]
+    return lines
 
 
 def main():
@@ -485,6 +776,8 @@ def main():
         case = build()
         case.result = model.run_frames(case.band, case.core, case.csr)
         check_whole_picture(case)
+        if case.plan is not None:
+            case.outcome = plan_outcome(case)
         write_case(os.path.join(arguments.out, case.name), case)
         figures = summary(case)
         all_classes.update(figures["classes"])
@@ -494,6 +787,11 @@ def main():
               f"{figures['counted']} blocks counted, {figures['skipped']} skipped ({figures['skip_text']}), "
               f"{len(figures['classes'])} classes, transposes {figures['transposes']}, "
               f"ERRORS 0x{case.result.errors:X}{checked}", flush=True)
+        if case.outcome is not None:
+            resync = case.outcome.resync
+            print(f"{case.name}: after the reset the ports run from band beat {resync.band_start} and core beat "
+                  f"{resync.core_start} (frame {case.outcome.lock_frame}), DROPPED {resync.dropped}, "
+                  f"{len(case.outcome.after.solver_beats) // model.DRAIN_BEATS} frames drain", flush=True)
         cases.append(case)
         summaries.append(figures)
 

@@ -474,3 +474,221 @@ def test_cases_are_current(tmp_path):
     assert present == expected
     for name in expected:
         assert filecmp.cmp(os.path.join(tmp_path, name), os.path.join(folder, name), shallow=False), name
+
+
+# Port start and frame resynchronization
+
+FLAT = [[512] * model.SEGMENT_ALONG for _ in range(model.SEGMENT_ACROSS)]
+
+
+def tagged_stream(sizes, first_tag=0, tags=None, core_tags=None):
+    """Frames of sizes[f] flat segments and three core beats each. Core sums differ from frame to frame."""
+    band = []
+    core = []
+    for frame, size in enumerate(sizes):
+        tag = tags[frame] if tags else (first_tag + frame) % model.TAGS
+        ctag = core_tags[frame] if core_tags else tag
+        for k in range(size):
+            band += model.segment_beats(FLAT, FLAT, 0, seam_first=k == 0, frame_last=k == size - 1, tag=tag)
+        beats = [CoreBeat(1000 * frame + n, n, 0, n == 2, ctag) for n in range(3)]
+        core += [model.pack_core_beat(beat) for beat in beats]
+    return band, core
+
+
+def stream_geometry():
+    return csr_entries(model.geometry_registers(64, 160, 64, [Seam(32, False, True)]))
+
+
+def frame_starts(band):
+    return [start for start, _ in model.band_frame_bounds(band)]
+
+
+def test_band_marker_rules():
+    print("check: a seeking band port counts from SEG_FIRST and stops after a FRAME_LAST segment's 256th beat")
+    band, _ = tagged_stream((2, 1))
+    assert model.band_marker_after(band, 0) == 512
+    assert model.band_marker_after(band, 100) == 512
+    assert model.band_marker_after(band, 256) == 512
+
+    print("check: past the first beat of the FRAME_LAST segment the marker is the next frame's")
+    assert model.band_marker_after(band, 257) == 768
+
+    print("check: a SEG_FIRST beat restarts the count, and stray beats before it are not counted")
+    stray = [band[5] & ~(1 << 120)] * 3
+    cut = band[:100] + stray + band
+    assert model.band_marker_after(cut, 0) == 100 + 3 + 512
+    assert model.band_marker_after(cut, 50) == 100 + 3 + 512
+
+    print("check: the core marker is the next FRAME_LAST beat")
+    _, core = tagged_stream((1, 1))
+    assert model.core_marker_after(core, 0) == 3
+    assert model.core_marker_after(core, 3) == 6
+
+
+def test_review_failing_case():
+    print("check: band done with frame 0 and run ahead into frame 1, cores mid frame 0 (review case)")
+    band, core = tagged_stream((1, 3, 1, 1))
+    starts = frame_starts(band)
+    resync = model.resynchronize(band, core, starts[1] + model.SEGMENT_BEATS + 2, 1)
+    print(f"  steps {resync.steps}")
+    assert resync.steps == [(starts[2], 3, "core"), (starts[2], 6, "run")]
+    assert (resync.band_start, resync.core_start) == (starts[2], 6)
+    assert (resync.band_markers, resync.core_markers, resync.dropped) == (1, 2, 2)
+    assert resync.errors == 0
+    assert model.pairing_faults(band, core, resync.band_start, resync.core_start) == []
+
+
+def test_mirror_case():
+    print("check: core done with frame 0 and holding frame 1's first beat, band mid frame 0")
+    band, core = tagged_stream((2, 1, 1, 1))
+    starts = frame_starts(band)
+    resync = model.resynchronize(band, core, 100, 3)
+    assert resync.steps == [(starts[1], 6, "band"), (starts[2], 6, "run")]
+    assert (resync.band_markers, resync.core_markers, resync.dropped) == (2, 1, 2)
+    assert model.pairing_faults(band, core, resync.band_start, resync.core_start) == []
+
+
+def test_both_mid_frame():
+    print("check: both ports part-way through frame 0 meet at frame 1")
+    band, core = tagged_stream((2, 1, 1))
+    resync = model.resynchronize(band, core, 150, 1)
+    assert resync.steps == [(512, 3, "run")]
+    assert resync.dropped == 1
+
+
+def test_between_frames():
+    print("check: sources at frame 1's first beat go on in order, the ports seek through frame 1")
+    band, core = tagged_stream((1, 1, 1, 1))
+    resync = model.resynchronize(band, core, 256, 3)
+    assert (resync.band_start, resync.core_start, resync.dropped) == (512, 6, 1)
+
+    print("check: sources that start again at frame 0's first beat lead to frame 1")
+    resync = model.resynchronize(band, core, 0, 0)
+    assert (resync.band_start, resync.core_start, resync.dropped) == (256, 3, 1)
+
+    print("check: with NO_SEEK both ports run from the first beat and nothing is dropped")
+    resync = model.resynchronize(band, core, 0, 0, no_seek=True)
+    assert (resync.band_start, resync.core_start, resync.dropped) == (0, 0, 0)
+
+
+def test_tag_wrap():
+    print("check: band tag 3 against core tag 0 is one behind modulo 4")
+    band, core = tagged_stream((2, 1, 1, 1), first_tag=2)
+    resync = model.resynchronize(band, core, 100, 3)
+    assert [outcome for _, _, outcome in resync.steps] == ["band", "run"]
+    assert model.band_tag(band[resync.band_start]) == 0
+    assert model.pairing_faults(band, core, resync.band_start, resync.core_start) == []
+
+    print("check: core tag 3 against band tag 0 is one behind modulo 4")
+    band, core = tagged_stream((1, 3, 1, 1), first_tag=2)
+    resync = model.resynchronize(band, core, 514, 1)
+    assert [outcome for _, _, outcome in resync.steps] == ["core", "run"]
+    assert model.core_tag(core[resync.core_start]) == 0
+
+
+def test_tags_two_apart():
+    print("check: tags two apart set TAG_MISMATCH and both ports seek again")
+    band, core = tagged_stream((1, 1, 1), tags=(0, 2, 1), core_tags=(0, 0, 1))
+    resync = model.resynchronize(band, core, 0, 1)
+    assert [outcome for _, _, outcome in resync.steps] == ["both", "run"]
+    assert resync.errors == model.TAG_MISMATCH
+    assert (resync.band_start, resync.core_start, resync.dropped) == (512, 6, 2)
+
+
+def test_wrong_rules_are_caught():
+    print("check: a band port that takes a SEG_FIRST beat for a frame start pairs part of frame 1 with all of it")
+    band, core = tagged_stream((1, 3, 1, 1))
+    starts = frame_starts(band)
+
+    def next_segment(beats, start):
+        for index in range(start, len(beats)):
+            if (beats[index] >> 120) & 1:
+                return index
+        return None
+
+    wrong = model.resynchronize(band, core, starts[1] + model.SEGMENT_BEATS + 2, 1, band_seek=next_segment,
+                                core_seek=lambda beats, start: model.core_marker_after(beats, start))
+    print(f"  wrong rule runs from band beat {wrong.band_start}, core beat {wrong.core_start}")
+    assert model.pairing_faults(band, core, wrong.band_start, wrong.core_start) != []
+
+    print("check: a tag rule without the modulo sets TAG_MISMATCH across 3 -> 0 and drops a frame more")
+    band, core = tagged_stream((2, 1, 1, 1), first_tag=2)
+    right = model.resynchronize(band, core, 100, 3)
+    plain = model.tag_outcome
+
+    def unwrapped(band_value, core_value):
+        if band_value == core_value:
+            return "run"
+        return "band" if band_value + 1 == core_value else "core" if core_value + 1 == band_value else "both"
+
+    model.tag_outcome = unwrapped
+    try:
+        wrong = model.resynchronize(band, core, 100, 3)
+    finally:
+        model.tag_outcome = plain
+    print(f"  right rule: frame start {right.band_start}, DROPPED {right.dropped}; without the modulo: "
+          f"{wrong.band_start}, DROPPED {wrong.dropped}, ERRORS 0x{wrong.errors:X}")
+    assert (right.errors, right.dropped) == (0, 2)
+    assert (wrong.errors, wrong.dropped) != (right.errors, right.dropped)
+
+
+# The band port's run-ahead of one segment and two beats can take it past the first beat of a short next
+# frame's FRAME_LAST segment, and a gap of two or three frames is then read modulo 4
+@pytest.mark.xfail(strict=True, reason="the interface's rule pairs wrong frames, or never agrees, when the "
+                                       "frame after the reset's frame has one or two segments")
+@pytest.mark.parametrize("next_frame", [1, 2])
+def test_short_next_frame(next_frame):
+    print(f"check: review case with a next frame of {next_frame} segment(s)")
+    band, core = tagged_stream((1, next_frame, 1, 1, 1, 1, 1, 1))
+    resync = model.resynchronize(band, core, 256 + model.SEGMENT_BEATS + 2, 1)
+    print(f"  steps {resync.steps}, DROPPED {resync.dropped}")
+    assert resync.locked
+    assert model.pairing_faults(band, core, resync.band_start, resync.core_start) == []
+
+
+def test_solver_voids_cut_drain():
+    print("check: a drain cut by rst_n is voided by the next class 0, word 0, and counts nowhere")
+    band, core = tagged_stream((1, 4, 1, 1))
+    geometry = stream_geometry()
+    normal = model.run_frames(band, core, geometry)
+    for words in (1, 200, model.DRAIN_BEATS - 1):
+        outcome = model.reset_outcome(band, core, geometry, 256 + 258, 3, words, normal=normal)
+        assert outcome.lock_frame == 2 and outcome.resync.dropped == 1
+        assert len(outcome.solver.voided) == 1 and len(outcome.solver.voided[0]) == words
+        assert outcome.solver.frames == [normal.solver_beats[475 * f:475 * (f + 1)] for f in (2, 3)]
+
+    print("check: a solver that counts 475 beats would join the cut frame to the next")
+    joined = outcome.solver_beats[:model.DRAIN_BEATS]
+    assert joined != normal.solver_beats[2 * 475:3 * 475]
+
+
+def test_start_write_rules():
+    print("check: a start write caught by rst_n, completed on the cleared registers, starts nothing")
+    control = model.PortControl()
+    control.write_errors(model.RESET)
+    control.write_control(model.CONTROL_APPLY)
+    control.reset()
+    control.write_control(model.CONTROL_START | model.CONTROL_NO_SEEK)
+    assert control.status() & model.STATUS_STARTED == 0 and control.errors & model.RESET
+
+    print("check: the host's whole sequence again starts the ports, and a later start write changes nothing")
+    control.write_errors(model.RESET)
+    control.write_control(model.CONTROL_APPLY)
+    control.write_control(model.CONTROL_START | model.CONTROL_NO_SEEK)
+    assert control.status() & model.STATUS_STARTED and control.no_seek
+    control.write_control(model.CONTROL_START)
+    assert control.no_seek
+
+    print("check: a start write does not apply the geometry")
+    applied = control.applied
+    control.write_control(model.CONTROL_START | model.CONTROL_APPLY)
+    assert control.applied == applied
+
+
+def test_reset_windows():
+    print("check: the positions that lead to one outcome stop at the segment and FRAME_LAST beat that change it")
+    band, core = tagged_stream((1, 3, 1))
+    assert model.band_window(band, 514) == (1, 768)
+    assert model.band_window(band, 769) == (769, 1024)
+    assert model.core_window(core, 1) == (0, 2)
+    assert model.core_window(core, 3) == (3, 5)

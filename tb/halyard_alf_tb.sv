@@ -17,14 +17,15 @@ module halyard_alf_tb;
   localparam int SEGMENT_NEW_SAMPLES = 1280;
   localparam int FRAME_WORDS = 475;
 
-  // Resets: three synchronizer cycles, then 250 clearing cycles. The ready ports rise at the next edge
-  // and take a beat at the one after.
+  // Resets: three synchronizer cycles, then 250 clearing cycles
   localparam real RESET_MIN_NS = 10.0;
   localparam int CLEAR_EDGES = 3 + 250;
-  localparam int READY_EDGE = CLEAR_EDGES + 1;
-  localparam int FIRST_TAKE_EDGE = CLEAR_EDGES + 2;
-  localparam int READY_SLACK = 8;
   localparam real EDGE_CLEAR_NS = 0.1;
+
+  // A start write's request passes two synchronizer stages before an edge can perform it, and the ready
+  // outputs rise at the second edge after that one, so they are first sampled high at the sixth clk edge
+  // after csr_req rises at the earliest.
+  localparam int START_FIRST_EDGE = 6;
   localparam real CFG_PERIOD_NS = 5.0;
 
   // Register map
@@ -33,6 +34,7 @@ module halyard_alf_tb;
   localparam logic [7:0] REG_STATUS = 8'h02;
   localparam logic [7:0] REG_ERRORS = 8'h03;
   localparam logic [7:0] REG_FRAME_COUNT = 8'h04;
+  localparam logic [7:0] REG_DROPPED = 8'h05;
   localparam logic [7:0] REG_PICTURE = 8'h08;
   localparam logic [7:0] REG_CTU = 8'h09;
   localparam logic [7:0] REG_SEAM0 = 8'h10;
@@ -42,7 +44,14 @@ module halyard_alf_tb;
   localparam logic [31:0] STATUS_CLEARING = 32'h04;
   localparam logic [31:0] STATUS_BAND_DONE = 32'h08;
   localparam logic [31:0] STATUS_CORE_DONE = 32'h10;
-  localparam logic [31:0] STATUS_ALL = 32'h1F;
+  localparam logic [31:0] STATUS_STARTED = 32'h20;
+  localparam logic [31:0] STATUS_BAND_SEEKING = 32'h40;
+  localparam logic [31:0] STATUS_CORE_SEEKING = 32'h80;
+  localparam logic [31:0] STATUS_ALL = 32'hFF;
+  localparam logic [31:0] CONTROL_APPLY = 32'h1;
+  localparam logic [31:0] CONTROL_START = 32'h2;
+  localparam logic [31:0] CONTROL_NO_SEEK = 32'h4;
+  localparam logic [31:0] ERRORS_RESET = 32'h10;
 
   // Reset sweep through one block period of the array
   localparam int BLOCK_CYCLES = 16 * PHASES;
@@ -75,6 +84,21 @@ module halyard_alf_tb;
   // Frame orders for the end-marker holds
   localparam int BAND_FIRST = 0;
   localparam int CORE_FIRST = 1;
+
+  // Reset cases: procedures that reach the reset point, and the lines of resync.hex
+  localparam int SCENARIO_BAND_DONE = 1;
+  localparam int SCENARIO_CORE_DONE = 2;
+  localparam int SCENARIO_MID = 3;
+  localparam int SCENARIO_BETWEEN = 4;
+  localparam int SCENARIO_RESTART = 5;
+  localparam int SCENARIO_DRAIN = 6;
+  localparam int RESYNC_LINES = 64;
+  localparam int RESYNC_FIXED = 21;
+  localparam logic [31:0] NONE = 32'hFFFF_FFFF;
+  localparam int WAIT_CHECK_CYCLES = 300;
+  localparam int STALL_SEEN_CYCLES = 200;
+  localparam int DRAIN_HOLD_CYCLES = 1500;
+  localparam int AHEAD_LIMIT = SEGMENT_BEATS + 2;
 
   // Ports
   logic clk;
@@ -160,6 +184,8 @@ module halyard_alf_tb;
   int core_known;
   int words_known;
   int empty_frame;
+  int entries_in_frame [0:MAX_FRAMES];
+  longint case_first_cycle;
 
   // Band framing as the block sees it
   byte unsigned band_frame_of_beat [0:MAX_BAND-1];
@@ -219,9 +245,6 @@ module halyard_alf_tb;
   bit clk_quiet;
   bit quiet_reported;
   int edges_since_rise;
-  bit await_ready;
-  bit band_ready_seen;
-  bit core_ready_seen;
   int clk_resets;
   int clears_done;
   longint band_ready_rise_cycle;
@@ -251,6 +274,36 @@ module halyard_alf_tb;
   logic [31:0] shadow [0:255];
   logic ack_before;
   int ack_rise_resets;
+
+  // Port start: the ports stay stopped from rst_n until a start write acts, which needs ERRORS.RESET
+  // cleared first
+  bit ports_stopped;
+  bit stopped_reported;
+  bit reset_pending;
+  bit start_watch;
+  real start_raise_ns;
+  int start_edges;
+  int resets_at_start;
+  int expect_dropped;
+  int expect_voided;
+
+  // Resynchronization after rst_n, from resync.hex
+  logic [31:0] resync [0:RESYNC_LINES-1];
+  int scenario;
+  int band_discard_until;
+  int core_discard_until;
+  int step_count;
+  int resync_steps;
+  int step_band [0:15];
+  int step_core [0:15];
+  bit seek_checks;
+  bit seek_reported;
+
+  // Solver frames as the solver counts them, and the band's run-ahead
+  int solver_open;
+  int solver_voided;
+  longint band_last_take_cycle;
+  int ahead_at_drain_end [0:MAX_FRAMES-1];
 
   // Failures and the verdict
 
@@ -341,8 +394,37 @@ module halyard_alf_tb;
     $readmemh({folder, "/core.hex"}, core_beats);
     $readmemh({folder, "/csr.hex"}, csr_entries);
     $readmemh({folder, "/expect.hex"}, expect_words);
+    for (int f = 0; f <= MAX_FRAMES; f++) begin
+      entries_in_frame[f] = 0;
+    end
+    for (int i = 0; i < csr_count; i++) begin
+      if (int'(csr_entries[i][47:40]) <= MAX_FRAMES) begin
+        entries_in_frame[int'(csr_entries[i][47:40])]++;
+      end
+    end
     $display("[%s] case %s: %0d band beats, %0d core beats, %0d register writes, %0d frames, register 0x03 ends at 0x%0h",
              test_name, case_name, band_count, core_count, csr_count, frames, expect_errors);
+  endtask
+
+  // Reset point and outcome of a reset case
+  task automatic load_resync();
+    for (int i = 0; i < RESYNC_LINES; i++) begin
+      resync[i] = NONE;
+    end
+    $readmemh({"tests/cases/", case_name, "/resync.hex"}, resync);
+    scenario = int'(resync[0]);
+    resync_steps = int'(resync[20]);
+    if (scenario < SCENARIO_BAND_DONE || scenario > SCENARIO_DRAIN || resync_steps < 1 || resync_steps > 16) begin
+      finish_run($sformatf("case %s has no readable resync.hex", case_name));
+      return;
+    end
+    for (int k = 0; k < resync_steps; k++) begin
+      step_band[k] = int'(resync[RESYNC_FIXED + 2 * k]);
+      step_core[k] = int'(resync[RESYNC_FIXED + 2 * k + 1]);
+    end
+    $display("[%s] reset in frame %0d with band beat %0d to %0d, core beat %0d to %0d and %0d to %0d solver words taken; the ports run from band beat %0d and core beat %0d (frame %0d), DROPPED %0d",
+             test_name, resync[1], resync[2], resync[3], resync[4], resync[5], resync[6], resync[7], resync[10],
+             resync[11], resync[12], resync[13]);
   endtask
 
   // Frames end where the block sees them: a SEG_FIRST beat always starts a segment, a beat outside a
@@ -427,12 +509,13 @@ module halyard_alf_tb;
       clk_quiet = 1;
       quiet_reported = 0;
       edges_since_rise = 0;
-      await_ready = 0;
-      band_ready_seen = 0;
-      core_ready_seen = 0;
       band_ready_rise_cycle = 0;
       band_first_take_cycle = 0;
       sol_waiting = 0;
+      ports_stopped = 1;
+      stopped_reported = 0;
+      reset_pending = 1;
+      start_watch = 0;
       clk_resets++;
     end
     if (cfg_domain) begin
@@ -597,6 +680,35 @@ module halyard_alf_tb;
     csr_next_frame = frame + 1;
   endtask
 
+  // Start write alone
+  task automatic start_write(bit no_seek);
+    csr_set(REG_CONTROL, CONTROL_START | (no_seek ? CONTROL_NO_SEEK : 32'h0));
+  endtask
+
+  // The host's sequence after rst_n: clear ERRORS.RESET, write the geometry and APPLY, then the start
+  // write, and read STATUS. NO_SEEK is set only when neither source has sent a beat since rst_n.
+  task automatic start_ports(int frame, bit no_seek);
+    logic [31:0] status;
+    int attempts;
+    attempts = 0;
+    if (clk_resets != resets_at_start) begin
+      csr_expect(REG_ERRORS, ERRORS_RESET, ERRORS_RESET, "ERRORS.RESET after rst_n");
+    end
+    // Start again only after a reset that came during the sequence
+    do begin
+      resets_at_start = clk_resets;
+      csr_set(REG_ERRORS, ERRORS_RESET);
+      program_frame(frame);
+      start_write(no_seek);
+      csr_get(REG_STATUS, status);
+      attempts++;
+    end while (status[5] !== 1'b1 && clk_resets != resets_at_start && attempts < 4);
+    if (status[5] !== 1'b1) begin
+      fail($sformatf("STATUS reads 0x%08h after %0d start sequences, STARTED never set", status, attempts));
+    end
+    expect_dropped = no_seek ? 0 : -1;
+  endtask
+
   // Entries of frame f go in once frame f-1 has taken its first band beat, and at least 30 cycles after
   // frame f-2 has drained, so that they land in the pending set of frame f-1.
   function automatic bit entries_due(int frame);
@@ -644,7 +756,7 @@ module halyard_alf_tb;
       return 1;
     end
     frame = int'(core_frame_of_beat[index]);
-    return frame + 1 >= frames || csr_written >= frame + 1;
+    return frame + 1 >= frames || csr_written >= frame + 1 || entries_in_frame[frame + 1] == 0;
   endfunction
 
   function automatic int next_segment_gap(int taken);
@@ -661,6 +773,24 @@ module halyard_alf_tb;
       1: return 20 + random_below(700);
       default: return random_below(5);
     endcase
+  endfunction
+
+  function automatic bit band_waits_at(int index);
+    for (int k = 0; k < step_count; k++) begin
+      if (step_band[k] == index) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit core_waits_at(int index);
+    for (int k = 0; k < step_count; k++) begin
+      if (step_core[k] == index) begin
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   function automatic bit ends_segment(int index);
@@ -693,48 +823,77 @@ module halyard_alf_tb;
         edges_since_rise++;
         if (edges_since_rise >= CLEAR_EDGES) begin
           clk_quiet = 0;
-          await_ready = 1;
+          clears_done = clk_resets;
+          $display("[%s] clearing done %0d edges after rst_n rose, cycle %0d", test_name, edges_since_rise, cycle);
         end
-      end else if (await_ready) begin
-        edges_since_rise++;
-        if (edges_since_rise <= READY_EDGE) begin
-          // Ready rises at this edge, so the value it samples is still low
-          if (band_ready !== 1'b0 || core_ready !== 1'b0) begin
-            fail($sformatf("band_ready %b core_ready %b sampled at edge %0d after rst_n rose, where they rise at edge %0d and are first seen high at edge %0d",
-                           band_ready, core_ready, edges_since_rise, READY_EDGE, FIRST_TAKE_EDGE));
+      end
+
+      // The ports stay stopped until a start write acts. Both ready outputs then rise at one edge, and
+      // before csr_ack rises for the write.
+      if (checks_on && ports_stopped && !clk_quiet && !rst_low) begin
+        if (start_watch) begin
+          if ($realtime > start_raise_ns) begin
+            start_edges++;
           end
-        end else begin
-          if (edges_since_rise == FIRST_TAKE_EDGE && (band_ready !== 1'b1 || core_ready !== 1'b1)) begin
-            fail($sformatf("band_ready %b core_ready %b at edge %0d after rst_n rose, where the first beat can be taken",
-                           band_ready, core_ready, edges_since_rise));
-          end
-          if (band_ready === 1'b1 && !band_ready_seen) begin
+          if (band_ready === 1'b1 || core_ready === 1'b1) begin
+            if (band_ready !== 1'b1 || core_ready !== 1'b1) begin
+              fail($sformatf("band_ready %b core_ready %b at the first edge after the start write at which either is high",
+                             band_ready, core_ready));
+            end
+            if (start_edges < START_FIRST_EDGE) begin
+              fail($sformatf("ready outputs high at clk edge %0d after the start write's request, before edge %0d",
+                             start_edges, START_FIRST_EDGE));
+            end
+            $display("[%s] ports started: ready outputs first high at clk edge %0d after the start write's request, cycle %0d",
+                     test_name, start_edges, cycle);
             band_ready_rise_cycle = cycle;
+            ports_stopped = 0;
+            start_watch = 0;
+          end else if (csr_ack === 1'b1) begin
+            fail("csr_ack rose for the start write while band_ready and core_ready were still low");
+            ports_stopped = 0;
+            start_watch = 0;
           end
-          band_ready_seen |= band_ready === 1'b1;
-          core_ready_seen |= core_ready === 1'b1;
-          if (band_ready_seen && core_ready_seen) begin
-            await_ready = 0;
-            clears_done = clk_resets;
-            $display("[%s] clearing done %0d edges after rst_n rose, cycle %0d", test_name, edges_since_rise, cycle);
-          end else if (edges_since_rise > CLEAR_EDGES + READY_SLACK) begin
-            fail($sformatf("band_ready %b core_ready %b still low %0d edges after rst_n rose", band_ready_seen,
-                           core_ready_seen, edges_since_rise));
-            await_ready = 0;
-            clears_done = clk_resets;
-          end
+        end else if ((band_ready !== 1'b0 || core_ready !== 1'b0) && !stopped_reported) begin
+          fail($sformatf("band_ready %b core_ready %b with the ports stopped, and no start write acted on since rst_n",
+                         band_ready, core_ready));
+          stopped_reported = 1;
+        end
+      end
+
+      // A seeking port stays ready. Only the beat at which it waits may be refused.
+      if (seek_checks && checks_on && !ports_stopped && !clk_quiet && !rst_low && !seek_reported) begin
+        if (band_next < band_discard_until && !band_waits_at(band_next) && band_ready !== 1'b1) begin
+          fail($sformatf("band_ready %b while the band port seeks, at band beat %0d", band_ready, band_next));
+          seek_reported = 1;
+        end
+        if (core_next < core_discard_until && !core_waits_at(core_next) && core_ready !== 1'b1) begin
+          fail($sformatf("core_ready %b while the core port seeks, at core beat %0d", core_ready, core_next));
+          seek_reported = 1;
         end
       end
 
       // Band beat taken
       if (band_take) begin
         progress_cycle = cycle;
+        band_last_take_cycle = cycle;
         if (band_first_take_cycle == 0) begin
           band_first_take_cycle = cycle;
         end
+
+        // A waiting port takes its beat only once the other port waits too
+        for (int k = 0; k < step_count; k++) begin
+          if (band_offer == step_band[k] && core_next < step_core[k]) begin
+            fail($sformatf("band beat %0d, at which the band port waits, taken before the core port reached core beat %0d (at %0d)",
+                           band_offer, step_core[k], core_next));
+          end
+        end
+
+        // One segment of the next frame, and two beats more in the skid buffer. Beats discarded while
+        // seeking are exempt.
         frame = int'(band_frame_of_beat[band_offer]);
-        // One segment of the next frame, and two beats more in the skid buffer
-        if (clean_case && frame > drain_seen && band_offer >= band_frame_start[frame] + SEGMENT_BEATS + 2) begin
+        if (clean_case && band_offer >= band_discard_until && frame > drain_seen
+            && band_offer >= band_frame_start[frame] + SEGMENT_BEATS + 2) begin
           fail($sformatf("band beat %0d of frame %0d taken before frame %0d started to drain, past the segment and two beats allowed",
                          band_offer, frame, frame - 1));
         end
@@ -756,8 +915,14 @@ module halyard_alf_tb;
       // Core beat taken. The core port is held from FRAME_LAST until the drain ends.
       if (core_take) begin
         progress_cycle = cycle;
+        for (int k = 0; k < step_count; k++) begin
+          if (core_offer == step_core[k] && band_next < step_band[k]) begin
+            fail($sformatf("core beat %0d, at which the core port waits, taken before the band port reached band beat %0d (at %0d)",
+                           core_offer, step_band[k], band_next));
+          end
+        end
         frame = int'(core_frame_of_beat[core_offer]);
-        if (frame > drain_seen) begin
+        if (core_offer >= core_discard_until && frame > drain_seen) begin
           fail($sformatf("core beat %0d of frame %0d taken before frame %0d started to drain", core_offer, frame,
                          frame - 1));
         end
@@ -783,6 +948,14 @@ module halyard_alf_tb;
       // Solver word taken
       if (sol_take) begin
         progress_cycle = cycle;
+
+        // Count frames as the solver does: at FRAME_LAST, and a class 0, word 0 voids an open frame
+        if (sol_data[249:240] == 10'h0 && solver_open > 0) begin
+          solver_voided++;
+          solver_open = 0;
+        end
+        solver_open = sol_data[250] ? 0 : solver_open + 1;
+
         if (sol_index >= words_known) begin
           fail($sformatf("solver word %0d beyond the %0d expected: %h", sol_index, words_known, sol_data));
         end else begin
@@ -794,6 +967,9 @@ module halyard_alf_tb;
           sol_index++;
           if (sol_index % FRAME_WORDS == 0) begin
             frame_done_cycle[sol_index / FRAME_WORDS - 1] = cycle;
+            if (sol_index / FRAME_WORDS < frames) begin
+              ahead_at_drain_end[sol_index / FRAME_WORDS - 1] = band_next - band_frame_start[sol_index / FRAME_WORDS];
+            end
             $display("[%s] frame %0d drained at cycle %0d in %0d cycles, %0d of %0d words checked", test_name,
                      sol_index / FRAME_WORDS - 1, cycle, cycle - drain_start_cycle + 1, sol_index, words_known);
           end
@@ -845,8 +1021,8 @@ module halyard_alf_tb;
       if (cycle - progress_cycle > STALL_CYCLES) begin
         finish_run($sformatf("time-out: no transfer on any port for %0d cycles (%0d of %0d words, band beat %0d, core beat %0d)",
                              STALL_CYCLES, sol_index, expect_count, band_next, core_next));
-      end else if (cycle > RUN_CYCLES) begin
-        finish_run($sformatf("time-out: run exceeded %0d cycles", RUN_CYCLES));
+      end else if (cycle - case_first_cycle > RUN_CYCLES) begin
+        finish_run($sformatf("time-out: case %s exceeded %0d cycles", case_name, RUN_CYCLES));
       end else if (failures >= FAILURE_LIMIT) begin
         finish_run("too many failures");
       end
@@ -874,6 +1050,9 @@ module halyard_alf_tb;
           if (csr_ack === 1'b1) begin
             host_read_data = csr_rdata;
             host_acknowledged = 1;
+            if (host_write && host_address == REG_ERRORS && (host_data & ERRORS_RESET) != 0) begin
+              reset_pending = 0;
+            end
             csr_req <= 1'b0;
             host_state = HOST_WAIT_LOW;
           end
@@ -893,6 +1072,14 @@ module halyard_alf_tb;
             csr_req <= 1'b1;
             csr_raises++;
             host_state = HOST_WAIT_ACK;
+
+            // A start write acts when the ports are stopped and ERRORS.RESET is clear
+            if (host_write && host_address == REG_CONTROL && (host_data & CONTROL_START) != 0 && ports_stopped
+                && !reset_pending && !rst_low) begin
+              start_watch = 1;
+              start_raise_ns = $realtime;
+              start_edges = 0;
+            end
           end
         end
       endcase
@@ -939,7 +1126,13 @@ module halyard_alf_tb;
     csr_expect(REG_FRAME_COUNT, 32'(frames - replay_base), '1, "FRAME_COUNT after the last frame");
     if (band_next == band_count && core_next == core_count && band_frame_end[frames - 1] == band_count
         && core_frame_last[frames - 1] == core_count - 1) begin
-      expect_status(32'h0, STATUS_ALL, "after the last frame");
+      expect_status(STATUS_STARTED, STATUS_ALL, "after the last frame");
+    end
+    if (expect_dropped >= 0) begin
+      csr_expect(REG_DROPPED, 32'(expect_dropped), '1, "DROPPED after the last frame");
+    end
+    if (expect_voided >= 0 && solver_voided != expect_voided) begin
+      fail($sformatf("the solver voided %0d frames, expected %0d", solver_voided, expect_voided));
     end
   endtask
 
@@ -997,7 +1190,7 @@ module halyard_alf_tb;
   // toggling through the drain.
   task automatic run_plain();
     open_run(20.0);
-    program_frame(0);
+    start_ports(0, 1'b1);
     release_sources();
     wait_words(expect_count);
     close_run();
@@ -1089,7 +1282,7 @@ module halyard_alf_tb;
         wait_cleared();
       end
       $display("[%s] pass %0d: frame 0 ends on the %s first", test_name, pass + 1, pass == 0 ? "band" : "core");
-      program_frame(0);
+      start_ports(0, 1'b1);
       run_ordered_frames(pass == 0 ? BAND_FIRST : CORE_FIRST);
       wait_cycles(40);
       csr_expect(REG_FRAME_COUNT, 32'(frames), '1, $sformatf("FRAME_COUNT after pass %0d", pass + 1));
@@ -1101,7 +1294,7 @@ module halyard_alf_tb;
   // segment, and the core's FRAME_LAST beat sent last, after the array has gone idle.
   task automatic run_gaps();
     open_run(20.0);
-    program_frame(0);
+    start_ports(0, 1'b1);
     segment_gaps = 1;
     band_limit = band_count;
     core_limit = core_frame_last[0];
@@ -1171,7 +1364,7 @@ module halyard_alf_tb;
       offset = SWEEP_FROM + k * SWEEP_STEP;
 
       // Start the frame again and reset it part-way
-      program_frame(0);
+      start_ports(0, 1'b1);
       release_sources();
       wait (band_next >= band_frame_start[0] + SEGMENT_BEATS);
       wait_cycles(offset);
@@ -1186,7 +1379,7 @@ module halyard_alf_tb;
       wait_cleared();
 
       // Empty frame
-      program_frame(0);
+      start_ports(0, 1'b1);
       words_known = expect_count + FRAME_WORDS;
       band_limit = band_frame_end[empty_frame];
       core_limit = core_count + 1;
@@ -1207,8 +1400,8 @@ module halyard_alf_tb;
   endtask
 
   // reset_clk: rst_n alone, at the minimum length. Reset A comes in the middle of a band transfer with
-  // the array mid-block. A band beat is offered through it and must be taken on the first edge that
-  // band_ready is high, and a register read is raised in the first cycle after it. Reset B comes with a
+  // the array mid-block. A band beat is offered through it and the start write, and must be taken on the
+  // first edge that band_ready is high, and a register read is raised in the first cycle after it. Reset B comes with a
   // register read in flight, which completes after clearing. A sweep of resets through one block period
   // follows, each checked by an empty frame. Reset C comes in the middle of the drain, and a register
   // read follows in the first cycle after clearing. After each, the sources start the frame again from
@@ -1218,7 +1411,7 @@ module halyard_alf_tb;
     logic [31:0] data;
     bit acknowledged;
     open_run(20.0);
-    program_frame(0);
+    start_ports(0, 1'b1);
     band_idle_percent = 0;
     release_sources();
 
@@ -1240,6 +1433,8 @@ module halyard_alf_tb;
       fail($sformatf("ID read raised in the first cycle after rst_n reads 0x%08h", data));
     end
     wait_cleared();
+    start_ports(0, 1'b1);
+    wait (band_first_take_cycle != 0);
     if (band_first_take_cycle != band_ready_rise_cycle) begin
       fail($sformatf("band beat offered through clearing taken at cycle %0d, band_ready rose at cycle %0d",
                      band_first_take_cycle, band_ready_rise_cycle));
@@ -1269,7 +1464,7 @@ module halyard_alf_tb;
     join
     wait_cleared();
     sweep_block_resets();
-    program_frame(0);
+    start_ports(0, 1'b1);
     errors_lost = 0;
     csr_pause = 0;
     release_sources();
@@ -1287,7 +1482,7 @@ module halyard_alf_tb;
     restart_at_frame(frames - 1, 1'b0);
     wait_cleared();
     expect_status(32'h0, STATUS_ALL, "read in the first cycle after clearing");
-    program_frame(frames - 1);
+    start_ports(frames - 1, 1'b1);
     csr_pause = 0;
     release_sources();
     wait_words(expect_count);
@@ -1313,7 +1508,7 @@ module halyard_alf_tb;
     int raises;
     int transfers;
     open_run(20.0);
-    program_frame(0);
+    start_ports(0, 1'b1);
     band_limit = band_count;
     core_limit = core_frame_last[0];
     pause_entry_writer();
@@ -1389,7 +1584,7 @@ module halyard_alf_tb;
   task automatic run_reset_both();
     int target;
     open_run(RESET_MIN_NS);
-    program_frame(0);
+    start_ports(0, 1'b1);
     release_sources();
 
     // Random point of the traffic
@@ -1407,7 +1602,7 @@ module halyard_alf_tb;
     #(RESET_MIN_NS);
     release_reset(1'b1, 1'b1);
     restart_at_frame(0, 1'b0);
-    program_frame(0);
+    start_ports(0, 1'b1);
     errors_lost = 0;
     csr_pause = 0;
     release_sources();
@@ -1424,7 +1619,7 @@ module halyard_alf_tb;
     #(RESET_MIN_NS);
     release_reset(1'b1, 1'b1);
     restart_at_frame(frames - 1, 1'b0);
-    program_frame(frames - 1);
+    start_ports(frames - 1, 1'b1);
     csr_pause = 0;
     release_sources();
     wait_words(expect_count);
@@ -1436,7 +1631,7 @@ module halyard_alf_tb;
   task automatic run_registers();
     logic [7:0] unmapped [0:17];
     logic [31:0] saved [0:255];
-    unmapped = '{8'h05, 8'h06, 8'h07, 8'h0A, 8'h0B, 8'h0C, 8'h0F, 8'h16, 8'h17, 8'h18, 8'h1F, 8'h20, 8'h3F,
+    unmapped = '{8'h06, 8'h07, 8'h0A, 8'h0B, 8'h0C, 8'h0D, 8'h0F, 8'h16, 8'h17, 8'h18, 8'h1F, 8'h20, 8'h3F,
                  8'h40, 8'h7F, 8'h80, 8'hC3, 8'hFF};
     open_run(20.0);
 
@@ -1445,12 +1640,14 @@ module halyard_alf_tb;
     csr_set(REG_ID, 32'h0);
     csr_expect(REG_ID, ID_VALUE, '1, "ID after a write");
     expect_status(32'h0, STATUS_ALL, "after reset");
-    csr_expect(REG_ERRORS, 32'h0, '1, "ERRORS after reset");
+    csr_expect(REG_ERRORS, ERRORS_RESET, '1, "ERRORS after reset");
     csr_expect(REG_FRAME_COUNT, 32'h0, '1, "FRAME_COUNT after reset");
+    csr_expect(REG_DROPPED, 32'h0, '1, "DROPPED after reset");
     expect_geometry("geometry after reset");
 
-    // Unmapped indices read 0 and ignore writes
-    csr_set(8'h05, 32'hFFFF_FFFF);
+    // Unmapped indices read 0 and ignore writes, and so does DROPPED
+    csr_set(REG_DROPPED, 32'hFFFF_FFFF);
+    csr_expect(REG_DROPPED, 32'h0, '1, "DROPPED after a write");
     csr_set(8'h17, 32'hFFFF_FFFF);
     csr_set(8'hFF, 32'hFFFF_FFFF);
     for (int i = 0; i < 18; i++) begin
@@ -1458,14 +1655,14 @@ module halyard_alf_tb;
     end
 
     // Pending geometry reads back
-    program_frame(0);
+    start_ports(0, 1'b1);
     expect_geometry("pending geometry");
 
     // Frame 0 with both end markers held
     band_limit = band_last_segment[0];
     core_limit = core_frame_last[0];
     wait (band_frame_begun >= 1);
-    expect_status(STATUS_BUSY, STATUS_ALL, "after the first band beat");
+    expect_status(STATUS_STARTED | STATUS_BUSY, STATUS_ALL, "after the first band beat");
 
     // APPLY while BUSY is ignored: garbage geometry would show in every later block
     pause_entry_writer();
@@ -1489,16 +1686,17 @@ module halyard_alf_tb;
     // End markers one at a time
     wait (band_next >= band_limit && core_next >= core_limit);
     wait_cycles(8);
-    expect_status(STATUS_BUSY, STATUS_ALL, "before either end marker");
+    expect_status(STATUS_STARTED | STATUS_BUSY, STATUS_ALL, "before either end marker");
     core_limit = core_frame_last[0] + 1;
     wait (core_next > core_frame_last[0]);
     wait_cycles(8);
-    expect_status(STATUS_BUSY | STATUS_CORE_DONE, STATUS_ALL, "after the core's FRAME_LAST beat");
+    expect_status(STATUS_STARTED | STATUS_BUSY | STATUS_CORE_DONE, STATUS_ALL, "after the core's FRAME_LAST beat");
     sol_ready_mode = READY_LOW;
     band_limit = band_frame_end[0];
     wait (band_next >= band_frame_end[0]);
     wait_cycles(8);
-    expect_status(STATUS_BUSY | STATUS_BAND_DONE | STATUS_CORE_DONE, STATUS_ALL, "after the band's last segment");
+    expect_status(STATUS_STARTED | STATUS_BUSY | STATUS_BAND_DONE | STATUS_CORE_DONE, STATUS_ALL,
+                  "after the band's last segment");
 
     // Drain held by sol_ready
     wait (sol_valid === 1'b1);
@@ -1518,8 +1716,357 @@ module halyard_alf_tb;
     close_run();
   endtask
 
+  // Several cases in one run. Each starts with both resets, and the next case is loaded while they
+  // are asserted.
+  task automatic clear_case_state();
+    band_next = 0;
+    band_offer = 0;
+    band_offering = 0;
+    band_limit = 0;
+    band_gap = 0;
+    band_rewind = 0;
+    segment_gaps = 0;
+    band_frame_begun = 0;
+    core_next = 0;
+    core_offer = 0;
+    core_offering = 0;
+    core_limit = 0;
+    core_rewind = 0;
+    sol_index = 0;
+    drain_seen = 0;
+    sol_waiting = 0;
+    sol_ready_mode = READY_RANDOM;
+    replay_base = 0;
+    errors_lost = 0;
+    csr_written = 0;
+    csr_next_frame = 1;
+    empty_frame = -1;
+    for (int f = 0; f < MAX_FRAMES; f++) begin
+      frame_done_cycle[f] = 0;
+      ahead_at_drain_end[f] = 0;
+    end
+    for (int a = 0; a < 256; a++) begin
+      shadow[a] = '0;
+    end
+    band_discard_until = 0;
+    core_discard_until = 0;
+    step_count = 0;
+    seek_checks = 0;
+    seek_reported = 0;
+    solver_open = 0;
+    solver_voided = 0;
+    expect_dropped = -1;
+    expect_voided = -1;
+    band_last_take_cycle = cycle;
+    progress_cycle = cycle;
+    case_first_cycle = cycle;
+  endtask
+
+  task automatic next_case(string name);
+    pause_entry_writer();
+    #0.1;
+    assert_reset(1'b1, 1'b1);
+    case_name = name;
+    clear_case_state();
+    load_case();
+    if (!finished) begin
+      frame_case();
+    end
+    set_traffic(name);
+    #(20.0);
+    release_reset(1'b1, 1'b1);
+    csr_pause = 0;
+  endtask
+
+  // pictures: the vertical, horizontal and crossings cases in turn, as run_plain runs each
+  task automatic run_pictures();
+    string names [3];
+    names = '{"vertical", "horizontal", "crossings"};
+    for (int i = 0; i < 3 && !finished; i++) begin
+      next_case(names[i]);
+      start_ports(0, 1'b1);
+      release_sources();
+      wait_words(expect_count);
+      close_run();
+      $display("[%s] case %s done, %0d failures so far", test_name, names[i], failures);
+    end
+  endtask
+
+  // Reset cases
+
+  task automatic wait_band_stall(int last);
+    while (cycle - band_last_take_cycle < STALL_SEEN_CYCLES && band_next <= last && !finished) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // A waiting port stands at its beat with ready low, and takes it only once the other port waits
+  task automatic check_waiting(bit band, int index);
+    if (band) begin
+      wait (band_next > index || (band_next == index && band_offering));
+      wait_cycles(WAIT_CHECK_CYCLES);
+      if (band_next != index || band_ready !== 1'b0) begin
+        fail($sformatf("band port at beat %0d with band_ready %b, where it waits at beat %0d", band_next,
+                       band_ready, index));
+      end
+    end else begin
+      wait (core_next > index || (core_next == index && core_offering));
+      wait_cycles(WAIT_CHECK_CYCLES);
+      if (core_next != index || core_ready !== 1'b0) begin
+        fail($sformatf("core port at beat %0d with core_ready %b, where it waits at beat %0d", core_next,
+                       core_ready, index));
+      end
+    end
+  endtask
+
+  // rst_n alone at the case's reset point, then the host's sequence without NO_SEEK. One source is held
+  // before its first frame end marker, so that the other port is seen waiting, and both are then let go.
+  task automatic reset_into_resync();
+    int lock;
+    bit hold_band;
+    if (band_next < int'(resync[2]) || band_next > int'(resync[3]) || core_next < int'(resync[4])
+        || core_next > int'(resync[5]) || sol_index < int'(resync[6]) || sol_index > int'(resync[7])) begin
+      fail($sformatf("reset point missed: band beat %0d (%0d to %0d), core beat %0d (%0d to %0d), solver word %0d (%0d to %0d)",
+                     band_next, resync[2], resync[3], core_next, resync[4], resync[5], sol_index, resync[6],
+                     resync[7]));
+    end
+    $display("[%s] rst_n at band beat %0d, core beat %0d, solver word %0d, cycle %0d", test_name, band_next,
+             core_next, sol_index, cycle);
+    assert_reset(1'b1, 1'b0);
+
+    // Sources go on in order, or start again at a frame's first beat
+    if (resync[8] != NONE) begin
+      band_rewind_to = int'(resync[8]);
+      band_rewind = 1;
+    end
+    if (resync[9] != NONE) begin
+      core_rewind_to = int'(resync[9]);
+      core_rewind = 1;
+    end
+    hold_band = resync[16] != 0;
+    band_limit = hold_band ? int'(resync[18]) - 1 : band_count;
+    core_limit = hold_band ? core_count : int'(resync[19]) - 1;
+
+    // Expect the frames from the one that the ports agree on
+    lock = int'(resync[12]);
+    sol_index = lock * FRAME_WORDS;
+    drain_seen = lock;
+    replay_base = lock;
+    band_frame_begun = lock;
+    csr_written = frames;
+    csr_next_frame = frames;
+    band_discard_until = int'(resync[10]);
+    core_discard_until = int'(resync[11]);
+    step_count = resync_steps;
+    seek_checks = 1;
+    expect_errors = resync[15];
+    #(RESET_MIN_NS);
+    release_reset(1'b1, 1'b0);
+    wait_cleared();
+    start_ports(lock, 1'b0);
+    expect_dropped = int'(resync[13]);
+    expect_voided = int'(resync[17]);
+
+    // One port waits while the other seeks
+    check_waiting(!hold_band, hold_band ? int'(resync[19]) : int'(resync[18]));
+    expect_status(STATUS_STARTED | STATUS_BAND_SEEKING | STATUS_CORE_SEEKING, STATUS_ALL,
+                  "while one port waits and the other seeks");
+    csr_expect(REG_DROPPED, resync[14], '1, "DROPPED while one port waits");
+    csr_expect(REG_ERRORS, 32'h0, '1, "ERRORS while the ports seek");
+    csr_expect(REG_FRAME_COUNT, 32'h0, '1, "FRAME_COUNT while the ports seek");
+    $display("[%s] %s port waits at its beat %0d, the other seeks; both let go at cycle %0d", test_name,
+             hold_band ? "core" : "band", hold_band ? resync[19] : resync[18], cycle);
+    band_limit = band_count;
+    core_limit = core_count;
+    wait_words(expect_count);
+    close_run();
+    $display("[%s] case %s: %0d frames drained after the reset, %0d voided by the solver, %0d failures so far",
+             test_name, case_name, frames - lock, solver_voided, failures);
+  endtask
+
+  // resync_*: a reset case from tests/cases, brought up without seeking and run to its reset point
+  task automatic run_resync_case(string name);
+    int frame;
+    int target;
+    next_case(name);
+    load_resync();
+    if (finished) begin
+      return;
+    end
+    frame = int'(resync[1]);
+    start_ports(0, 1'b1);
+
+    case (scenario)
+      SCENARIO_BAND_DONE: begin
+        // Band done with the frame and full, cores part-way through it
+        band_limit = band_count;
+        core_limit = int'(resync[5]);
+        wait (band_next >= band_frame_end[frame] + SEGMENT_BEATS && core_next >= core_limit);
+        wait_band_stall(int'(resync[3]));
+        wait_cycles(random_below(2000));
+      end
+      SCENARIO_CORE_DONE: begin
+        // Core done with the frame and holding the next one's first beat, band part-way through it
+        band_limit = (int'(resync[2]) + int'(resync[3])) / 2;
+        core_limit = core_count;
+        wait (band_next >= band_limit && core_next > core_frame_last[frame]);
+        wait_cycles(STALL_SEEN_CYCLES);
+      end
+      SCENARIO_MID: begin
+        band_limit = (int'(resync[2]) + int'(resync[3])) / 2;
+        core_limit = (int'(resync[4]) + int'(resync[5])) / 2;
+        wait (band_next >= band_limit && core_next >= core_limit);
+        wait_cycles(random_below(STALL_SEEN_CYCLES));
+      end
+      SCENARIO_BETWEEN, SCENARIO_RESTART: begin
+        // The frame has drained and both sources stand at the next frame's first beat
+        band_limit = band_frame_end[frame];
+        core_limit = core_frame_last[frame] + 1;
+        wait_words((frame + 1) * FRAME_WORDS);
+        wait_cycles(50 + random_below(STALL_SEEN_CYCLES));
+      end
+      default: begin
+        // During the drain
+        band_limit = band_count;
+        core_limit = core_count;
+        target = int'(resync[6]) + random_below(int'(resync[7]) - int'(resync[6]) - 20);
+        wait (sol_index >= target);
+      end
+    endcase
+    pause_entry_writer();
+    at_random_point();
+    reset_into_resync();
+  endtask
+
+  // start_caught: rst_n pulsed while the bring-up start write is in flight, before it can reach the clk
+  // domain, with both sources offering their first beats. The write completes after the clearing and is
+  // ignored. A start write while ERRORS.RESET is set is ignored too. The host's whole sequence then
+  // starts the ports, a second start write without NO_SEEK changes nothing, and both frames drain.
+  task automatic run_start_caught();
+    logic [31:0] data;
+    bit acknowledged;
+    int raises;
+    next_case("start_caught");
+    release_sources();
+    csr_set(REG_ERRORS, ERRORS_RESET);
+    program_frame(0);
+
+    raises = csr_raises;
+    fork
+      csr_access(1'b1, REG_CONTROL, CONTROL_START | CONTROL_NO_SEEK, data, acknowledged);
+      begin
+        wait (csr_raises != raises);
+        #(real'(200 + random_below(500)) / 1000.0);
+        $display("[%s] rst_n with the start write's request in flight, cycle %0d", test_name, cycle);
+        assert_reset(1'b1, 1'b0);
+        #(RESET_MIN_NS);
+        release_reset(1'b1, 1'b0);
+      end
+    join
+    if (!acknowledged) begin
+      fail("start write held through rst_n was not acknowledged");
+    end
+    if (band_next != 0 || core_next != 0) begin
+      fail($sformatf("%0d band and %0d core beats taken around a start write caught by rst_n", band_next, core_next));
+    end
+    expect_status(32'h0, STATUS_ALL, "after a start write caught by rst_n");
+    csr_expect(REG_ERRORS, ERRORS_RESET, '1, "ERRORS after a start write caught by rst_n");
+
+    // Ignored while ERRORS.RESET is set
+    start_write(1'b1);
+    wait_cycles(100);
+    expect_status(32'h0, STATUS_ALL, "after a start write with ERRORS.RESET set");
+    if (band_next != 0 || core_next != 0) begin
+      fail("beats taken after a start write with ERRORS.RESET set");
+    end
+
+    // The whole sequence again, then a start write while started
+    start_ports(0, 1'b1);
+    wait (band_next >= band_frame_start[0] + 100);
+    start_write(1'b0);
+    expect_status(STATUS_STARTED, STATUS_STARTED | STATUS_BAND_SEEKING | STATUS_CORE_SEEKING,
+                  "after a start write while started");
+    wait_words(expect_count);
+    close_run();
+  endtask
+
+  // band_ahead: sources that never stall, and frame 0's drain held by sol_ready for a while after it
+  // starts, so that the band port has time to fill whatever it may. The figure is the number of band
+  // beats of frame 1 taken before frame 0's last solver word.
+  task automatic run_band_ahead();
+    int held;
+    next_case("band_ahead");
+    start_ports(0, 1'b1);
+    release_sources();
+    wait (drain_seen >= 1);
+    sol_ready_mode = READY_LOW;
+    wait_cycles(DRAIN_HOLD_CYCLES);
+    held = band_next - band_frame_start[1];
+    expect_status(STATUS_DRAINING, STATUS_DRAINING, "while the drain is held");
+    sol_ready_mode = READY_HIGH;
+    wait_words(FRAME_WORDS);
+    $display("[%s] band beats of frame 1 taken before frame 0's drain ended: %0d, %0d of them while the drain was held for %0d cycles",
+             test_name, ahead_at_drain_end[0], held, DRAIN_HOLD_CYCLES);
+    $display("FIGURE band_run_ahead_beats %0d", ahead_at_drain_end[0]);
+    if (ahead_at_drain_end[0] > AHEAD_LIMIT) begin
+      fail($sformatf("the band port took %0d beats of the next frame before the drain ended, more than one segment and two beats (%0d)",
+                     ahead_at_drain_end[0], AHEAD_LIMIT));
+    end
+    wait_words(expect_count);
+    close_run();
+  endtask
+
+  // resync: every reset case, the start write caught by rst_n and the band's run-ahead, in one run
+  task automatic run_resync();
+    string names [7];
+    names = '{"resync_band_done", "resync_core_done", "resync_mid", "resync_between", "resync_restart",
+              "resync_drain", "resync_wrap"};
+    for (int i = 0; i < 7 && !finished; i++) begin
+      run_resync_case(names[i]);
+    end
+    if (!finished) begin
+      run_start_caught();
+    end
+    if (!finished) begin
+      run_band_ahead();
+    end
+  endtask
+
   // Reset runs
   `include "runs_reset.svh"
+
+  // Traffic settings per run or case
+  task automatic set_traffic(string name);
+    sol_ready_mode = READY_RANDOM;
+    case (name)
+      "workload", "band_ahead": begin
+        band_idle_percent = 0;
+        core_idle_percent = 0;
+        sol_ready_mode = READY_HIGH;
+      end
+      "collide": begin
+        band_idle_percent = 30;
+        core_idle_percent = 30;
+        sol_ready_percent = 50;
+      end
+      "gaps": begin
+        band_idle_percent = 5;
+        core_idle_percent = 5;
+        sol_ready_percent = 90;
+      end
+      "registers", "reset_clk", "reset_cfg", "reset_both", "start_caught", "resync_band_done", "resync_core_done",
+        "resync_mid", "resync_between", "resync_restart", "resync_drain", "resync_wrap": begin
+        band_idle_percent = 10;
+        core_idle_percent = 10;
+        sol_ready_percent = 80;
+      end
+      default: begin
+        band_idle_percent = 25;
+        core_idle_percent = 25;
+        sol_ready_percent = 60;
+      end
+    endcase
+  endtask
 
   // Main sequence
   initial begin : main
@@ -1583,9 +2130,6 @@ module halyard_alf_tb;
     clk_quiet = 0;
     quiet_reported = 0;
     edges_since_rise = 0;
-    await_ready = 0;
-    band_ready_seen = 0;
-    core_ready_seen = 0;
     clk_resets = 0;
     clears_done = 0;
     cfg_low = 0;
@@ -1610,6 +2154,16 @@ module halyard_alf_tb;
     csr_writer_busy = 0;
     ack_before = 1'b0;
     ack_rise_resets = 0;
+    ports_stopped = 0;
+    stopped_reported = 0;
+    reset_pending = 0;
+    start_watch = 0;
+    start_raise_ns = 0.0;
+    start_edges = 0;
+    resets_at_start = 0;
+    scenario = 0;
+    resync_steps = 0;
+    clear_case_state();
     for (int a = 0; a < 256; a++) begin
       shadow[a] = '0;
     end
@@ -1664,32 +2218,7 @@ module halyard_alf_tb;
       frame_case();
     end
 
-    // Traffic settings per run
-    case (test_name)
-      "workload": begin
-        sol_ready_mode = READY_HIGH;
-      end
-      "collide": begin
-        band_idle_percent = 30;
-        core_idle_percent = 30;
-        sol_ready_percent = 50;
-      end
-      "gaps": begin
-        band_idle_percent = 5;
-        core_idle_percent = 5;
-        sol_ready_percent = 90;
-      end
-      "registers", "reset_clk", "reset_cfg", "reset_both": begin
-        band_idle_percent = 10;
-        core_idle_percent = 10;
-        sol_ready_percent = 80;
-      end
-      default: begin
-        band_idle_percent = 25;
-        core_idle_percent = 25;
-        sol_ready_percent = 60;
-      end
-    endcase
+    set_traffic(test_name);
     run_started = !finished;
     fork
       csr_entry_writer();
@@ -1709,6 +2238,12 @@ module halyard_alf_tb;
         "reset_cfg": run_reset_cfg();
         "reset_both": run_reset_both();
         "registers": run_registers();
+        "pictures": run_pictures();
+        "resync": run_resync();
+        "resync_band_done", "resync_core_done", "resync_mid", "resync_between", "resync_restart", "resync_drain",
+          "resync_wrap": run_resync_case(test_name);
+        "start_caught": run_start_caught();
+        "band_ahead": run_band_ahead();
         default: begin
           bit known;
           run_reset_test(test_name, known);

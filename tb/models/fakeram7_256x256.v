@@ -10,6 +10,20 @@ module fakeram7_256x256 (
 );
 
   reg [255:0] mem [0:255];
+  integer word;
+  integer part;
+
+  // Give every word its own random value when the run starts from a random state. The simulator's
+  // random start gives all words of an array one value.
+  initial begin
+    if ($test$plusargs("verilator+rand+reset+2")) begin
+      for (word = 0; word < 256; word = word + 1) begin
+        for (part = 0; part < 8; part = part + 1) begin
+          mem[word][32 * part +: 32] = $urandom;
+        end
+      end
+    end
+  end
 
   // Write the new word, and read the old one on the same edge
   always @(posedge clk) begin
