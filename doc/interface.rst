@@ -440,7 +440,10 @@ after it. A new request may be raised once ``csr_ack`` is low. The registers
 live in the ``clk`` domain, so an access takes about four ``clk`` and four
 ``cfg_clk`` cycles. ``csr_ack`` is not raised while the ``clk`` domain is in
 reset or clearing its accumulators: the access then waits and completes
-afterwards.
+afterwards. An access is performed at one rising edge of ``clk``, where a
+write takes effect and a read takes its value, and ``csr_ack`` rises at the
+third rising edge of ``cfg_clk`` after it, the two edges at least 0.1 ns
+apart.
 
 Registers
 ~~~~~~~~~
@@ -564,7 +567,7 @@ least 10 ns, two ``cfg_clk`` periods, with both clocks running.
      - What follows its release
    * - ``rst_n``
      - Every register of the ``clk`` domain, the register file included, and both halves of the register bridge. The input buffer halves are marked empty, and any frame in progress is lost.
-     - Three ``clk`` cycles of synchronizer, then 250 cycles in which both accumulator memories are cleared (``STATUS.CLEARING``). The clearing ends at the 254th rising edge of ``clk`` after ``rst_n`` rises, counting the first edge at which the synchronizer samples it high (``rst_n`` rising at least 0.1 ns away from a ``clk`` edge), and ``csr_ack`` can rise from then on. The input ports are stopped until the start write (see "Starting the ports"). ``band_ready`` and ``core_ready`` rise at the first rising edge of ``clk`` after the edge at which the start write is performed in the ``clk`` domain, so before ``csr_ack`` rises for it, and a waiting port lowers its ready again.
+     - Three ``clk`` cycles of synchronizer, then 250 cycles in which both accumulator memories are cleared (``STATUS.CLEARING``). The clearing ends at the 253rd rising edge of ``clk`` after ``rst_n`` rises, counting the first edge at which the synchronizer samples it high (``rst_n`` rising at least 0.1 ns away from a ``clk`` edge). An access that waited through the reset and the clearing is performed at the 254th edge, where a write takes effect, and its ``csr_ack`` rises at the third rising edge of ``cfg_clk`` after that edge (the two edges at least 0.1 ns apart), as for every access. The input ports are stopped until the start write (see "Starting the ports"). ``band_ready`` and ``core_ready`` rise at the first rising edge of ``clk`` after the edge at which the start write is performed in the ``clk`` domain, so before ``csr_ack`` rises for it, and a waiting port lowers its ready again.
    * - ``cfg_rst_n``
      - Both halves of the register bridge. The registers and the datapath are not touched.
      - Two cycles of synchronizer in each domain. An access in flight is dropped: a write that had reached the ``clk`` domain takes effect, and one that had not does not.
