@@ -178,7 +178,9 @@ checks-routed: $(ROUTED_STAGES)
 	$(PYTHON) scripts/check_placement_rules.py --def $(FLOW_DIR)/final.def --stages $< --settings $(SETTINGS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/handoff
+
+include flow/handoff.mk
 
 # ---------------------------------------------------------------------------
 # Simulation and tests
@@ -229,7 +231,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS := 8
 
-.PHONY: test test-model test-docs figures test-function early test-flow-checks test-flow-checks-routed equiv-fault signoff
+.PHONY: test test-model test-docs figures test-function early test-flow-checks test-flow-checks-routed equiv-fault signoff release
 
 test: test-model test-docs test-function place checks early test-flow-checks equiv equiv-fault scan-sim fourstate
 	@echo "make test: all steps passed"
@@ -262,5 +264,12 @@ test-flow-checks: $(FLOW_DIR)/legalize.def
 test-flow-checks-routed: $(FLOW_DIR)/legalize.def $(ROUTED_STAGES)
 	FLOW_DIR=$(FLOW_DIR) $(PYTHON) tests/flow/test_flow_checks.py --routed
 
-signoff: layout checks-routed test-flow-checks-routed equiv scan-sim fourstate
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
+SIGNOFF_PREREQUISITES := layout checks-routed test-flow-checks-routed equiv scan-sim fourstate handoff handoff-check
+
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
+signoff: $(SIGNOFF_PREREQUISITES)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
+
+# The release bars, with nothing open
+release: $(SIGNOFF_PREREQUISITES)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release

@@ -98,3 +98,16 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# Hand-off views, committed and rebuilt from the routed layout by make handoff
+[[rebuilt]]
+committed = "views/halyard_alf.lef"
+built = "build/handoff/halyard_alf.lef"
+
+[[rebuilt]]
+committed = "views/halyard_alf_SS.lib"
+built = "build/handoff/halyard_alf_SS.lib"
+
+[[rebuilt]]
+committed = "views/halyard_alf_FF.lib"
+built = "build/handoff/halyard_alf_FF.lib"
