@@ -16,12 +16,12 @@ module fourstate_tb;
   localparam int TAIL_CYCLES = 300;
 
   // Limits
-  localparam int READY_LIMIT = 300;
   localparam real TIMEOUT_NS = 20000.0;
   localparam int ERRORS_SHOWN = 10;
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CONTROL = 8'h01;
+  localparam logic [7:0] REG_ERRORS = 8'h03;
   localparam logic [7:0] REG_FRAME_COUNT = 8'h04;
   localparam logic [7:0] REG_PICTURE = 8'h08;
   localparam logic [7:0] REG_CTU = 8'h09;
@@ -318,28 +318,25 @@ module fourstate_tb;
     release_edge = clk_edges;
 
     // Read ID at once, so that the access waits out the clearing
-    fork
-      csr_read(REG_ID, ID_VALUE, "ID");
-      begin
-        while (ready_edge < 0 && clk_edges - release_edge < READY_LIMIT) begin
-          @(negedge clk);
-          if (band_ready === 1'b1 && core_ready === 1'b1) begin
-            ready_edge = clk_edges - release_edge;
-          end
-        end
-      end
-    join
-    if (ready_edge < 0) begin
-      fail($sformatf("band_ready and core_ready were not both high %0d clk cycles after reset", READY_LIMIT));
+    csr_read(REG_ID, ID_VALUE, "ID");
+
+    // Start the ports as the host does after a reset, at bring-up
+    csr_set(REG_ERRORS, 32'h10);
+    csr_set(REG_PICTURE, {3'd0, 13'd64, 3'd0, 13'd64});
+    csr_set(REG_CTU, 32'd0);
+    csr_set(REG_CONTROL, 32'd1);
+    csr_set(REG_CONTROL, 32'd6);
+    @(negedge clk);
+    if (band_ready === 1'b1 && core_ready === 1'b1) begin
+      ready_edge = clk_edges - release_edge;
+      $display("%0t ps: band_ready and core_ready high after the start write, clk edge %0d after the release",
+               $realtime, ready_edge);
     end else begin
-      $display("%0t ps: band_ready and core_ready high from clk edge %0d after the release", $realtime, ready_edge);
+      fail($sformatf("band_ready %b and core_ready %b after the start write", band_ready, core_ready));
     end
 
     // Run one frame when the ports came up
     if (ready_edge >= 0) begin
-      csr_set(REG_PICTURE, {3'd0, 13'd64, 3'd0, 13'd64});
-      csr_set(REG_CTU, 32'd0);
-      csr_set(REG_CONTROL, 32'd1);
       fork
         send_band();
         send_core();
