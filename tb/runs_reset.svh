@@ -15,6 +15,17 @@
   localparam int SWEEP_MAX_EDGES = 255;
   localparam real CFG_EDGE_CLEAR_NS = 0.06;
 
+  // Release phases for the exact csr_ack after the clearing. The 254th clk edge is put at each phase
+  // after a cfg_clk edge, so that the first two put a cfg_clk edge between the 253rd and 254th edges,
+  // where an early release would show. The release edge is picked from RELEASE_CHOICES successive clk
+  // edges, which reach every phase to within about 0.03 ns.
+  localparam int RELEASE_PHASES = 10;
+  localparam real RELEASE_FIRST_NS = 0.2;
+  localparam real RELEASE_STEP_NS = 0.5;
+  localparam int RELEASE_CHOICES = 96;
+  localparam int ACK_CFG_EDGES = 3;
+  localparam real SAME_EDGE_NS = 0.001;
+
   // Sweep state
   bit sweep_ready_seen = 0;
   bit sweep_hit [0:SWEEP_MAX_EDGES];
@@ -95,6 +106,194 @@
     join
     if (!acknowledged || data !== ID_VALUE) begin
       fail($sformatf("ID read while idle reads 0x%08h", data));
+    end
+  endtask
+
+  // Time from the last cfg_clk edge at or before a time, and from the nearest one
+  function automatic real cfg_phase_of(real time_ns);
+    return time_ns - cfg_phase_ns - $floor((time_ns - cfg_phase_ns) / CFG_PERIOD_NS) * CFG_PERIOD_NS;
+  endfunction
+
+  function automatic real cfg_edge_distance(real time_ns);
+    real phase;
+    phase = cfg_phase_of(time_ns);
+    return (phase < CFG_PERIOD_NS - phase) ? phase : CFG_PERIOD_NS - phase;
+  endfunction
+
+  // Pick the rise of rst_n, midway between clk edges and at least RESET_MIN_NS after its fall, that puts
+  // the 254th clk edge nearest the wanted phase, with it and the 253rd clear of cfg_clk edges
+  function automatic real pick_release(real wanted_ns);
+    real first_ns;
+    real edge_ns;
+    real perform_ns;
+    real best_ns;
+    real best_error;
+    real error;
+    first_ns = clk_rise_ns + period_ns * $ceil((rst_fall_ns + RESET_MIN_NS + period_ns / 2.0 - clk_rise_ns) / period_ns);
+    best_ns = first_ns;
+    best_error = CFG_PERIOD_NS;
+    for (int j = 0; j < RELEASE_CHOICES; j++) begin
+      edge_ns = first_ns + real'(j) * period_ns;
+      perform_ns = edge_ns + real'(CLEAR_EDGES) * period_ns;
+      error = cfg_phase_of(perform_ns) - wanted_ns;
+      if (error < 0.0) begin
+        error = -error;
+      end
+      if (error > CFG_PERIOD_NS - error) begin
+        error = CFG_PERIOD_NS - error;
+      end
+      if (error < best_error && cfg_edge_distance(perform_ns) >= EDGE_CLEAR_NS
+          && cfg_edge_distance(perform_ns - period_ns) >= EDGE_CLEAR_NS) begin
+        best_ns = edge_ns;
+        best_error = error;
+      end
+    end
+    return best_ns - period_ns / 2.0;
+  endfunction
+
+  // Raise an ID read while rst_n is low, release rst_n at the picked point, and check that csr_ack rises
+  // exactly at the third cfg_clk edge after the 254th clk edge. Points whose edges came closer than
+  // EDGE_CLEAR_NS to a cfg_clk edge are not judged.
+  task automatic release_point(int index, real wanted_ns, output bit judged, output bit between);
+    logic [31:0] data;
+    bit acknowledged;
+    int raises;
+    real release_ns;
+    real end_ns;
+    real perform_ns;
+    real expected_ns;
+    real ack_ns;
+    string note;
+    at_random_point();
+    assert_reset(1'b1, 1'b0);
+    raises = csr_raises;
+    fork
+      csr_access(1'b0, REG_ID, '0, data, acknowledged);
+      begin
+        wait (csr_raises != raises);
+        release_ns = pick_release(wanted_ns);
+        #(release_ns - $realtime);
+        release_reset(1'b1, 1'b0);
+        fork
+          begin
+            wait (csr_ack === 1'b1);
+            ack_ns = $realtime;
+          end
+          begin
+            wait_cleared();
+            end_ns = $realtime;
+            @(posedge clk);
+            perform_ns = $realtime;
+            repeat (ACK_CFG_EDGES) @(posedge cfg_clk);
+            expected_ns = $realtime;
+          end
+        join
+      end
+    join
+    clear_shadow();
+    between = cfg_phase_of(perform_ns) < perform_ns - end_ns;
+    judged = cfg_edge_distance(perform_ns) >= EDGE_CLEAR_NS && cfg_edge_distance(end_ns) >= EDGE_CLEAR_NS;
+    if (!acknowledged || data !== ID_VALUE) begin
+      fail($sformatf("release phase %0d: ID read raised while rst_n was low reads 0x%08h, %sacknowledged", index, data,
+                     negation(acknowledged)));
+    end
+    if (!judged) begin
+      $display("[%s] release phase %0d: 254th clk edge %0.3f ns after a cfg_clk edge, too close to judge, tried again",
+               test_name, index, cfg_phase_of(perform_ns));
+      return;
+    end
+
+    // Count in whole cfg_clk edges after the 254th clk edge
+    if (ack_ns < expected_ns - SAME_EDGE_NS || ack_ns > expected_ns + SAME_EDGE_NS) begin
+      fail($sformatf("release phase %0d: csr_ack rose at %0.3f ns, at cfg_clk edge %0d after the 254th clk edge (%0.3f ns), expected at edge %0d (%0.3f ns)",
+                     index, ack_ns, ACK_CFG_EDGES - $rtoi($floor((expected_ns - ack_ns) / CFG_PERIOD_NS + 0.5)),
+                     perform_ns, ACK_CFG_EDGES, expected_ns));
+    end
+    note = "";
+    if (between) begin
+      note = ", the one before it between the 253rd and 254th";
+    end
+    $display("[%s] release phase %0d: rst_n rose %0.3f ns and the 254th clk edge %0.3f ns after a cfg_clk edge%s; csr_ack rose %0.3f ns after the 254th",
+             test_name, index, cfg_phase_of(rst_rise_ns), cfg_phase_of(perform_ns), note, ack_ns - perform_ns);
+  endtask
+
+  // Start write while the ports are stopped. The ready outputs rise at the clk edge after the one at
+  // which it is performed, which shows that edge at the ports, and csr_ack must rise at the third
+  // cfg_clk edge after it.
+  task automatic timed_start_write(output bit judged);
+    int raises;
+    real ready_ns;
+    real ack_ns;
+    real perform_ns;
+    real expected_ns;
+    csr_set(REG_ERRORS, ERRORS_RESET);
+    raises = csr_raises;
+    fork
+      start_write(1'b1);
+      begin
+        wait (band_ready === 1'b1);
+        ready_ns = $realtime;
+      end
+      begin
+        wait (csr_raises != raises);
+        wait (csr_ack === 1'b1);
+        ack_ns = $realtime;
+      end
+    join
+    perform_ns = ready_ns - period_ns;
+    judged = cfg_edge_distance(perform_ns) >= EDGE_CLEAR_NS;
+    if (!judged) begin
+      $display("[%s] start write performed %0.3f ns after a cfg_clk edge, too close to judge", test_name,
+               cfg_phase_of(perform_ns));
+      return;
+    end
+    expected_ns = perform_ns - cfg_phase_of(perform_ns) + real'(ACK_CFG_EDGES) * CFG_PERIOD_NS;
+    if (ack_ns < expected_ns - SAME_EDGE_NS || ack_ns > expected_ns + SAME_EDGE_NS) begin
+      fail($sformatf("start write performed at %0.3f ns: csr_ack rose at %0.3f ns, expected at the third cfg_clk edge after it, %0.3f ns",
+                     perform_ns, ack_ns, expected_ns));
+    end
+    $display("[%s] start write performed %0.3f ns after a cfg_clk edge, csr_ack rose %0.3f ns after it", test_name,
+             cfg_phase_of(perform_ns), ack_ns - perform_ns);
+  endtask
+
+  // Sweep the release of rst_n over the phases, each followed by a timed start write
+  task automatic sweep_release_phases();
+    bit judged;
+    bit between;
+    bit start_judged;
+    int points;
+    int betweens;
+    int starts;
+    $display("[%s] sweeping the release of rst_n over %0d phases of the 254th clk edge against cfg_clk", test_name,
+             RELEASE_PHASES);
+    points = 0;
+    betweens = 0;
+    starts = 0;
+    for (int k = 0; k < RELEASE_PHASES && !finished; k++) begin
+      judged = 0;
+      for (int tries = 0; tries < SWEEP_RETRIES && !judged && !finished; tries++) begin
+        release_point(k, RELEASE_FIRST_NS + real'(k) * RELEASE_STEP_NS, judged, between);
+      end
+      if (!judged) begin
+        fail($sformatf("release phase %0d was never clear of cfg_clk edges", k));
+        continue;
+      end
+      points++;
+      if (between) begin
+        betweens++;
+      end
+      timed_start_write(start_judged);
+      if (start_judged) begin
+        starts++;
+      end
+    end
+    $display("[%s] csr_ack after the clearing judged at %0d phases, %0d with a cfg_clk edge between the 253rd and 254th clk edges; %0d start writes judged",
+             test_name, points, betweens, starts);
+    if (betweens == 0) begin
+      fail("no release phase put a cfg_clk edge between the 253rd and 254th clk edges");
+    end
+    if (starts == 0) begin
+      fail("no start write was performed clear of a cfg_clk edge");
     end
   endtask
 
@@ -389,9 +588,11 @@
 
   // reset_sweep: from a random start state, rst_n alone at the minimum length, then a register read in the
   // first cfg_clk cycle after it and another in the first after the clearing, and the reset values.
-  // rst_n alone and both resets together are then swept over every clk cycle of one access, a write, a
-  // read or a start write in turn, with the ports stopped, and cfg_rst_n alone over every cycle of a write
-  // and of a read while a frame runs. The frame is checked word for word.
+  // A read raised while rst_n is low is then timed to the exact cfg_clk edge of its csr_ack at ten phases
+  // of the release, each followed by a timed start write. rst_n alone and both resets together are then
+  // swept over every clk cycle of one access, a write, a read or a start write in turn, with the ports
+  // stopped, and cfg_rst_n alone over every cycle of a write and of a read while a frame runs. The frame
+  // is checked word for word.
   task automatic run_reset_sweep();
     logic [31:0] data;
     bit acknowledged;
@@ -448,6 +649,9 @@
     sweep_ack_limit_ns = most_ack_ns + 2.0 * CFG_PERIOD_NS;
     $display("[%s] one access: csr_ack rises up to %0.2f ns after csr_req and falls up to %0d clk cycles after it",
              test_name, most_ack_ns, most_edges);
+
+    // Exact csr_ack after the clearing, swept over release phases
+    sweep_release_phases();
 
     // Read in the first cfg_clk cycle after the clearing ends
     at_random_point();
