@@ -312,11 +312,17 @@ Known limits
   the memories' typical views and assumed power, and are estimates.
 * A reset of ``clk`` alone loses the frame in progress. The ports find the
   next whole frame of both streams again, as "Bring-up and recovery"
-  describes.
+  describes, where frames have at least three band segments or the sources
+  start again at one frame's first beat.
+* A reset pulse shorter than the interface's minimum can leave the register
+  bridge's halves out of step, so that a stale acknowledge completes a later
+  access with the data of an earlier one. Hold each reset for at least
+  10 ns with both clocks running.
 * The kit has no antenna rules, and its design rule deck is the flow's own.
   The layout breaks some of the kit's rules as every stock block does, and
   LVS traces the metal to the cells' pins without extracting devices.
 * The memories have no layout in the kit and stand in the GDS as black boxes.
 * The equivalence check of the placed netlist has been shown to find a fault
-  only at the reset gate. Changes deep in the datapath ended without an
+  at the reset gate and in the accumulators' clearing counter. An inverted
+  sum bit in an accumulator lane adder or a multiply column ended without an
   answer.
