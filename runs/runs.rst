@@ -67,8 +67,41 @@ Runs
      - 1 track
      - 0
      - 9,930
+   * - r07
+     - working tree at ``7614dca``, on the layout of r03
+     - hand-off views and their timing check
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 10,188
+   * - r08
+     - working tree at ``7614dca`` (RTL ``033fe51``)
+     - final layout, ECO stage
+     - +97.0
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 9,991
+   * - r09
+     - working tree at ``d5dae26`` (RTL ``033fe51``)
+     - final layout, global route report
+     - +97.0
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 9,991
 
 WNS, TNS and hold at placement are at SS with ideal clocks and estimated
 wires, before hold repair. On the final layout they come from the extracted wires,
 with setup at SS and hold at FF, and overflow is that of the last global
 route.
+
+The one track of overflow given for r04 to r06 is the last overflow line of
+the route stage's log, which belongs to the first global route before its
+last round (r09). That round clears it, and the route after repair prints
+its own congestion report from r09 on, 0 on every layer. WNS and hold of r08
+and r09 are the flow's own figures on the extracted wires, not sign-off's.
