@@ -653,8 +653,8 @@ sign-off check takes the power of the workload run at the typical corner,
 with the memories at the power given in "Memories", and ideal supplies at
 every M9 pin strap. Since the memories' power is assumed, the drop is an
 estimate. The table "Static IR drop" gives the worst drop of each net, its
-place and its share of the limit (1.74% on VDD in run r03, 58% of the
-limit), and the two tile tables give a coarse map. In run r03 the worst VDD
+place and its share of the limit (1.65% on VDD in run r10, 55% of the
+limit), and the two tile tables give a coarse map. In run r10 the worst VDD
 drop lies on the north edge beside the input buffer memories. No picture of the map is
 drawn. The sign-off IR check writes the voltage at every supply pin of every
 cell to ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` in its run folder,
