@@ -94,6 +94,15 @@ Runs
      - 0
      - 0
      - 9,991
+   * - r10
+     - ``099bbc1`` (RTL ``1b07959``)
+     - whole sign-off from a clean clone, SIGNOFF PASS
+     - +90.9
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 10,008
 
 WNS, TNS and hold at placement are at SS with ideal clocks and estimated
 wires, before hold repair. On the final layout they come from the extracted wires,
