@@ -103,6 +103,15 @@ Runs
      - 0
      - 0
      - 10,008
+   * - r11
+     - ``a42baec`` (layout of r10)
+     - release run, SIGNOFF PASS with ``--release``
+     - +90.9
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 10,008
 
 WNS, TNS and hold at placement are at SS with ideal clocks and estimated
 wires, before hold repair. On the final layout they come from the extracted wires,
