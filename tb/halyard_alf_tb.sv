@@ -747,7 +747,7 @@ module halyard_alf_tb;
     wait (!csr_writer_busy);
   endtask
 
-  // Traffic helpers
+  // Traffic tasks
 
   // The core's FRAME_LAST beat of frame g waits until the entries of frame g+1 are written
   function automatic bit core_beat_allowed(int index);
