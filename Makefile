@@ -19,6 +19,10 @@ PYTHON ?= python3
 VIEWER ?= openroad
 SIGNOFF_DIR ?= /opt/signoff
 
+# Speed grade: the functional clk period in ps that the constraints take, 842 unless named
+CLK_PERIOD_PS ?=
+export CLK_PERIOD_PS
+
 # Each step reruns only when the content of its inputs changes: a stamp holds their sums and is rewritten only then.
 define stamp
 	@mkdir -p $(@D)
@@ -33,7 +37,7 @@ all: place
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/synth.sha256: FORCE
-	$(call stamp,$(RTL) $(SDC) $(SETTINGS) tools/synth.tcl,$(PARAMETERS) $(SYNTH_VERSION))
+	$(call stamp,$(RTL) $(SDC) $(SETTINGS) tools/synth.tcl,$(strip $(PARAMETERS) $(SYNTH_VERSION) $(CLK_PERIOD_PS)))
 
 $(NETLIST): $(SYNTH_DIR)/synth.sha256
 	@echo "Synthesis of $(TOP) $(PARAMETERS)"
@@ -48,37 +52,37 @@ STAGES := floorplan scan_swap pdn place clone scan_stitch legalize cts route fin
 FLOW_COMMON := flow/setup.tcl $(SETTINGS) $(SDC) $(PNR_HOOKS)
 
 $(FLOW_DIR)/floorplan.sha256: $(NETLIST) FORCE
-	$(call stamp,flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST),$(PNR_VERSION))
+	$(call stamp,flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST),$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/scan_swap.sha256: $(FLOW_DIR)/floorplan.def FORCE
-	$(call stamp,flow/scan_swap.tcl $(FLOW_COMMON) $<,$(PNR_VERSION))
+	$(call stamp,flow/scan_swap.tcl $(FLOW_COMMON) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/pdn.sha256: $(FLOW_DIR)/scan_swap.def FORCE
-	$(call stamp,flow/pdn.tcl $(FLOW_COMMON) $<,$(PNR_VERSION))
+	$(call stamp,flow/pdn.tcl $(FLOW_COMMON) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/place.sha256: $(FLOW_DIR)/pdn.def FORCE
-	$(call stamp,flow/place.tcl $(FLOW_COMMON) $<,$(PNR_VERSION))
+	$(call stamp,flow/place.tcl $(FLOW_COMMON) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/clone.sha256: $(FLOW_DIR)/place.def FORCE
-	$(call stamp,flow/clone.tcl $(FLOW_COMMON) $<,$(PNR_VERSION))
+	$(call stamp,flow/clone.tcl $(FLOW_COMMON) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/scan_stitch.sha256: $(FLOW_DIR)/clone.def FORCE
-	$(call stamp,flow/scan_stitch.tcl $(FLOW_COMMON) $<,$(PNR_VERSION))
+	$(call stamp,flow/scan_stitch.tcl $(FLOW_COMMON) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/legalize.sha256: $(FLOW_DIR)/scan_stitch.def FORCE
-	$(call stamp,flow/legalize.tcl $(FLOW_COMMON) $<,$(PNR_VERSION))
+	$(call stamp,flow/legalize.tcl $(FLOW_COMMON) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/legalize.def FORCE
-	$(call stamp,flow/cts.tcl $(FLOW_COMMON) $<,$(PNR_VERSION))
+	$(call stamp,flow/cts.tcl $(FLOW_COMMON) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/route.sha256: $(FLOW_DIR)/cts.def FORCE
-	$(call stamp,flow/route.tcl $(FLOW_COMMON) $<,$(PNR_VERSION))
+	$(call stamp,flow/route.tcl $(FLOW_COMMON) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/finish.sha256: $(FLOW_DIR)/route.def FORCE
-	$(call stamp,flow/finish.tcl $(FLOW_COMMON) $<,$(PNR_VERSION))
+	$(call stamp,flow/finish.tcl $(FLOW_COMMON) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/eco.sha256: $(FLOW_DIR)/finish.def FORCE
-	$(call stamp,flow/eco.tcl $(FLOW_COMMON) $< $(FLOW_DIR)/finish.spef,$(PNR_VERSION))
+	$(call stamp,flow/eco.tcl $(FLOW_COMMON) $< $(FLOW_DIR)/finish.spef,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/floorplan.def: STAGE_INPUT :=
 $(FLOW_DIR)/scan_swap.def: STAGE_INPUT := $(FLOW_DIR)/floorplan.odb
@@ -118,7 +122,7 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/eco.sha256
 ROUTED_STAGES := $(FLOW_DIR)/reports/mac_stages_routed.rpt
 
 $(FLOW_DIR)/routed_stages.sha256: $(FLOW_DIR)/final.def FORCE
-	$(call stamp,flow/routed_stages.tcl $(FLOW_COMMON) $< $(FLOW_DIR)/final.spef,$(PNR_VERSION))
+	$(call stamp,flow/routed_stages.tcl $(FLOW_COMMON) $< $(FLOW_DIR)/final.spef,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(ROUTED_STAGES): STAGE_INPUT := $(FLOW_DIR)/final.odb
 $(ROUTED_STAGES): $(FLOW_DIR)/routed_stages.sha256

@@ -12,12 +12,21 @@ if {$mode ni {func shift}} {
   error "unknown mode '$mode', expected func or shift"
 }
 
+# Speed grade: the functional clk period in ps, 842 (1.188 GHz) by default, or the one that CLK_PERIOD_PS names
+set grade_period 842
+if {[info exists ::env(CLK_PERIOD_PS)] && $::env(CLK_PERIOD_PS) ne ""} {
+  set grade_period $::env(CLK_PERIOD_PS)
+}
+if {$grade_period ni {748 842}} {
+  error "unknown clk period '$grade_period' ps, expected 748 or 842"
+}
+
 # Clocks
 if {$mode eq "shift"} {
   set clk_period 10000
   set cfg_clk_period 10000
 } else {
-  set clk_period 842
+  set clk_period $grade_period
   set cfg_clk_period 5000
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -110,7 +119,7 @@ set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 
 # Register bridge between cfg_clk and clk
-set crossing_bound 842
+set crossing_bound $grade_period
 
 # The request level enters a two-stage synchronizer, and the held address and data are read only after it, so one clk
 # period bounds every path into clk. Hold is meaningless between asynchronous clocks.

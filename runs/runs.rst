@@ -148,6 +148,15 @@ Runs
      - 0
      - 0
      - 9,733
+   * - r16 (748 ps)
+     - ``b8f3f25`` (layout of r14)
+     - timing study of the routed layout at 748 ps, no new layout
+     - +1.3 (at 748 ps)
+     - 0
+     - +6.8
+     - 0
+     - not run
+     - 9,733
 
 WNS, TNS and hold at placement are at SS with ideal clocks and estimated
 wires, before hold repair. On the final layout they come from the extracted wires,
