@@ -130,6 +130,75 @@ foreach {pin source} $memory_clocks {
     [$best getName] [$buffer getName] [ord::dbu_to_microns $best_distance]]
   incr index
 }
+
+# Clock the band port's input registers ahead of the others, from leaf buffers of their own
+# Their hold at the fast corner, counted from the registers' mean arrival, takes buffers that are twice as slow at the
+# slow corner, so each picosecond of early clock saves more setup in those buffers than it costs at the capture.
+set early_registers [registers_named $early_port_registers]
+set arrivals [lmap pin [all_registers -clock [get_clocks clk] -clock_pins] { get_property $pin arrival_max_rise }]
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set latest [expr {$mean_arrival - $early_port_advance}]
+set items {}
+foreach register $early_registers {
+  set inst [sta::sta_to_db_inst $register]
+  lappend items [concat [inst_centre $inst] [list $inst]]
+}
+set early_master [[ord::get_db] findMaster $early_port_buffer]
+set index 0
+set emptied {}
+foreach group [split_by_place $items $early_port_cluster] {
+  lassign [centre_of $group] x y
+
+  # Find the nearest net of the free clk tree that switches early enough, but not far earlier
+  set best NULL
+  set best_distance inf
+  dict for {net net_source} $free_nets {
+    set driver [$net getFirstOutput]
+    if {$net_source ne "clk" || $driver eq "NULL"} {
+      continue
+    }
+    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    if {$arrival > $latest || $arrival < $latest - $early_port_window} {
+      continue
+    }
+    lassign [inst_centre [$driver getInst]] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no net of the clk tree switches within $early_port_window ps before [format %.1f $latest] ps"
+  }
+
+  # Hang the group's registers on a new buffer at their centre
+  set buffer [odb::dbInst_create $block $early_master early_clock_buffer_$index]
+  set net [odb::dbNet_create $block early_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  foreach item $group {
+    set pin [[lindex $item 2] findITerm CLK]
+    lappend emptied [$pin getNet]
+    $pin disconnect
+    $pin connect $net
+  }
+  $buffer setLocation [expr {$x - [$early_master getWidth] / 2}] [expr {$y - [$early_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "Early clock: %d band port registers from %s through %s, %.1f um from its driver" [llength $group] \
+    [$best getName] [$buffer getName] [ord::dbu_to_microns $best_distance]]
+  incr index
+}
+
+# Take out the leaf buffers that drive nothing now
+foreach net [lsort -unique $emptied] {
+  if {[llength [$net getITerms]] == 1} {
+    set driver [[$net getFirstOutput] getInst]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
 detailed_placement
 
 # Read the constraints again with the tree built, so that port budgets count from the registers' mean arrival

@@ -195,7 +195,19 @@ if {![llength $repairs]} {
     set_dont_touch $held_cells
     puts $report "Hold repair to $eco_hold_repair_margin ps on the nets of [llength $ends] ends"
     puts $report [join $ends \n]
-    repair_timing -hold -hold_margin $eco_hold_repair_margin -max_buffer_percent $hold_buffer_percent
+    # Lock the placed cells too, because the repair legalizes each new buffer and can shift a neighbour by a site
+    set hold_locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend hold_locked $inst
+      }
+    }
+    repair_timing -hold -hold_margin $eco_hold_repair_margin -setup_margin $eco_hold_setup_margin \
+      -max_buffer_percent $hold_buffer_percent
+    foreach inst $hold_locked {
+      $inst setPlacementStatus PLACED
+    }
     unset_dont_touch $held_cells
     unset_dont_touch $held_nets
   }

@@ -128,13 +128,21 @@ set memory_clock_buffer BUFx6f_ASAP7_75t_SL
 set memory_clock_advance 70
 set memory_clock_window 30
 
+# Band port input registers, clocked about 20 ps ahead of the mean at the slow corner from leaf buffers of their own
+set early_port_registers {*u_band_input.port_data* *u_band_input.port_valid*}
+set early_port_buffer BUFx12f_ASAP7_75t_SL
+set early_port_advance 65
+set early_port_window 25
+set early_port_cluster 16
+
 # Timing repair after the tree and on the global routes
-# After the tree the repair aims 30 ps past the target, which on one placement gave 14 ps more setup slack than 10 ps.
-# On the global routes it aims 80 ps past, since with 5 ps it found nothing to repair and left the classifier's adder
-# paths at +63 ps, and with 80 ps it took them to +101 ps for 43 um2 more cell area.
-set cts_setup_margin 30
+# Both repairs aim 25 ps past the target, within 4% of the period (30 ps at 748 ps) of where the layout stands, since
+# the repair closes a larger miss at no higher price. The 80 ps that served at 842 ps was such a miss at 748 ps. The
+# change alone gained nothing while the band port bound the layout (+5.2 ps with 80, +3.0 ps with 25 on the global
+# routes); with the band port's early clock the global routes were repaired to +22.5 ps.
+set cts_setup_margin 25
 set cts_hold_margin 0
-set route_setup_margin 80
+set route_setup_margin 25
 set route_hold_margin 5
 set hold_buffer_percent 20
 
@@ -155,6 +163,10 @@ set picture_width 800
 set eco_setup_margin 0
 set eco_hold_margin 7
 set eco_hold_repair_margin 7.2
+
+# The hold repair keeps 10 ps of setup slack, since each hold buffer on a band port path takes about 22 ps at SS: aimed
+# with no setup margin, it took the layout from +21.1 to +6.4 ps of setup for 0.5 ps of hold on two band registers.
+set eco_hold_setup_margin 10
 
 # GDS merge, with the platform's layer map
 set gds_technology $platform_dir/KLayout/asap7.lyt

@@ -39,9 +39,9 @@ def read_run(folder):
             raise ValueError(f"{table} has no instance, cell and total_w columns")
         rows = 0
         for row in reader:
-            entry = power[group(row["instance"], row["cell"])]
             if row["cell"].startswith(("FILLER", "TAPCELL", "DECAP")):
                 continue
+            entry = power[group(row["instance"], row["cell"])]
             entry[0] += 1
             entry[1] += float(row["total_w"]) * 1e3
             rows += 1
