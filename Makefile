@@ -19,9 +19,10 @@ PYTHON ?= python3
 VIEWER ?= openroad
 SIGNOFF_DIR ?= /opt/signoff
 
-# Speed grade: the functional clk period in ps that the constraints take, 842 unless named
+# Speed grade: the functional clk period in ps that the constraints take, 748 unless named
 CLK_PERIOD_PS ?=
 export CLK_PERIOD_PS
+GRADE_PERIOD_NS := 0.$(or $(CLK_PERIOD_PS),748)
 
 # Each step reruns only when the content of its inputs changes: a stamp holds their sums and is rewritten only then.
 define stamp
@@ -247,7 +248,7 @@ $(ACTIVITY_DIR)/workload.log: $(RTL) scripts/gate_activity.sv tb/halyard_alf_tb.
 	@mkdir -p $(@D)
 	SIM_THREADS=$(SIM_THREADS) SIM_SEED=$(SIM_SEED) $(SIMULATE) rtl halyard_alf_tb $(RTL) tb/models/asap7_icg.v \
 	  tb/models/fakeram_256x64.v tb/models/fakeram7_256x256.v tb/halyard_alf_tb.sv scripts/gate_activity.sv -Itb \
-	  +test=workload +case=workload +seed=1 +period_ns=0.842 > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	  +test=workload +case=workload +seed=1 +period_ns=$(GRADE_PERIOD_NS) > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
 	@grep -q "^BENCH PASS" $@.tmp || { echo "the workload run did not pass, see $@.tmp"; exit 1; }
 	@mv $@.tmp $@
 

@@ -32,8 +32,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.842,
-      "target_ns": 0.842
+      "period_ns": 0.748,
+      "target_ns": 0.748
     },
     {
       "port": "cfg_clk",

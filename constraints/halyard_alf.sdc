@@ -12,8 +12,9 @@ if {$mode ni {func shift}} {
   error "unknown mode '$mode', expected func or shift"
 }
 
-# Speed grade: the functional clk period in ps, 842 (1.188 GHz) by default, or the one that CLK_PERIOD_PS names
-set grade_period 842
+# Speed grade: the functional clk period in ps, 748 (1.3365 GHz) by default, or the one that CLK_PERIOD_PS names
+# The layout of the 748 ps grade also serves the 842 ps one (1.188 GHz), with the same absolute port budgets.
+set grade_period 748
 if {[info exists ::env(CLK_PERIOD_PS)] && $::env(CLK_PERIOD_PS) ne ""} {
   set grade_period $::env(CLK_PERIOD_PS)
 }

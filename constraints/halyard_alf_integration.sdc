@@ -16,12 +16,22 @@ if {$timing_corner ni {SS FF}} {
   error "unknown corner '$timing_corner', expected SS or FF"
 }
 
+# Speed grade from the caller's global variable, the clk period in ps, 748 by default
+# The one layout serves both grades, with the same register arrivals and absolute port budgets.
+set grade_period 748
+if {[info exists ::halyard_alf_period]} {
+  set grade_period $::halyard_alf_period
+}
+if {$grade_period ni {748 842}} {
+  error "unknown clk period '$grade_period' ps, expected 748 or 842"
+}
+
 # Clocks
 if {$timing_mode eq "shift"} {
   set clk_period 10000
   set cfg_clk_period 10000
 } else {
-  set clk_period 842
+  set clk_period $grade_period
   set cfg_clk_period 5000
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -57,8 +67,8 @@ set_case_analysis $test_value [get_ports scan_mode]
 # register nearest the mean of the routed tree, from the clock edge ahead of a BUFx4_ASAP7_75t_L driver on the pin,
 # and make handoff-check fails where they lie more than 5 ps from the routed layout's.
 set register_arrival {
-  SS {clk {230.1 198.3} cfg_clk {55.5 47.1}}
-  FF {clk {149.8 128.1} cfg_clk {36.4 31.3}}
+  SS {clk {224.0 193.5} cfg_clk {54.5 46.1}}
+  FF {clk {145.3 125.8} cfg_clk {35.7 30.6}}
 }
 lassign [dict get $register_arrival $timing_corner clk] clk_late clk_early
 lassign [dict get $register_arrival $timing_corner cfg_clk] cfg_clk_late cfg_clk_early
@@ -117,7 +127,7 @@ set_input_budget cfg_clk $cfg_clk_late $cfg_clk_early $scan_budget [get_ports {s
 set_output_budget cfg_clk $cfg_clk_late $cfg_clk_early $scan_budget [get_ports {scan_out[15]}]
 
 # Register bridge between cfg_clk and clk
-set crossing_bound 842
+set crossing_bound $grade_period
 
 # The request level enters a two-stage synchronizer, and the held address and data are read only after it, so one clk
 # period bounds every path into clk. Hold is meaningless between asynchronous clocks.

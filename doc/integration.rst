@@ -5,8 +5,9 @@ Halyard-ALF is one flat ASAP7 macro, ``halyard_alf``, of 198.288 x 165.78 um.
 It takes seam bands on its north edge and the cores' sums on its west edge,
 and drains merged statistics to the solver on its east edge. The register
 port, clocks, resets and scan pins are on its south edge. It runs on ``clk``
-at 842 ps and on a register clock ``cfg_clk`` at 5 ns, asynchronous to each
-other, from one supply pair, VDD and VSS. This guide tells you how to place,
+at 748 ps (1.3365 GHz), or at 842 ps (1.188 GHz) in the slower grade, and on
+a register clock ``cfg_clk`` at 5 ns, asynchronous to each other, from one
+supply pair, VDD and VSS. This guide tells you how to place,
 power, clock and constrain the block, and how to bring it up and test it.
 What is seen at the ports and registers is defined in the interface
 description, and the figures measured on the layout are in the page
@@ -205,9 +206,12 @@ reset pin.
 ``constraints/halyard_alf_integration.sdc`` states the same budgets against
 the block's pins, with the block's register arrival added, for timing the
 block's models in your design. It also holds the block's exceptions: the
-paths between ``clk`` and ``cfg_clk`` are bounded to 842 ps with their hold
-checks cut, since both crossings go through two-stage synchronizers, and the
-reset pins are bounded to 5 ns with their hold checks cut.
+paths between ``clk`` and ``cfg_clk`` are bounded to one ``clk`` period with
+their hold checks cut, since both crossings go through two-stage
+synchronizers, and the reset pins are bounded to 5 ns with their hold checks
+cut. It times the 748 ps grade by default. To time the 842 ps grade, set the
+global variable ``halyard_alf_period`` to 842 before you read it. Both grades
+take the same models, register arrivals and absolute budgets.
 
 Timing models and their limits
 ------------------------------
@@ -296,7 +300,7 @@ The block has full scan in 16 chains and two modes:
    * - ``func``
      - 0
      - 0
-     - ``clk`` 842 ps, ``cfg_clk`` 5 ns
+     - ``clk`` 748 ps (or 842 ps), ``cfg_clk`` 5 ns
    * - ``shift``
      - 1
      - 1

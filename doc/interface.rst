@@ -24,7 +24,7 @@ Ports
      - 1
      -
      - South
-     - Datapath clock, 842 ps
+     - Datapath clock, 748 ps (842 ps in the slower grade)
    * - ``rst_n``
      - in
      - 1

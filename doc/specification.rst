@@ -4,8 +4,9 @@ Halyard-ALF specification
 Halyard-ALF recomputes the luma adaptive loop filter (ALF) statistics along
 the seams of a 4x4 tile grid and merges them with the sums that the 16
 encoder cores found inside their own tiles. It is one flat ASAP7 block,
-``halyard_alf``, clocked at 1.188 GHz (842 ps), eight times the 148.5 MHz
-pixel clock, with a 200 MHz register clock. Ports, beat formats, registers
+``halyard_alf``, clocked at 1.3365 GHz (748 ps), nine times the 148.5 MHz
+pixel clock, with a 200 MHz register clock. The same layout also serves the
+1.188 GHz grade (842 ps, eight times the pixel clock). Ports, beat formats, registers
 and resets are in the interface description. This page defines the
 statistics, the units that form them, and the floorplan and clocking.
 
@@ -371,12 +372,12 @@ the solver port's output register.
 Throughput
 ----------
 
-At 12 columns a segment's 60 blocks take 7,680 cycles, 6.47 us, while the
-seam router delivers 1,280 new band samples, counting each band row once.
-That is about 198 Msample/s of band samples, against the 138 Msample/s of an
-8K120 frame's seam bands, and 148.5 Msample/s through the array. The workload
-run of the testbench prints the accepted rate as
-``FIGURE band_msamples_per_s``.
+At 12 columns a segment's 60 blocks take 7,680 cycles, 5.74 us at 748 ps,
+while the seam router delivers 1,280 new band samples, counting each band row
+once. That is about 223 Msample/s of band samples (198 at 842 ps), against
+the 138 Msample/s of an 8K120 frame's seam bands, and 167 Msample/s through
+the array (148.5 at 842 ps). The workload run of the testbench prints the
+accepted rate as ``FIGURE band_msamples_per_s``.
 
 Clocks, resets and modes
 ------------------------
@@ -388,7 +389,7 @@ Clocks, resets and modes
      - Period
      - Domain
    * - ``clk``
-     - 842 ps
+     - 748 ps, or 842 ps in the slower grade
      - The datapath, the memories, the register file and the ``clk`` half of the bridge
    * - ``cfg_clk``
      - 5 ns
@@ -418,7 +419,7 @@ section "Resets".
      - Clocks
      - Settings
    * - ``func``
-     - ``clk`` 842 ps, ``cfg_clk`` 5 ns
+     - ``clk`` 748 ps (or 842 ps), ``cfg_clk`` 5 ns
      - ``scan_en`` and ``scan_mode`` at 0
    * - ``shift``
      - ``clk`` and ``cfg_clk`` at 10 ns
@@ -733,6 +734,9 @@ off the tree and given their own buffers, clocked early.
    * - Memory clock
      - One ``BUFx6f_ASAP7_75t_SL`` beside each memory's clock pin, fed from the nearest tree net that switches 70 to 100 ps before the registers' mean arrival
      - See below
+   * - Band port clock
+     - The band port's 129 input registers and its ready register in nine groups of 14 or 15 by place, each under one ``BUFx12f_ASAP7_75t_SL`` at its centre, fed from the nearest tree net that switches 65 to 90 ps before the registers' mean arrival
+     - See below
 
 The memories need 50 ps of hold time on every input and have setup time to
 spare there, so an early clock saves hold buffers on their inputs and gives
@@ -740,6 +744,18 @@ their read data more time. The buffer keeps the wire to a far tree net off
 the memory's 25 fF clock pin. Net of the buffer's own delay, each memory is
 clocked 33 to 49 ps ahead of the registers' mean in run r14 (table "Memory
 clock advance").
+
+The band port's input registers are clocked ahead of the mean as well, by
+about 20 to 30 ps at SS, within the clock check's 5% of the period. So is
+the ready register, whose input comes from ``band_valid`` through three
+gates. The input's
+earliest arrival is the registers' mean clock, and at FF the derates put a
+port register that is clocked at the mean 29 ps after it, so each band input
+needs about 43 ps of hold buffers at FF. Those buffers are 2.2 times as slow
+at SS, where they took 127 ps of the band port's 201 ps inside the block at
+748 ps. Each picosecond of earlier clock takes about 2.2 ps of buffers out at
+SS for about 1.5 ps of capture time, and on the layout of run r17 the band
+port's worst setup slack went from +3.7 to over +20 ps at SS.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -879,7 +895,7 @@ registers, and the tables "Insertion delay on the routed layout" and "Mean
 clock arrival and port register skew" give the insertion delay and skew at
 each corner. The sign-off command limits the clock pin slew to 60 ps at the
 typical corner and the skew of the port registers to 5% of the period
-(42.1 ps for ``clk``).
+(37.4 ps for ``clk`` at 748 ps).
 
 Scan chains
 -----------
@@ -911,6 +927,9 @@ Port budgets
 
 The budgets are the time that each port leaves outside the block, counted
 from the clock edge as it arrives on average at the block's own registers.
+They are absolute delays and do not scale with the period: the seam router's
+wire across the die is no faster in the 748 ps grade, so the inside shares
+below are those of 748 ps, with 842 ps in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -924,17 +943,17 @@ from the clock edge as it arrives on average at the block's own registers.
      - North
      - ``clk``
      - 547 ps
-     - 295 ps, 35% of the period
+     - 201 ps, 27% of the period (295 ps at 842 ps)
    * - ``core_*``
      - West
      - ``clk``
      - 340 ps
-     - 502 ps
+     - 408 ps (502 ps)
    * - ``sol_*``
      - East
      - ``clk``
      - 380 ps
-     - 462 ps
+     - 368 ps (462 ps)
    * - ``csr_*``
      - South
      - ``cfg_clk``
@@ -946,7 +965,8 @@ from the clock edge as it arrives on average at the block's own registers.
      - A quarter period, since they carry nothing
      - The rest
 
-In ``shift`` mode every port has 2.5 ns of the 10 ns period outside the
+The scan ports take a quarter of the period, 187 ps at 748 ps (210 ps at
+842 ps). In ``shift`` mode every port has 2.5 ns of the 10 ns period outside the
 block, because the tester drives them all at 100 MHz. The inside share loses
 the 25 ps setup uncertainty as well. Every input is taken into a register at
 its port, except ``sol_ready``, which loads the solver output register

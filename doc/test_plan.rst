@@ -153,7 +153,7 @@ request is still high. A solver word must wait unchanged until it is taken.
 A watchdog ends a run that makes no transfer for 100,000 cycles.
 
 To repeat a run, give the bench that the sign-off command built the run's
-plusargs from ``design.json`` and ``+period_ns=0.842``. The seeds are fixed, so
+plusargs from ``design.json`` and ``+period_ns=0.748``. The seeds are fixed, so
 a run repeats exactly.
 
 Resets
@@ -388,8 +388,10 @@ Timing and layout targets
 
    * - Requirement
      - Covered by
-   * - ``clk`` at 842 ps at SS with 5% OCV, hold also at FF
+   * - ``clk`` at 748 ps at SS with 5% OCV, hold also at FF
      - Sign-off ``slack`` and ``corners``
+   * - ``clk`` at 842 ps on the same layout
+     - Sign-off ``slack``, ``clocks``, ``electrical`` and ``sdc`` with ``CLK_PERIOD_PS=842``, in a run of their own
    * - ``cfg_clk`` at 200 MHz, asynchronous to ``clk``
      - Sign-off ``crossings`` and ``constrained``, the register port runs
        with both clocks at random phases

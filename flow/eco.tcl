@@ -122,9 +122,37 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 
+# Find the switching ports whose net reaches a cell other than a buffer
+# The setup repair can rebuild a port's buffer into the gates behind it, and every port that switches needs one.
+proc unbuffered_ports {block} {
+  set ports {}
+  foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set port [get_ports [$term getName]]
+    if {[$term getIoType] eq "INPUT" && [sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} {
+      continue
+    }
+    set masters [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+    if {[lsearch -glob $masters TIE*] >= 0} {
+      continue
+    }
+    if {[llength [lsearch -all -inline -not -glob $masters BUF*]]} {
+      lappend ports $term
+    }
+  }
+  return $ports
+}
+
 # Decide what needs repair
 set before [timing_figures]
 set repairs [missed_aims $before]
+set bare_ports [unbuffered_ports $block]
+if {[llength $bare_ports]} {
+  lappend repairs ports
+}
 puts "ECO: before, [figures_line $before]"
 set report [open $report_dir/eco.rpt w]
 puts $report "Input $input_base.odb"
@@ -155,6 +183,27 @@ if {![llength $repairs]} {
   set_dont_touch $clock_nets
   remove_fillers
   global_route -start_incremental
+
+  # Buffer each bare port beside its pin
+  foreach term $bare_ports {
+    set box [$term getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [ord::dbu_to_microns [$core xMin]] + 1), [ord::dbu_to_microns [$core xMax]] - 2)}]
+    set y [expr {min(max($y, [ord::dbu_to_microns [$core yMin]] + 1), [ord::dbu_to_microns [$core yMax]] - 2)}]
+    set name [$term getName]
+    if {[$term getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell $eco_port_buffer -net [get_nets [[$term getNet] getName]] -location [list $x $y] \
+        -buffer_name port_buffer -net_name port_buffer_net
+    } else {
+      insert_buffer -buffer_cell $eco_port_buffer -load_pins [get_ports $name] -location [list $x $y] \
+        -buffer_name port_buffer -net_name port_buffer_net
+    }
+    puts "ECO: buffer added at port $name"
+    puts $report "Port buffer added at $name"
+  }
+
   if {"limits" in $repairs} {
     repair_design
   }
@@ -322,9 +371,13 @@ if {![llength $repairs]} {
   puts "ECO: $changes"
 }
 
-# Check the placement, supplies and routing
+# Check the placement, supplies, port buffers and routing
 check_placement -verbose -report_file_name $report_dir/final_placement.rpt
 check_supplies $block
+set bare_ports [unbuffered_ports $block]
+if {[llength $bare_ports]} {
+  error "[llength $bare_ports] switching ports have no buffer, such as [lmap term [lrange $bare_ports 0 4] { $term getName }]"
+}
 set antennas [check_antennas -report_file $report_dir/final_antennas.rpt]
 set violations [count_route_violations $report_dir/final_drc.rpt]
 puts "Routing: $violations violations and $antennas antenna faults in the final layout"

@@ -128,8 +128,8 @@ set memory_clock_buffer BUFx6f_ASAP7_75t_SL
 set memory_clock_advance 70
 set memory_clock_window 30
 
-# Band port input registers, clocked about 20 ps ahead of the mean at the slow corner from leaf buffers of their own
-set early_port_registers {*u_band_input.port_data* *u_band_input.port_valid*}
+# Band port input and ready registers, clocked 20 to 30 ps ahead of the mean at the slow corner from leaf buffers of their own
+set early_port_registers {*u_band_input.port_data* *u_band_input.port_valid* *u_band_input.ready_q*}
 set early_port_buffer BUFx12f_ASAP7_75t_SL
 set early_port_advance 65
 set early_port_window 25
@@ -167,6 +167,9 @@ set eco_hold_repair_margin 7.2
 # The hold repair keeps 10 ps of setup slack, since each hold buffer on a band port path takes about 22 ps at SS: aimed
 # with no setup margin, it took the layout from +21.1 to +6.4 ps of setup for 0.5 ps of hold on two band registers.
 set eco_hold_setup_margin 10
+
+# A port whose buffer the setup repair rebuilt into the gates behind it gets this one back
+set eco_port_buffer BUFx6f_ASAP7_75t_SL
 
 # GDS merge, with the platform's layer map
 set gds_technology $platform_dir/KLayout/asap7.lyt

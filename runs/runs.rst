@@ -157,6 +157,15 @@ Runs
      - 0
      - not run
      - 9,733
+   * - r17 (layouts a to h at 748 ps)
+     - ``a2ae885`` and the working tree of the next commit
+     - routed; sign-off slack, clocks, electrical and power on h, PASS; power 77.1 mW
+     - +5.3 to +21.1 (flow); h +12.7 (sign-off)
+     - 0
+     - +4.8 to +7.2 (flow); h +6.6 (sign-off)
+     - 0
+     - not run
+     - 9,863 to 9,924
 
 WNS, TNS and hold at placement are at SS with ideal clocks and estimated
 wires, before hold repair. On the final layout they come from the extracted wires,

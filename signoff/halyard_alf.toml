@@ -25,12 +25,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
-# Scan ports in the functional mode, where they carry nothing
+# Scan ports in the functional mode, where they carry nothing: a quarter of the 748 ps period
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.21]
-output_ns = [0.0, 0.21]
+input_ns = [0.0, 0.187]
+output_ns = [0.0, 0.187]
 
 # Every port in the shift mode, at the south edge's budget
 [[timing.port]]
@@ -124,3 +124,8 @@ built = "build/handoff/halyard_alf_shift_FF.lib"
 [[goal]]
 figure = "power_mw"
 max = 81.0
+
+# The 748 ps grade: the limits allow 842 ps at most, and this release is signed off at 748 ps
+[[goal]]
+figure = "period_ns"
+max = 0.748
