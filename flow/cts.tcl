@@ -146,6 +146,7 @@ foreach register $early_registers {
 set early_master [[ord::get_db] findMaster $early_port_buffer]
 set index 0
 set emptied {}
+set early_report [open $report_dir/early_clock.rpt w]
 foreach group [split_by_place $items $early_port_cluster] {
   lassign [centre_of $group] x y
 
@@ -186,8 +187,10 @@ foreach group [split_by_place $items $early_port_cluster] {
   }
   $buffer setLocation [expr {$x - [$early_master getWidth] / 2}] [expr {$y - [$early_master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  puts [format "Early clock: %d band port registers from %s through %s, %.1f um from its driver" [llength $group] \
+  set line [format "Early clock: %d band port registers from %s through %s, %.1f um from its driver" [llength $group] \
     [$best getName] [$buffer getName] [ord::dbu_to_microns $best_distance]]
+  puts $line
+  puts $early_report $line
   incr index
 }
 
@@ -195,10 +198,12 @@ foreach group [split_by_place $items $early_port_cluster] {
 foreach net [lsort -unique $emptied] {
   if {[llength [$net getITerms]] == 1} {
     set driver [[$net getFirstOutput] getInst]
+    puts $early_report "Early clock: removed [$driver getName], which drove nothing"
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
   }
 }
+close $early_report
 detailed_placement
 
 # Read the constraints again with the tree built, so that port budgets count from the registers' mean arrival

@@ -19,7 +19,8 @@ SETTINGS_NEEDED = [
     "macro_halo", "accumulator_channel", "solver_strip", "buffer_channel", "band_pin_gap", "clock_layers", "rail_width",
     "rail_pitch", "strap_m5", "strap_m6", "strap_m7", "strap_m8", "strap_m9", "scan_chains", "clock_wire_layer",
     "clock_buffers", "clock_root_buffer", "clock_cluster_size", "clock_cluster_diameter", "clock_max_skew", "clock_ndr",
-    "memory_clock_buffer", "memory_clock_advance", "memory_clock_window",
+    "memory_clock_buffer", "memory_clock_advance", "memory_clock_window", "early_port_buffer", "early_port_advance",
+    "early_port_window", "early_port_cluster",
 ]
 ACCUMULATOR_MEMORY = "fakeram7_256x256"
 BUFFER_MEMORY = "fakeram_256x64"
@@ -346,6 +347,23 @@ def parse_tree(path):
     return {"inserted": int(inserted.group(1)), "sinks": int(sinks.group(1)), "used": used}
 
 
+def parse_early_clock(path):
+    text = read_text(path, "early clock report")
+    groups, removed = [], []
+    for line in text.splitlines():
+        group = re.fullmatch(r"Early clock: (\d+) band port registers from (\S+) through (\S+), ([\d.]+) um from its driver",
+                             line.strip())
+        gone = re.fullmatch(r"Early clock: removed (\S+), which drove nothing", line.strip())
+        need(group or gone or not line.strip(), f"{path}: line '{line}' cannot be read")
+        if group:
+            groups.append({"registers": int(group.group(1)), "source": group.group(2), "buffer": group.group(3),
+                           "distance": float(group.group(4))})
+        elif gone:
+            removed.append(gone.group(1))
+    need(groups, f"{path}: no group of early clocked registers")
+    return groups, removed
+
+
 def parse_branches(path):
     text = read_text(path, "clock branch report")
     lines = text.splitlines()
@@ -670,7 +688,8 @@ class Page:
             self.run = json.loads(read_text(self.json_path, "sign-off report"))
         except json.JSONDecodeError as error:
             raise FigureError(f"{self.json_path} cannot be read: {error}")
-        stage_reports = {"cts": [self.reports / "cts_tree.rpt", self.reports / "cts_branches.rpt"],
+        stage_reports = {"cts": [self.reports / "cts_tree.rpt", self.reports / "cts_branches.rpt",
+                                 self.reports / "early_clock.rpt"],
                          "finish": [*self.latency_reports.values(), self.skew_report]}
         check_provenance(self.flow, self.run, self.def_hash, stage_reports)
         progress("the flow reports and the sign-off run belong to the layout in final.def")
@@ -864,13 +883,21 @@ class Page:
         branch_report = self.reports / "cts_branches.rpt"
         tree = parse_tree(tree_report)
         branches = parse_branches(branch_report)
+        early_report = self.reports / "early_clock.rpt"
+        early_groups, early_removed = parse_early_clock(early_report)
         latency = {corner: parse_latency(path) for corner, path in self.latency_reports.items()}
         skew = parse_skew(self.skew_report)
 
-        # Check the tree report against the layout
+        # Check the tree report, less the leaf buffers that the band port's early clock left driving nothing, and the
+        # early clock's own buffers against the layout
         clock_buffers = sum(1 for name in layout.masters if name.startswith("clkbuf_"))
-        need(clock_buffers == tree["inserted"],
-             f"{tree_report} counts {tree['inserted']} clock buffers, but {self.def_path} holds {clock_buffers}")
+        need(clock_buffers == tree["inserted"] - len(early_removed),
+             f"{tree_report} counts {tree['inserted']} clock buffers and {early_report} {len(early_removed)} removed, "
+             f"but {self.def_path} holds {clock_buffers}")
+        for group in early_groups:
+            need(layout.masters.get(group["buffer"]) == settings["early_port_buffer"],
+                 f"early clock buffer {group['buffer']} of {early_report} is not a {settings['early_port_buffer']} "
+                 f"in {self.def_path}")
         allowed = set(settings["clock_buffers"]) | {settings["clock_root_buffer"]}
         need(set(tree["used"]) <= allowed, f"{tree_report} uses {', '.join(sorted(set(tree['used']) - allowed))}, "
                                            f"which {self.args.settings} does not name: the tree was built from other settings")
@@ -902,6 +929,15 @@ class Page:
             ["Memory clock buffer", f"{settings['memory_clock_buffer']}, fed from a tree net that switches {advance} to "
                                     f"{advance + int(settings['memory_clock_window'])} ps before the registers' mean "
                                     "arrival", "settings"],
+            ["Band port clock", f"{len(early_groups)} {settings['early_port_buffer']} for "
+                                f"{sum(group['registers'] for group in early_groups)} registers, at most "
+                                f"{settings['early_port_cluster']} to a buffer, fed from a tree net that switches "
+                                f"{settings['early_port_advance']} to "
+                                f"{int(settings['early_port_advance']) + int(settings['early_port_window'])} ps before "
+                                f"the registers' mean arrival, {min(g['distance'] for g in early_groups):.1f} to "
+                                f"{max(g['distance'] for g in early_groups):.1f} um from its driver; "
+                                f"{len(early_removed)} tree leaf buffers left driving nothing were removed",
+             "settings and early clock report"],
         ]
         out = [section("Clock tree"),
                self.table("Clock tree structure", ["Item", "Value", "From"], rows,

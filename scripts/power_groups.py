@@ -2,7 +2,7 @@
 """Power by group from sign-off power checks' instance tables, as an RST table, one column a run.
 
 Groups, by cell and instance name: memories (fakeram*), flip-flops (DFF*, SDF*), clock gates (ICG*), clock tree
-(the tree builder's clkbuf* and clkload* buffers and the memories' clock buffers), and other logic (the rest).
+(the tree builder's clkbuf* and clkload* buffers and the memories' and band port's clock buffers), and other logic (the rest).
 The assumed memory power of the sign-off configuration is not in the instance table; the row "power_mw" is the run's
 own figure, which includes it.
 """
@@ -24,7 +24,7 @@ def group(instance, cell):
         return "Flip-flops"
     if cell.startswith("ICG"):
         return "Clock gates"
-    if instance.startswith(("clkbuf", "clkload", "memory_clock_buffer")):
+    if instance.startswith(("clkbuf", "clkload", "memory_clock_buffer", "early_clock_buffer")):
         return "Clock tree buffers"
     return "Other logic"
 

@@ -48,6 +48,10 @@ set clock_ndr half
 set memory_clock_buffer BUFx6f_ASAP7_75t_SL
 set memory_clock_advance 70
 set memory_clock_window 30
+set early_port_buffer BUFx12f_ASAP7_75t_SL
+set early_port_advance 65
+set early_port_window 25
+set early_port_cluster 16
 set macro_masters {fakeram_256x64 fakeram7_256x256}
 """
 
@@ -144,6 +148,7 @@ def write_def(path):
               ("u_front_end.u_classifier.second_q", "SDFHx1_ASAP7_75t_L", 7000, 5000, "N"),
               ("u_bridge_cfg.held_write", "SDFHx1_ASAP7_75t_L", 8000, 5000, "N"),
               ("clkbuf_0_clk", "BUFx24_ASAP7_75t_SL", 9000, 5000, "N"),
+              ("early_clock_buffer_0", "BUFx12f_ASAP7_75t_SL", 9500, 5000, "N"),
               (GATE, "ICGx1_ASAP7_75t_L", 10000, 5000, "N"),
               ("FILLER_0_1", "FILLER_ASAP7_75t_L", 11000, 5000, "N"),
               ("u_back_end.u_accumulator.g_lane\\[0\\].u_lane.add_addend\\[0\\]", "SDFHx1_ASAP7_75t_L", 28500, 3000, "N"),
@@ -264,6 +269,10 @@ Buffers used:
   BUFx24_ASAP7_75t_SL: 1
 """
 
+EARLY_CLOCK = """\
+Early clock: 2 band port registers from clknet_0 through early_clock_buffer_0, 4.5 um from its driver
+"""
+
 
 def branches():
     lines = ["branch registers min mean max (ps, late arrival at the slow corner)",
@@ -321,6 +330,7 @@ def inputs(tmp_path):
     (flow / "finish.sha256").write_text(f"{sha256(flow / 'route.def')}  build/flow/route.def\n")
     (reports / "cts_tree.rpt").write_text(TREE)
     (reports / "cts_branches.rpt").write_text(branches())
+    (reports / "early_clock.rpt").write_text(EARLY_CLOCK)
     (reports / "finish_latency_slow.rpt").write_text(LATENCY)
     (reports / "finish_latency_fast.rpt").write_text(LATENCY)
     (reports / "finish_skew.rpt").write_text(SKEW)
@@ -373,6 +383,10 @@ def test_writes_every_table(inputs):
     print("every table was written from the small layout")
 
 
+def append_line(path, text):
+    path.write_text(path.read_text() + text + "\n")
+
+
 def remove_line(path, text):
     lines = [line for line in path.read_text().splitlines(keepends=True) if text not in line]
     path.write_text("".join(lines))
@@ -400,6 +414,13 @@ def damage_def(inputs, change):
 
 
 DAMAGE = {
+    "early clock report with a removed buffer that the layout still holds": (
+        lambda i: append_line(i["flow"] / "reports" / "early_clock.rpt",
+                              "Early clock: removed clkbuf_leaf_0_clk, which drove nothing"),
+        "removed, but"),
+    "early clock report without a group": (
+        lambda i: remove_line(i["flow"] / "reports" / "early_clock.rpt", "band port registers"),
+        "no group of early clocked registers"),
     "tree report without its sink count": (
         lambda i: remove_line(i["flow"] / "reports" / "cts_tree.rpt", "Sinks"), "cts_tree.rpt: buffer count"),
     "DEF without its supply straps": (

@@ -1,0 +1,53 @@
+# DRC window count
+
+import subprocess
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+ROOT = Path(__file__).resolve().parents[2]
+SCRIPT = ROOT / "scripts" / "drc_windows.py"
+
+
+def write_window(path, x, y):
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("top")
+    die = layout.layer(235, 0)
+    metal = layout.layer(18, 0)
+    top.shapes(die).insert(db.DBox(0, 0, 40, 20))
+    top.shapes(metal).insert(db.DBox(x, y, x + 9, y + 9))
+    layout.write(str(path))
+
+
+def make_run(folder, places):
+    (folder / "drc").mkdir(parents=True)
+    for index, (x, y) in enumerate(places):
+        write_window(folder / "drc" / f"window{index}.gds", x, y)
+    return f"{folder.name}={folder}"
+
+
+def run(*runs):
+    return subprocess.run([sys.executable, str(SCRIPT), *runs], capture_output=True, text=True)
+
+
+def test_counts(tmp_path):
+    result = run(make_run(tmp_path / "first", [(0.5, 0.5), (10.5, 0.5)]),
+                 make_run(tmp_path / "second", [(10.5, 0.5), (30.5, 10.5)]))
+    assert result.returncode == 0, result.stderr
+    assert "first: 2 windows, 2 not checked by an earlier run, 2 in all" in result.stdout
+    assert "second: 2 windows, 1 not checked by an earlier run, 3 in all" in result.stdout
+
+
+def test_no_windows_fails(tmp_path):
+    (tmp_path / "empty" / "drc").mkdir(parents=True)
+    result = run(f"empty={tmp_path / 'empty'}")
+    assert result.returncode != 0
+    assert "holds no DRC windows" in result.stderr
+
+
+def test_windows_on_one_place_fail(tmp_path):
+    result = run(make_run(tmp_path / "same", [(0.5, 0.5), (1.5, 1.5)]))
+    assert result.returncode != 0
+    assert "fall on 1 places" in result.stderr
