@@ -166,6 +166,15 @@ Runs
      - 0
      - not run
      - 9,863 to 9,924
+   * - r18
+     - ``29a1b52``
+     - whole sign-off at 748 ps from a clean clone, SIGNOFF PASS; power 77.10 mW
+     - +12.7
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 9,924
 
 WNS, TNS and hold at placement are at SS with ideal clocks and estimated
 wires, before hold repair. On the final layout they come from the extracted wires,
