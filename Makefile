@@ -314,7 +314,7 @@ test-flow-checks: $(FLOW_DIR)/legalize.def
 test-flow-checks-routed: $(FLOW_DIR)/legalize.def $(ROUTED_STAGES)
 	FLOW_DIR=$(FLOW_DIR) $(PYTHON) tests/flow/test_flow_checks.py --routed
 
-SIGNOFF_PREREQUISITES := layout checks-routed test-flow-checks-routed equiv scan-sim fourstate handoff handoff-check formal-hold-off
+SIGNOFF_PREREQUISITES := layout checks checks-routed test-flow-checks-routed equiv scan-sim fourstate handoff handoff-check formal-hold-off
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 signoff: $(SIGNOFF_PREREQUISITES)

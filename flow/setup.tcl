@@ -244,8 +244,15 @@ proc repair_mac_stages {margin} {
   unset_dont_touch $held
   puts "Stages: repaired to $mac_stage_repair_aim ps with [dict size $stage_cells] cells free"
 
-  # Repair the rest of the design once more with the stages held
-  set stage_cells [get_cells [dict keys $stage_cells]]
+  # Repair the rest of the design once more with the stages held, the cells that the repair added to them included
+  # Left free, the buffers that it added on a register's fan-out were sized down for area, which took the multiply
+  # stage at legal placement from 481 to 550 ps at 748 ps.
+  set stage_cells {}
+  foreach cell [get_fanin -to $ends -only_cells] {
+    if {![get_property [get_property $cell liberty_cell] is_sequential]} {
+      lappend stage_cells $cell
+    }
+  }
   set_dont_touch $stage_cells
   repair_timing -setup -setup_margin $margin
   unset_dont_touch $stage_cells
