@@ -67,8 +67,8 @@ set_case_analysis $test_value [get_ports scan_mode]
 # register nearest the mean of the routed tree, from the clock edge ahead of a BUFx4_ASAP7_75t_L driver on the pin,
 # and make handoff-check fails where they lie more than 5 ps from the routed layout's.
 set register_arrival {
-  SS {clk {224.0 193.5} cfg_clk {54.5 46.1}}
-  FF {clk {145.3 125.8} cfg_clk {35.7 30.6}}
+  SS {clk {223.2 189.2} cfg_clk {54.7 46.2}}
+  FF {clk {146.0 123.5} cfg_clk {35.8 30.8}}
 }
 lassign [dict get $register_arrival $timing_corner clk] clk_late clk_early
 lassign [dict get $register_arrival $timing_corner cfg_clk] cfg_clk_late cfg_clk_early
