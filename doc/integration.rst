@@ -170,7 +170,7 @@ assumes an ideal supply at each of its M9 straps.
 The block's own static IR drop, from those straps to its cells, is limited
 to 3% of 0.7 V (21 mV) on each rail. The drop of your grid up to the straps
 adds to it, so your grid must keep its own drop within your chip's budget
-less the block's 3%. The block used 63% of its limit on VDD in run r18, and
+less the block's 3%. The block used 62% of its limit on VDD in run r19, and
 the table "Static IR drop" gives the worst drop and its share for the current
 run. The memories' power in that analysis is assumed (3 mW for each
 ``fakeram_256x64`` and 8 mW for each ``fakeram7_256x256``), so the drop is
@@ -182,12 +182,12 @@ Clocks
 ``clk`` and ``cfg_clk`` each drive one buffered tree inside the block. The
 clock reaches the block's registers a set time after the clock pin: the
 table "Mean clock arrival and port register skew" gives the mean arrival at
-each corner (for ``clk`` 208.8 ps at SS, 161.0 ps at TT and 135.5 ps at FF in
-run r18), and the table "Insertion delay on the routed layout" the earliest
+each corner (for ``clk`` 206.2 ps at SS, 159.2 ps at TT and 134.7 ps at FF in
+run r19), and the table "Insertion delay on the routed layout" the earliest
 and latest sinks. Balance your clock tree so that the block's clock pin is
 reached this much earlier than your registers that exchange data with the
 block. The memories and the band port's registers inside are clocked ahead
-of the block's other registers (up to 24 ps and 28.5 ps in run r18), which
+of the block's other registers (up to 31 ps and 32.0 ps in run r19), which
 is part of the block's design and needs nothing from you.
 
 Port budgets

@@ -540,8 +540,8 @@ The two accumulator memories are 84 um tall and cannot stand one above the
 other, so they face each other at the south edge of the east half. The
 eastern one is placed in R0 with its pins to the west, and the western one
 mirrored (MY) with its pins to the east, so that both pin edges face the
-channel between them. The lanes' registers have no fence: in runs r10, r14
-and r18 the placer put 41 to 56% of each lane's registers in that channel and
+channel between them. The lanes' registers have no fence: in runs r10, r14,
+r18 and r19 the placer put 41 to 56% of each lane's registers in that channel and
 33 to 50% north of the memories, over an x span of 92 to 108 um. The physical figures
 page gives each lane's measured spread for its run (table "Accumulator lane
 registers"). A strip along the east edge holds the
@@ -684,9 +684,9 @@ sign-off check takes the power of the workload run at the typical corner,
 with the memories at the power given in "Memories", and ideal supplies at
 every M9 pin strap. Since the memories' power is assumed, the drop is an
 estimate. The table "Static IR drop" gives the worst drop of each net, its
-place and its share of the limit (1.90% on VDD in run r18, 63% of the
+place and its share of the limit (1.86% on VDD in run r19, 62% of the
 limit, against 1.51% at 842 ps in run r14), and the two tile tables give a
-coarse map. In run r18 the worst VDD drop lies on the north edge beside the
+coarse map. In run r19 the worst VDD drop lies on the north edge beside the
 input buffer memories. No picture of the map is
 drawn. The sign-off IR check writes the voltage at every supply pin of every
 cell to ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` in its run folder,
@@ -699,11 +699,11 @@ Each clock has one tree from its pin on the south edge. The 133 clock gates
 (section "Clock gating") are the kit's ICG cells, and each gate's branch
 gets a tree of its own, balanced against the free registers of its clock.
 Since the gating, about 500 of the ``clk`` registers hang on the free tree
-and the rest behind gates. In run r18, at the clock tree stage, the gated
-branches' means lay between 221 and 245 ps, and the free registers' at
-218 ps with the band port's early registers among them. With the same
-settings the builder makes 1,160 buffers for ``clk`` at 748 ps, against 712
-at 842 ps (run r17); the cause was not found. Run r13 tried LVT tree buffers and
+and the rest behind gates. In run r19, at the clock tree stage, the gated
+branches' means lay between 219 and 240 ps, and the free registers' at
+215 ps with the band port's early registers among them. With the same
+settings the builder makes about 1,130 buffers for ``clk`` at 748 ps, against
+712 at 842 ps (runs r17 and r19); the cause was not found. Run r13 tried LVT tree buffers and
 clusters of 40 sinks on the gated layout, and neither saved power worth
 its cost (0.07 mW less with 18.6 ps more insertion delay, and 1.6 mW more). The memories' clock pins are taken
 off the tree and given their own buffers, clocked early.
@@ -746,11 +746,11 @@ The memories need 50 ps of hold time on every input and have setup time to
 spare there, so an early clock saves hold buffers on their inputs and gives
 their read data more time. The buffer keeps the wire to a far tree net off
 the memory's 25 fF clock pin. At 842 ps each memory was clocked 33 to 49 ps
-ahead of the registers' mean (run r14). In run r18 the accumulator memories
-are 24 ps ahead, and the input buffer memories between 7 ps ahead and 8 ps
-behind (table "Memory clock advance"), because four of the memories' buffers
-share a tree net with the band port's early buffers below, whose load and
-long wires delay that net's far end. Their inputs meet hold with buffers.
+ahead of the registers' mean (run r14). In run r19 four memories are 30 to
+31 ps ahead, and the two input buffer memories of the second half 3 ps
+behind (table "Memory clock advance"), because their buffers share a tree
+net with the band port's early buffers below, whose load and long wires
+delay that net's far end. Their inputs meet hold with buffers.
 
 The band port's input registers are clocked ahead of the mean as well, by
 about 20 to 30 ps at SS, within the clock check's 5% of the period. So is
@@ -763,7 +763,7 @@ at SS, where they took 127 ps of the band port's 201 ps inside the block at
 748 ps. Each picosecond of earlier clock takes about 2.2 ps of buffers out at
 SS for about 1.5 ps of capture time. With the early clock the layout's
 setup slack on the global routes went from +3.0 to +22.5 ps (run r17), and
-the band port's worst path has +12.7 ps in run r18.
+the band port's worst path has +15.9 ps in run r19.
 
 .. list-table:: Clock gates
    :header-rows: 1

@@ -144,7 +144,9 @@ setup, and a slew aim of 50 ps gave 1,174 buffers. The cause was not found.
 The clock tree's power is 9.6 mW at 748 ps on layout h, against 6.6 mW at
 842 ps in r14, which would be 7.4 mW at the faster clock.
 
-Layout h is the layout of this release. ``make handoff`` built its views, and
+Layout h was then signed off in run r18. CI later found that its legal
+placement broke the stage rule, and run r19 gives the layout that replaced
+it. ``make handoff`` built layout h's views, and
 ``make handoff-check`` first failed two rows on the register arrivals of the
 integration constraints (``clk`` late at SS, 223.96 ps on the layout
 against 230.10 ps in the constraints). With the arrivals renewed from the

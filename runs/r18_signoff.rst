@@ -332,3 +332,9 @@ is where the memories' step reads the arrival. A layout that kept the
 memories off the band port's nets put them 2 to 9 ps ahead, with 0.5 ps less
 setup and 130 more cells, and was not kept. The memories' inputs meet hold
 with buffers, and their read data has +47.0 ps.
+
+CI then ran ``make test`` on this layout and failed: at legal placement the
+multiply stage read 549.6 ps against 458.1 ps for the select stage, 20%
+apart, where the placement rules allow 10%. ``make signoff`` had run only
+the routed rules. Run r19 gives the cause, the fix and the sign-off of the
+layout that replaced this one.

@@ -168,13 +168,49 @@ Runs
      - 9,863 to 9,924
    * - r18
      - ``29a1b52``
-     - whole sign-off at 748 ps from a clean clone, SIGNOFF PASS; power 77.10 mW
+     - whole sign-off at 748 ps from a clean clone, SIGNOFF PASS; power 77.10 mW; its legal placement broke the stage rule (r19)
      - +12.7
      - 0
      - +6.6
      - 0
      - 0
      - 9,924
+   * - r19
+     - ``1c38cfa``
+     - whole sign-off at 748 ps from a clean clone, SIGNOFF PASS; power 76.69 mW
+     - +15.9
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 9,902
+   * - r20
+     - ``81cf20a`` (layout of r19)
+     - release run, SIGNOFF PASS with ``--release``; release 1.2
+     - +15.9
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 9,902
+   * - r21 (842 ps)
+     - ``81cf20a`` (layout of r19)
+     - sign-off timing checks at 842 ps: 7 passed, sdc failed on the design's 748 ps target alone
+     - +109.9 (at 842 ps)
+     - 0
+     - +1.8
+     - 0
+     - not run
+     - 9,902
+   * - r22
+     - ``49fd43c`` (layout of r19)
+     - DRC check with four more seeds: PASS each, 170 of 340 windows in all with r19's draw
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 9,902
 
 WNS, TNS and hold at placement are at SS with ideal clocks and estimated
 wires, before hold repair. On the final layout they come from the extracted wires,
