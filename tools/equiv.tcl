@@ -143,6 +143,22 @@ foreach kind {stop x undriven z latch} {
 set synthesized [remove_ports [read_file $synthesized_netlist] $removed_ports $synthesized_netlist]
 write_file $inputs/synthesized.v $synthesized
 set netlist [remove_ports [read_file $placed_netlist] $removed_ports $placed_netlist]
+
+# Take the spare flip-flops and clock gates off the placed copy, tying the flip-flops' outputs low
+# Each island's flip-flops are clocked by its own gate, whose enable is flip-flop 0's output, and drive nothing else
+# but the next scan input, which scan_en = 0 holds away. With them in, the search found no answer in 1,200 s, and the
+# key for registers that nothing shows refused this job's settings. The spare cell check holds their connections on
+# the final layout, and the sign-off equivalence compares the final netlist with them in.
+set spare_pattern {\n\s*\w+\s+spare_[0-9]+_(?:flop|gate)_[0-9]+\s*\([^;]*\);}
+set tied {}
+foreach statement [regexp -all -inline $spare_pattern $netlist] {
+  if {[regexp {\.QN\(([^)]*)\)} $statement -> net]} {
+    lappend tied "  assign [string trim $net] = 1'b0;"
+  }
+}
+set spares [regsub -all $spare_pattern $netlist "" netlist]
+set netlist [regsub {\nendmodule\s*$} $netlist "\n[join $tied \n]\nendmodule\n"]
+puts "Equivalence: $spares spare flip-flops and clock gates taken off the placed netlist's copy, [llength $tied] outputs tied low"
 write_file $inputs/netlist.v $netlist
 
 # Copy the synthesis stages, which guide the search from the RTL to the synthesized netlist
