@@ -31,7 +31,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(basename $(@F)) changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route gds layout checks check-floorplan check-placement checks-routed clean FORCE
+.PHONY: all synth floorplan place cts route gds layout checks check-floorplan check-placement checks-routed check-spares clean FORCE
 all: place
 
 # Synthesis
@@ -49,7 +49,7 @@ $(NETLIST): $(SYNTH_DIR)/synth.sha256
 	@grep -h "^cells\|^registers\|^area\|^worst slack" $(SYNTH_DIR)/results.rpt
 
 # Layout stages, each from the one before
-STAGES := floorplan scan_swap pdn place clone scan_stitch legalize cts route finish eco
+STAGES := floorplan scan_swap pdn place spares clone scan_stitch legalize cts route finish eco
 FLOW_COMMON := flow/setup.tcl $(SETTINGS) $(SDC) $(PNR_HOOKS)
 
 $(FLOW_DIR)/floorplan.sha256: $(NETLIST) FORCE
@@ -64,7 +64,10 @@ $(FLOW_DIR)/pdn.sha256: $(FLOW_DIR)/scan_swap.def FORCE
 $(FLOW_DIR)/place.sha256: $(FLOW_DIR)/pdn.def FORCE
 	$(call stamp,flow/place.tcl $(FLOW_COMMON) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
-$(FLOW_DIR)/clone.sha256: $(FLOW_DIR)/place.def FORCE
+$(FLOW_DIR)/spares.sha256: $(FLOW_DIR)/place.def FORCE
+	$(call stamp,flow/spares.tcl $(FLOW_COMMON) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
+
+$(FLOW_DIR)/clone.sha256: $(FLOW_DIR)/spares.def FORCE
 	$(call stamp,flow/clone.tcl $(FLOW_COMMON) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/scan_stitch.sha256: $(FLOW_DIR)/clone.def FORCE
@@ -89,7 +92,8 @@ $(FLOW_DIR)/floorplan.def: STAGE_INPUT :=
 $(FLOW_DIR)/scan_swap.def: STAGE_INPUT := $(FLOW_DIR)/floorplan.odb
 $(FLOW_DIR)/pdn.def: STAGE_INPUT := $(FLOW_DIR)/scan_swap.odb
 $(FLOW_DIR)/place.def: STAGE_INPUT := $(FLOW_DIR)/pdn.odb
-$(FLOW_DIR)/clone.def: STAGE_INPUT := $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/spares.def: STAGE_INPUT := $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/clone.def: STAGE_INPUT := $(FLOW_DIR)/spares.odb
 $(FLOW_DIR)/scan_stitch.def: STAGE_INPUT := $(FLOW_DIR)/clone.odb
 $(FLOW_DIR)/legalize.def: STAGE_INPUT := $(FLOW_DIR)/scan_stitch.odb
 $(FLOW_DIR)/cts.def: STAGE_INPUT := $(FLOW_DIR)/legalize.odb
@@ -105,7 +109,7 @@ define layout_stage
 	@start=$$(date +%s); \
 	FLOW_TOP=$(TOP) FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) FLOW_INPUT=$(STAGE_INPUT) FLOW_SDC=$(SDC) \
 	FLOW_HOOKS=$(PNR_HOOKS) $(PNR_RUN) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log \
-	| grep -E "^(Stage|Floorplan|Memor|Scan|Cloning|Constraints|Supplies|Global placement|Slack|Routing|Antennas|Finish|ECO|Final|Gating|Error|\[ERROR)" \
+	| grep -E "^(Stage|Floorplan|Memor|Scan|Cloning|Constraints|Supplies|Global placement|Spares|Slack|Routing|Antennas|Finish|ECO|Final|Gating|Error|\[ERROR)" \
 	|| { echo "Layout stage $(1) failed, see $(FLOW_DIR)/logs/$(1).log"; exit 1; }; \
 	seconds=$$(( $$(date +%s) - start )); \
 	echo "$(1) $$seconds" >> $(FLOW_DIR)/reports/stage_seconds.rpt; \
@@ -181,6 +185,10 @@ check-placement: $(FLOW_DIR)/legalize.def
 # The same rules on the routed layout, with the stages timed on its extracted wires
 checks-routed: $(ROUTED_STAGES)
 	$(PYTHON) scripts/check_placement_rules.py --def $(FLOW_DIR)/final.def --stages $< --settings $(SETTINGS)
+
+# Spare cell islands of the final layout
+check-spares: $(FLOW_DIR)/final.def
+	$(PYTHON) scripts/check_spares.py --def $< --settings $(SETTINGS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/handoff
@@ -281,9 +289,9 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS := 8
 
-.PHONY: test test-model test-docs figures test-function early test-flow-checks test-flow-checks-routed equiv-fault signoff release
+.PHONY: test test-model test-docs figures test-function early test-flow-checks test-flow-checks-routed test-spares equiv-fault signoff release
 
-test: test-model test-docs test-unit test-function test-gating test-gating-fault place checks early test-flow-checks equiv equiv-fault scan-sim fourstate
+test: test-model test-docs test-unit test-function test-gating test-gating-fault place checks early test-flow-checks test-spares equiv equiv-fault scan-sim fourstate
 	@echo "make test: all steps passed"
 
 test-model:
@@ -314,7 +322,11 @@ test-flow-checks: $(FLOW_DIR)/legalize.def
 test-flow-checks-routed: $(FLOW_DIR)/legalize.def $(ROUTED_STAGES)
 	FLOW_DIR=$(FLOW_DIR) $(PYTHON) tests/flow/test_flow_checks.py --routed
 
-SIGNOFF_PREREQUISITES := layout checks checks-routed test-flow-checks-routed equiv scan-sim fourstate handoff handoff-check formal-hold-off
+# The spare cell check on a small layout of its own and damaged copies of it
+test-spares:
+	$(PYTHON) tests/flow/test_spares.py
+
+SIGNOFF_PREREQUISITES := layout checks checks-routed check-spares test-flow-checks-routed equiv scan-sim fourstate handoff handoff-check formal-hold-off
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 signoff: $(SIGNOFF_PREREQUISITES)

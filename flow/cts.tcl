@@ -67,11 +67,99 @@ dict for {net source} $free_nets {
   dict set free_nets $net [clock_source $net]
 }
 
+# Estimate the tree's wires for the arrivals that place the early and memory clock buffers
+estimate_parasitics -placement
+
+# Clock the band port's input registers ahead of the others, from leaf buffers of their own
+# Their hold at the fast corner, counted from the registers' mean arrival, takes buffers that are twice as slow at the
+# slow corner, so each picosecond of early clock saves more setup in those buffers than it costs at the capture.
+# The valid and ready registers take less lead than the data registers, since their hold has room to spare and their
+# setup from band_valid is the band port's tightest.
+set arrivals [lmap pin [all_registers -clock [get_clocks clk] -clock_pins] { get_property $pin arrival_max_rise }]
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set control_names [lmap register [registers_named $early_control_registers] { get_full_name $register }]
+set data_items {}
+set control_items {}
+foreach register [registers_named $early_port_registers] {
+  set inst [sta::sta_to_db_inst $register]
+  if {[get_full_name $register] in $control_names} {
+    lappend control_items [concat [inst_centre $inst] [list $inst]]
+  } else {
+    lappend data_items [concat [inst_centre $inst] [list $inst]]
+  }
+}
+set early_master [[ord::get_db] findMaster $early_port_buffer]
+set index 0
+set emptied {}
+set early_feeds [dict create]
+set early_report [open $report_dir/early_clock.rpt w]
+foreach {items advance} [list $data_items $early_port_advance $control_items $early_control_advance] {
+  set latest [expr {$mean_arrival - $advance}]
+  foreach group [split_by_place $items $early_port_cluster] {
+    lassign [centre_of $group] x y
+
+    # Find the nearest net of the free clk tree that switches early enough, but not far earlier
+    set best NULL
+    set best_distance inf
+    dict for {net net_source} $free_nets {
+      set driver [$net getFirstOutput]
+      if {$net_source ne "clk" || $driver eq "NULL"} {
+        continue
+      }
+      set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+      if {$arrival > $latest || $arrival < $latest - $early_port_window} {
+        continue
+      }
+      lassign [inst_centre [$driver getInst]] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq "NULL"} {
+      error "no net of the clk tree switches within $early_port_window ps before [format %.1f $latest] ps"
+    }
+
+    # Hang the group's registers on a new buffer at their centre
+    set buffer [odb::dbInst_create $block $early_master early_clock_buffer_$index]
+    set net [odb::dbNet_create $block early_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    dict set early_feeds $best 1
+    foreach item $group {
+      set pin [[lindex $item 2] findITerm CLK]
+      lappend emptied [$pin getNet]
+      $pin disconnect
+      $pin connect $net
+    }
+    $buffer setLocation [expr {$x - [$early_master getWidth] / 2}] [expr {$y - [$early_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set line [format "Early clock: %d band port registers from %s through %s, %.1f um from its driver" [llength $group] \
+      [$best getName] [$buffer getName] [ord::dbu_to_microns $best_distance]]
+    puts $line
+    puts $early_report $line
+    incr index
+  }
+}
+
+# Take out the leaf buffers that drive nothing now
+foreach net [lsort -unique $emptied] {
+  if {[llength [$net getITerms]] == 1} {
+    set driver [[$net getFirstOutput] getInst]
+    puts $early_report "Early clock: removed [$driver getName], which drove nothing"
+    dict unset free_nets $net
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+close $early_report
+
 # Give each memory a clock buffer beside its clock pin, fed from the nearest net of its own clock's free tree that
 # switches a set time before the registers on average. The memories need 50 ps of hold on every input and have setup
 # time to spare there, so an early clock saves hold buffers and gives the read data more time. The buffer keeps the
 # wire to a far tree net off the memory's 25 fF pin.
-estimate_parasitics -placement
 set clock_buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
 set index 0
 foreach {pin source} $memory_clocks {
@@ -97,7 +185,7 @@ foreach {pin source} $memory_clocks {
   set best_distance inf
   dict for {net net_source} $free_nets {
     set driver [$net getFirstOutput]
-    if {$net_source ne $source || $driver eq "NULL"} {
+    if {$net_source ne $source || $driver eq "NULL" || [dict exists $early_feeds $net]} {
       continue
     }
     set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
@@ -131,80 +219,10 @@ foreach {pin source} $memory_clocks {
   incr index
 }
 
-# Clock the band port's input registers ahead of the others, from leaf buffers of their own
-# Their hold at the fast corner, counted from the registers' mean arrival, takes buffers that are twice as slow at the
-# slow corner, so each picosecond of early clock saves more setup in those buffers than it costs at the capture.
-set early_registers [registers_named $early_port_registers]
-set arrivals [lmap pin [all_registers -clock [get_clocks clk] -clock_pins] { get_property $pin arrival_max_rise }]
-set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set latest [expr {$mean_arrival - $early_port_advance}]
-set items {}
-foreach register $early_registers {
-  set inst [sta::sta_to_db_inst $register]
-  lappend items [concat [inst_centre $inst] [list $inst]]
-}
-set early_master [[ord::get_db] findMaster $early_port_buffer]
-set index 0
-set emptied {}
-set early_report [open $report_dir/early_clock.rpt w]
-foreach group [split_by_place $items $early_port_cluster] {
-  lassign [centre_of $group] x y
-
-  # Find the nearest net of the free clk tree that switches early enough, but not far earlier
-  set best NULL
-  set best_distance inf
-  dict for {net net_source} $free_nets {
-    set driver [$net getFirstOutput]
-    if {$net_source ne "clk" || $driver eq "NULL"} {
-      continue
-    }
-    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-    if {$arrival > $latest || $arrival < $latest - $early_port_window} {
-      continue
-    }
-    lassign [inst_centre [$driver getInst]] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq "NULL"} {
-    error "no net of the clk tree switches within $early_port_window ps before [format %.1f $latest] ps"
-  }
-
-  # Hang the group's registers on a new buffer at their centre
-  set buffer [odb::dbInst_create $block $early_master early_clock_buffer_$index]
-  set net [odb::dbNet_create $block early_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $net
-  foreach item $group {
-    set pin [[lindex $item 2] findITerm CLK]
-    lappend emptied [$pin getNet]
-    $pin disconnect
-    $pin connect $net
-  }
-  $buffer setLocation [expr {$x - [$early_master getWidth] / 2}] [expr {$y - [$early_master getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  set line [format "Early clock: %d band port registers from %s through %s, %.1f um from its driver" [llength $group] \
-    [$best getName] [$buffer getName] [ord::dbu_to_microns $best_distance]]
-  puts $line
-  puts $early_report $line
-  incr index
-}
-
-# Take out the leaf buffers that drive nothing now
-foreach net [lsort -unique $emptied] {
-  if {[llength [$net getITerms]] == 1} {
-    set driver [[$net getFirstOutput] getInst]
-    puts $early_report "Early clock: removed [$driver getName], which drove nothing"
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-  }
-}
-close $early_report
 detailed_placement
+
+# Hold the spare flip-flops and gates now that the tree reaches them
+hold_spares clocking
 
 # Read the constraints again with the tree built, so that port budgets count from the registers' mean arrival
 set ::clock_tree_built 1
@@ -251,6 +269,24 @@ foreach pin [all_registers -clock_pins] {
 foreach {pin source} $memory_clocks {
   dict set branches [[$pin getInst] getName] [get_property [get_pins [[$pin getInst] getName]/$memory_clock_pin] arrival_max_rise]
 }
+
+# Stop at a memory clocked after the registers' mean arrival
+set clk_arrivals {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {[get_name [get_property [get_property $pin instance] liberty_cell]] ni $macro_masters} {
+    lappend clk_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set clk_mean [expr {[tcl::mathop::+ {*}$clk_arrivals] / [llength $clk_arrivals]}]
+foreach {pin source} $memory_clocks {
+  set memory [[$pin getInst] getName]
+  set lead [expr {$clk_mean - [dict get $branches $memory]}]
+  puts [format "Memory clock: %s arrives %.1f ps before the clk registers' mean" $memory $lead]
+  if {$lead <= 0} {
+    error [format "memory %s is clocked %.1f ps after the registers' mean" $memory [expr {-$lead}]]
+  }
+}
+
 set report [open $report_dir/cts_branches.rpt w]
 puts $report "branch registers min mean max (ps, late arrival at the slow corner)"
 dict for {branch arrivals} $branches {

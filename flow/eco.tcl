@@ -12,6 +12,10 @@ foreach corner {slow fast} {
   read_spef -corner $corner $input_base.spef
 }
 
+# Read the constraints again on the extracted wires, so that the port budgets count from the same registers' mean
+# arrival as the sign-off timing's, which reads the wires first
+read_sdc $::env(FLOW_SDC)
+
 # Report the worst slack of each corner and side in ps, and the counts of limit violations
 proc timing_figures {} {
   set figures [dict create]
@@ -184,6 +188,15 @@ if {![llength $repairs]} {
   remove_fillers
   global_route -start_incremental
 
+  # Lock the placed cells while buffering the ports, because the buffer is legalized at once and can shift a neighbour
+  set repair_locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend repair_locked $inst
+    }
+  }
+
   # Buffer each bare port beside its pin
   foreach term $bare_ports {
     set box [$term getBBox]
@@ -203,6 +216,9 @@ if {![llength $repairs]} {
     puts "ECO: buffer added at port $name"
     puts $report "Port buffer added at $name"
   }
+  foreach inst $repair_locked {
+    $inst setPlacementStatus PLACED
+  }
 
   if {"limits" in $repairs} {
     repair_design
@@ -212,6 +228,7 @@ if {![llength $repairs]} {
   }
   unset_dont_touch $clock_nets
   unset_dont_touch $registers
+  hold_spares {logic clocking}
 
   # Repair hold, if still needed, on the nets of the ends under the repair's aim
   # Every other net and every cell is held, because a free repair also pads ends that already meet the aim: on one
@@ -259,6 +276,7 @@ if {![llength $repairs]} {
     }
     unset_dont_touch $held_cells
     unset_dont_touch $held_nets
+    hold_spares {logic clocking}
   }
 
   # Sort the cells into added, resized and removed
@@ -442,6 +460,25 @@ foreach corner {slow fast} {
   }
 }
 lappend figures "cells $cells" [format "cell area um2 %.1f" $cell_area] "router violations $violations" "antenna faults $antennas"
+
+# Report how far ahead of the clk registers' mean the band port's early registers are clocked at the slow corner
+# The port register skew bound is 5% of the period, and sign-off, which derates the tree, reads about 10% less.
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {[get_name [get_property [get_property $pin instance] liberty_cell]] ni $macro_masters} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set earliest inf
+foreach register [registers_named $early_port_registers] {
+  set arrival [get_property [get_pins [get_full_name $register]/CLK] arrival_max_rise]
+  if {$arrival < $earliest} {
+    set earliest $arrival
+    set earliest_register [get_full_name $register]
+  }
+}
+lappend figures [format "early port register lead ps %.1f (%s)" [expr {$mean_arrival - $earliest}] $earliest_register]
 set file [open $report_dir/final.rpt w]
 puts $file [join $figures \n]
 close $file

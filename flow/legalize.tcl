@@ -15,6 +15,13 @@ repair_timing -setup -setup_margin $setup_margin
 repair_mac_stages $setup_margin
 detailed_placement
 optimize_mirroring
+
+# Fix the spare cells where legalization put them, so that no later stage moves them
+foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 check_placement -verbose -report_file_name $report_dir/legalize_placement.rpt
 global_connect
 check_supplies $block

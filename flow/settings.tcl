@@ -89,6 +89,62 @@ set placement_density 0.62
 set placement_seed 1
 set setup_margin 10
 
+# Spare cells
+# Islands of the control logic's cell mix, tied off and held, so that a later fix of a few dozen gates and flip-flops
+# in the control units is made in metal and vias alone. The first flip-flop of an island drives the island's clock
+# gate enable, and with its data input tied high it shuts the gate at the first clock edge after reset or shift.
+set spare_mix {
+  flop  SDFHx1_ASAP7_75t_L  2
+  gate  ICGx1_ASAP7_75t_L   1
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nor2  NOR2x1_ASAP7_75t_L  2
+  aoi21 AOI21x1_ASAP7_75t_L 1
+  oai21 OAI21x1_ASAP7_75t_L 1
+  oai22 OAI22x1_ASAP7_75t_L 1
+  ao22  AO22x1_ASAP7_75t_L  1
+  ao32  AO32x1_ASAP7_75t_L  1
+  xor2  XOR2x2_ASAP7_75t_L  1
+  xnor2 XNOR2x2_ASAP7_75t_L 1
+  and2  AND2x2_ASAP7_75t_L  1
+  or2   OR2x2_ASAP7_75t_L   1
+  inv   INVx1_ASAP7_75t_L   2
+  inv2  INVx2_ASAP7_75t_L   1
+  buf   BUFx2_ASAP7_75t_L   1
+  buf4  BUFx4_ASAP7_75t_L   1
+}
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_tie_low_loads 21
+set spare_prefix spare_
+
+# Islands stand on a grid over the standard-cell area, one more at each group of control registers with no island
+# near its centre, and one beside any control register still out of reach, away from the memories' halos and from
+# bins whose estimated wiring is far above the mean. The reach is the specification's bound on a metal-only
+# connection, and the flow covers it with 4 um to spare for the moves of legalization and later repair.
+set spare_pitch 21.6
+set spare_reach 23.0
+set spare_cover 19.0
+set spare_control_group 24
+set spare_control_near 10.0
+set spare_congestion_limit 2.5
+set spare_congestion_bin 10.8
+set spare_control_registers {
+  *u_port_start.* *u_frame_control.* *u_bridge_clk.*
+  *u_band_input.seam_count* *u_band_input.descriptor_* *u_band_input.seek_* *u_band_input.write_address*
+  *u_band_input.beat_count* *u_band_input.current_* *u_band_input.skid_count* *u_band_input.half_full*
+  *u_band_input.write_half* *u_band_input.write_enable* *u_band_input.ready_q* *u_band_input.read_half*
+  *u_band_input.port_valid* *u_band_input.port_ready* *u_band_input.last_pending* *u_band_input.in_segment*
+  *u_band_input.fill_half* *u_band_input.err_band_framing* *u_band_input.complete_* *u_band_input.band_last_taken*
+  *u_core_input.request_address* *u_core_input.request_slot* *u_core_input.request_lane* *u_core_input.last_tag*
+  *u_core_input.buffer_count* *u_core_input.buffer_write_pointer* *u_core_input.buffer_read_pointer*
+  *u_core_input.port_valid* *u_core_input.offer_valid* *u_core_input.held* *u_core_input.decode_*
+  *u_core_input.core_ready*
+  *u_solver_output.write_pointer* *u_solver_output.read_pointer* *u_solver_output.count* *u_solver_output.sol_valid*
+  *u_flush.count_q* *u_flush.index_q* *u_flush.class_q* *u_flush.frame_tag_q* *u_flush.done_q* *u_flush.full_q*
+  *u_flush.frame_last_q* *u_flush.frame_done_q*
+  *u_accumulator.clear_address* *u_accumulator.clearing*
+}
+
 # Register cloning
 set clone_patterns {*u_sequencer.operand_q* *u_sequencer.phase_q* *u_sequencer.stall_q*}
 set clone_max_loads 16
@@ -128,10 +184,12 @@ set memory_clock_buffer BUFx6f_ASAP7_75t_SL
 set memory_clock_advance 70
 set memory_clock_window 30
 
-# Band port input and ready registers, clocked 20 to 30 ps ahead of the mean at the slow corner from leaf buffers of their own
+# Band port input, valid and ready registers, clocked ahead of the mean at the slow corner from leaf buffers of their own
 set early_port_registers {*u_band_input.port_data* *u_band_input.port_valid* *u_band_input.ready_q*}
 set early_port_buffer BUFx12f_ASAP7_75t_SL
-set early_port_advance 65
+set early_port_advance 72
+set early_control_registers {*u_band_input.port_valid* *u_band_input.ready_q*}
+set early_control_advance 62
 set early_port_window 25
 set early_port_cluster 16
 
@@ -157,16 +215,18 @@ set picture_width 800
 
 # Timing ECO on the finished layout
 # The ECO keeps 7 ps of hold slack at the fast corner, because hold inside a block reads up to 6 ps worse in the
-# flat timing of a top, and the flow's final hold has read up to 0.3 ps above sign-off's. The repair aims 0.2 ps
-# further, since the new buffers' own wires are routed after it: aimed at 7 ps, a layout read 6.996 ps once routed.
+# flat timing of a top. The repair aims 2.2 ps further. The port budgets count from the register nearest the mean
+# arrival at both corners at once, where sign-off takes the one nearest the fast corner's mean alone, and band and
+# core inputs read up to 2.1 ps lower there. The new buffers' own wires, routed after the repair, took another 0.2 ps.
 # Setup keeps no margin beyond the clock's uncertainty.
 set eco_setup_margin 0
 set eco_hold_margin 7
-set eco_hold_repair_margin 7.2
+set eco_hold_repair_margin 9.2
 
-# The hold repair keeps 10 ps of setup slack, since each hold buffer on a band port path takes about 22 ps at SS: aimed
-# with no setup margin, it took the layout from +21.1 to +6.4 ps of setup for 0.5 ps of hold on two band registers.
-set eco_hold_setup_margin 10
+# The hold repair keeps 5 ps of setup slack, since each hold buffer on a band port path takes about 22 ps at SS: aimed
+# with no setup margin, it took a layout from +21.1 to +6.4 ps of setup for 0.5 ps of hold on two band registers, and
+# with 10 ps it left three band inputs at +4.4 to +5.9 ps of hold with 29 to 36 ps of setup on their own paths.
+set eco_hold_setup_margin 5
 
 # A port whose buffer the setup repair rebuilt into the gates behind it gets this one back
 set eco_port_buffer BUFx6f_ASAP7_75t_SL

@@ -49,6 +49,43 @@ if {[llength [[$block getTech] getLayers]] && [llength [$block getTrackGrids]]} 
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# Hold the spare cells and their tie nets, so that no repair sizes, removes or merges them
+# A held cell refuses new connections, so an island's flip-flops, gate and clock net are held only once scan has
+# stitched them and the tree is built.
+proc spare_objects {kinds} {
+  global block spare_prefix
+  set cells {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match $spare_prefix* $name] && [regexp {_(flop|gate)_[0-9]+$} $name] == ($kinds eq "clocking")} {
+      lappend cells $name
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[string match $spare_prefix* $name] && [regexp {_(low_[0-9]+|high|clock)$} $name -> kind] &&
+        ($kind eq "clock") == ($kinds eq "clocking")} {
+      lappend nets $name
+    }
+  }
+  list $cells $nets
+}
+
+proc hold_spares {kinds} {
+  foreach kind $kinds {
+    lassign [spare_objects $kind] cells nets
+    if {[llength $cells]} {
+      set_dont_touch [get_cells $cells]
+    }
+    if {[llength $nets]} {
+      set_dont_touch [get_nets $nets]
+    }
+  }
+}
+
+hold_spares [expr {[info exists ::clock_tree_built] ? {logic clocking} : {logic}}]
+
 # Stop at a supply pin left off the grid
 proc check_supplies {block} {
   set open {}
@@ -224,7 +261,7 @@ proc repair_mac_stages {margin} {
   }
   set held {}
   foreach inst [$block getInsts] {
-    if {![dict exists $stage_cells [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    if {![dict exists $stage_cells [$inst getName]] && ![[$inst getMaster] isBlock] && ![string match $::spare_prefix* [$inst getName]]} {
       lappend held [$inst getName]
     }
   }

@@ -14,12 +14,14 @@ import sys
 from collections import OrderedDict
 from pathlib import Path
 
-GROUPS = ["Memories (instances)", "Flip-flops", "Clock tree buffers", "Clock gates", "Other logic"]
+GROUPS = ["Memories (instances)", "Flip-flops", "Clock tree buffers", "Clock gates", "Spare cells", "Other logic"]
 
 
 def group(instance, cell):
     if cell.startswith("fakeram"):
         return "Memories (instances)"
+    if instance.startswith("spare_"):
+        return "Spare cells"
     if cell.startswith(("DFF", "SDF")):
         return "Flip-flops"
     if cell.startswith("ICG"):
