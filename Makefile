@@ -22,7 +22,13 @@ SIGNOFF_DIR ?= /opt/signoff
 # Speed grade: the functional clk period in ps that the constraints take, 748 unless named
 CLK_PERIOD_PS ?=
 export CLK_PERIOD_PS
-GRADE_PERIOD_NS := 0.$(or $(CLK_PERIOD_PS),748)
+
+# Grade of the bench runs and the sign-off, that of the layout unless named
+# GRADE=842 alone signs the 842 ps grade off on the layout built at 748 ps. CLK_PERIOD_PS=842 would build a layout of
+# its own, since every stage's stamp holds the period.
+GRADE ?= $(or $(CLK_PERIOD_PS),748)
+GRADE_PERIOD_NS := 0.$(GRADE)
+GRADE_SUFFIX := $(if $(filter-out 748,$(GRADE)),_$(GRADE))
 
 # Each step reruns only when the content of its inputs changes: a stamp holds their sums and is rewritten only then.
 define stamp
@@ -204,7 +210,7 @@ include tests/formal/formal.mk
 include tools/sim.mk
 
 SCAN_SIM_DIR := $(BUILD)/scan_sim
-FOURSTATE_DIR := $(BUILD)/fourstate
+FOURSTATE_DIR := $(BUILD)/fourstate$(GRADE_SUFFIX)
 PLACED_NETLIST := $(SCAN_SIM_DIR)/$(TOP).v
 
 .PHONY: scan-sim fourstate
@@ -222,7 +228,7 @@ scan-sim: $(PLACED_NETLIST)
 
 fourstate: $(NETLIST)
 	SIMULATE=$(SIMULATE) SIM_THREADS=$(SIM_THREADS) SIM_SEED=$(SIM_SEED) \
-	tests/fourstate/run.sh $(NETLIST) $(FOURSTATE_DIR)
+	tests/fourstate/run.sh $(NETLIST) $(FOURSTATE_DIR) $(GRADE_PERIOD_NS)
 
 # Unit testbenches of the front end, the multiply array and the back end
 UNIT_DIR := $(BUILD)/unit
@@ -330,8 +336,8 @@ SIGNOFF_PREREQUISITES := layout checks checks-routed check-spares test-flow-chec
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 signoff: $(SIGNOFF_PREREQUISITES)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D grade=$(GRADE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full$(GRADE_SUFFIX)
 
 # The release bars, with nothing open
 release: $(SIGNOFF_PREREQUISITES)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D grade=$(GRADE) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release$(GRADE_SUFFIX)

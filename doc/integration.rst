@@ -145,7 +145,8 @@ table "Signal pins by edge" gives each port's span.
      - in, out
      - 16, 16
      - ``clk``, ``cfg_clk`` for bit 15
-     - 210.5 ps, a quarter of the ``clk`` period (2.5 ns in ``shift``)
+     - A quarter of the ``clk`` period in whole picoseconds, 187 ps at
+       748 ps and 210 ps at 842 ps (2.5 ns in ``shift``)
 
 The block routes its signals on M1 to M7 over its whole area and carries its
 supply straps on M8 and M9. Keep your cells out of its outline. The abstract

@@ -48,7 +48,8 @@ Checks
    * - Four-state reset run
      - ``make fourstate``
      - No control output unknown after both resets at 10 ns, on the RTL and
-       the synthesized netlist, then one frame
+       the synthesized netlist, then one frame, with ``clk`` at the grade's
+       period
    * - Scan shift run
      - ``make scan-sim``
      - Patterns shifted through all 16 chains of the placed netlist
@@ -391,7 +392,7 @@ Timing and layout targets
    * - ``clk`` at 748 ps at SS with 5% OCV, hold also at FF
      - Sign-off ``slack`` and ``corners``
    * - ``clk`` at 842 ps on the same layout
-     - Sign-off ``slack``, ``clocks``, ``electrical`` and ``sdc`` with ``CLK_PERIOD_PS=842``, in a run of their own
+     - The whole sign-off of the 842 ps grade, ``make signoff GRADE=842``
    * - ``cfg_clk`` at 200 MHz, asynchronous to ``clk``
      - Sign-off ``crossings`` and ``constrained``, the register port runs
        with both clocks at random phases

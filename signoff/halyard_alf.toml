@@ -1,6 +1,9 @@
 # Halyard-ALF flat block
-include = "signoff/halyard_alf.limits.toml"
-design = "design.json"
+include = ["signoff/halyard_alf.limits.toml", "signoff/halyard_alf.grade_$grade.toml"]
+
+# Speed grade, the clk period in ps: 748 unless -D grade=842 is given
+[vars]
+grade = "748"
 
 [files]
 synth = "build/synth/halyard_alf.v"
@@ -8,15 +11,16 @@ def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
 # Modes
+# Each mode sets CLK_PERIOD_PS for the constraints, so that they take the grade's period whatever the caller exports.
 [[mode]]
 name = "func"
 sdc = ["constraints/halyard_alf.sdc"]
-vars = { MODE = "func" }
+vars = { MODE = "func", CLK_PERIOD_PS = "$grade" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/halyard_alf.sdc"]
-vars = { MODE = "shift" }
+vars = { MODE = "shift", CLK_PERIOD_PS = "$grade" }
 
 # Drivers and loads at every port; the specification names none, so these
 # stand for a buffer of the seam router and a short wire
@@ -24,13 +28,6 @@ vars = { MODE = "shift" }
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
-
-# Scan ports in the functional mode, where they carry nothing: a quarter of the 748 ps period
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.187]
-output_ns = [0.0, 0.187]
 
 # Every port in the shift mode, at the south edge's budget
 [[timing.port]]
@@ -124,8 +121,3 @@ built = "build/handoff/halyard_alf_shift_FF.lib"
 [[goal]]
 figure = "power_mw"
 max = 81.0
-
-# The 748 ps grade: the limits allow 842 ps at most, and this release is signed off at 748 ps
-[[goal]]
-figure = "period_ns"
-max = 0.748

@@ -5,7 +5,6 @@ module fourstate_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CLK_PERIOD_NS = 0.842;
   localparam real CFG_PERIOD_NS = 5.0;
 
   // The reset falls between clock edges and lasts its minimum length
@@ -80,9 +79,16 @@ module fourstate_tb;
     .scan_out   (scan_out)
   );
 
+  // The clk period is the speed grade's, given as +period_ns like the sign-off bench runs
+  real clk_period_ns;
+
   initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      $fatal(1, "no clk period: give +period_ns");
+    end
+    $display("clk period %0.3f ns, cfg_clk period %0.3f ns", clk_period_ns, CFG_PERIOD_NS);
     clk = 1'b0;
-    forever #(CLK_PERIOD_NS / 2) clk = ~clk;
+    forever #(clk_period_ns / 2) clk = ~clk;
   end
 
   initial begin

@@ -2,12 +2,13 @@
 # Four-state reset test of the RTL and the synthesized netlist
 set -u -o pipefail
 
-if [ $# -ne 2 ]; then
-  echo "usage: run.sh SYNTH_NETLIST BUILD_DIR" >&2
+if [ $# -ne 3 ]; then
+  echo "usage: run.sh SYNTH_NETLIST BUILD_DIR CLK_PERIOD_NS" >&2
   exit 2
 fi
 netlist=$1
 build=$2
+period=$3
 root=$(cd "$(dirname "$0")/../.." && pwd)
 simulate=${SIMULATE:-$root/tools/simulate.sh}
 models=$root/tb/models
@@ -19,6 +20,7 @@ if [ ! -s "$netlist" ]; then
 fi
 mkdir -p "$build"
 start=$(date +%s)
+echo "four-state runs with clk at $period ns"
 "$root/tests/scan/cell_models.sh" "$build/asap7_cells.v" || { echo "FAIL: no cell models"; exit 1; }
 
 rtl_files=("$root"/rtl/*.sv "$models/asap7_icg.v" "$models/fakeram_256x64.v" "$models/fakeram7_256x256.v" "$bench")
@@ -30,7 +32,7 @@ run_bench() {
   local status
   shift 2
   echo "run $name"
-  "$simulate" "$mode" fourstate_tb "$@" 2>&1 | tee "$log" | sed 's/^/  /'
+  "$simulate" "$mode" fourstate_tb "$@" +period_ns="$period" 2>&1 | tee "$log" | sed 's/^/  /'
   status=$?
   if [ $status -eq 0 ] && grep -q "^FOURSTATE PASS" "$log"; then
     return 0
