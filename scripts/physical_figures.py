@@ -20,7 +20,7 @@ SETTINGS_NEEDED = [
     "rail_pitch", "strap_m5", "strap_m6", "strap_m7", "strap_m8", "strap_m9", "scan_chains", "clock_wire_layer",
     "clock_buffers", "clock_root_buffer", "clock_cluster_size", "clock_cluster_diameter", "clock_max_skew", "clock_ndr",
     "memory_clock_buffer", "memory_clock_advance", "memory_clock_window", "early_port_buffer", "early_port_advance",
-    "early_port_window", "early_port_cluster",
+    "early_port_window", "early_port_cluster", "early_control_advance",
 ]
 ACCUMULATOR_MEMORY = "fakeram7_256x256"
 BUFFER_MEMORY = "fakeram_256x64"
@@ -934,7 +934,9 @@ class Page:
                                 f"{settings['early_port_cluster']} to a buffer, fed from a tree net that switches "
                                 f"{settings['early_port_advance']} to "
                                 f"{int(settings['early_port_advance']) + int(settings['early_port_window'])} ps before "
-                                f"the registers' mean arrival, {min(g['distance'] for g in early_groups):.1f} to "
+                                f"the registers' mean arrival ({settings['early_control_advance']} to "
+                                f"{int(settings['early_control_advance']) + int(settings['early_port_window'])} ps for "
+                                f"the valid and ready registers), {min(g['distance'] for g in early_groups):.1f} to "
                                 f"{max(g['distance'] for g in early_groups):.1f} um from its driver; "
                                 f"{len(early_removed)} tree leaf buffers left driving nothing were removed",
              "settings and early clock report"],

@@ -50,6 +50,7 @@ set memory_clock_advance 70
 set memory_clock_window 30
 set early_port_buffer BUFx12f_ASAP7_75t_SL
 set early_port_advance 65
+set early_control_advance 55
 set early_port_window 25
 set early_port_cluster 16
 set macro_masters {fakeram_256x64 fakeram7_256x256}
