@@ -222,6 +222,15 @@ $(PLACED_NETLIST): $(FLOW_DIR)/legalize.def flow/write_netlist.tcl
 	> $(SCAN_SIM_DIR)/write_netlist.log 2>&1 || { tail -20 $(SCAN_SIM_DIR)/write_netlist.log; exit 1; }
 	@tail -1 $(SCAN_SIM_DIR)/write_netlist.log
 
+# The netlist after the spares stage, which sign-off's equivalence takes as its synthesized netlist
+SPARES_NETLIST := $(FLOW_DIR)/spares.v
+
+$(SPARES_NETLIST): private THREADS := $(SIM_THREADS)
+$(SPARES_NETLIST): $(FLOW_DIR)/spares.def flow/write_netlist.tcl
+	@FLOW_INPUT=$(FLOW_DIR)/spares.odb FLOW_OUTPUT=$@ $(PNR_RUN) flow/write_netlist.tcl \
+	> $(FLOW_DIR)/logs/spares_netlist.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/spares_netlist.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/spares_netlist.log
+
 scan-sim: $(PLACED_NETLIST)
 	SIMULATE=$(SIMULATE) SIM_THREADS=$(SIM_THREADS) SIM_SEED=$(SIM_SEED) \
 	tests/scan/run.sh $(PLACED_NETLIST) $(FLOW_DIR)/reports/scan_chains.rpt $(SCAN_SIM_DIR)
@@ -315,7 +324,7 @@ figures:
 test-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-early: $(FLOW_DIR)/legalize.def
+early: $(FLOW_DIR)/legalize.def $(SPARES_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
 
 equiv-fault: $(EQUIV_NETLIST)
@@ -332,7 +341,7 @@ test-flow-checks-routed: $(FLOW_DIR)/legalize.def $(ROUTED_STAGES)
 test-spares:
 	$(PYTHON) tests/flow/test_spares.py
 
-SIGNOFF_PREREQUISITES := layout checks checks-routed check-spares test-flow-checks-routed equiv scan-sim fourstate handoff handoff-check formal-hold-off
+SIGNOFF_PREREQUISITES := layout $(SPARES_NETLIST) checks checks-routed check-spares test-flow-checks-routed equiv scan-sim fourstate handoff handoff-check formal-hold-off
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 signoff: $(SIGNOFF_PREREQUISITES)

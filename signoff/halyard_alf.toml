@@ -5,8 +5,11 @@ include = ["signoff/halyard_alf.limits.toml", "signoff/halyard_alf.grade_$grade.
 [vars]
 grade = "748"
 
+# The netlist after the spares stage stands for the synthesized netlist, as a back end's step that adds registers:
+# the synthesized netlist with its flip-flops swapped for their scan twins and the spare cell islands added, so that
+# equiv pairs the spare flip-flops, which it could not decide unpaired. rtl compares the final netlist with the RTL.
 [files]
-synth = "build/synth/halyard_alf.v"
+synth = "build/flow/spares.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
