@@ -42,7 +42,7 @@ with that of the flat layout in the model's own mode.
      - The same in ``shift`` mode, for timing scan shift across the block
    * - Routed netlist
      - ``halyard_alf.v``
-     - Gate-level netlist of the final layout, without fill and tap cells
+     - Gate-level netlist of the final layout, without fill and tap cells, with the 48 islands of spare cells (``spare_NN_KIND_K``) that the specification's section "Spare cells" describes
    * - Parasitics
      - ``halyard_alf_SS.spef``, ``halyard_alf_FF.spef``
      - Extracted wires of the final layout, with the kit's via resistance, for flat timing of your design with the netlist
@@ -171,7 +171,7 @@ assumes an ideal supply at each of its M9 straps.
 The block's own static IR drop, from those straps to its cells, is limited
 to 3% of 0.7 V (21 mV) on each rail. The drop of your grid up to the straps
 adds to it, so your grid must keep its own drop within your chip's budget
-less the block's 3%. The block used 62% of its limit on VDD in run r19, and
+less the block's 3%. The block used 61% of its limit on VDD in run r26, and
 the table "Static IR drop" gives the worst drop and its share for the current
 run. The memories' power in that analysis is assumed (3 mW for each
 ``fakeram_256x64`` and 8 mW for each ``fakeram7_256x256``), so the drop is
@@ -183,13 +183,14 @@ Clocks
 ``clk`` and ``cfg_clk`` each drive one buffered tree inside the block. The
 clock reaches the block's registers a set time after the clock pin: the
 table "Mean clock arrival and port register skew" gives the mean arrival at
-each corner (for ``clk`` 206.2 ps at SS, 159.2 ps at TT and 134.7 ps at FF in
-run r19), and the table "Insertion delay on the routed layout" the earliest
+each corner (for ``clk`` 216.1 ps at SS, 166.7 ps at TT and 140.8 ps at FF in
+run r26), and the table "Insertion delay on the routed layout" the earliest
 and latest sinks. Balance your clock tree so that the block's clock pin is
 reached this much earlier than your registers that exchange data with the
 block. The memories and the band port's registers inside are clocked ahead
-of the block's other registers (up to 31 ps and 32.0 ps in run r19), which
-is part of the block's design and needs nothing from you.
+of the block's other registers (the band port's registers up to 36.5 ps at
+SS in run r26), which is part of the block's design and needs nothing from
+you.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -214,6 +215,10 @@ synchronizers, and the reset pins are bounded to 5 ns with their hold checks
 cut. It times the 748 ps grade by default. To time the 842 ps grade, set the
 global variable ``halyard_alf_period`` to 842 before you read it. Both grades
 take the same models, register arrivals and absolute budgets.
+
+Every port end keeps at least 7 ps of hold at FF against these budgets
+(+8.1 ps at the worst band input in run r26), so that hold in your flat
+timing may read up to 6 ps worse than the block's own and still be met.
 
 Timing models and their limits
 ------------------------------
@@ -313,7 +318,9 @@ runs from ``scan_in[N]`` to ``scan_out[N]``. The table "Scan chains" gives
 each chain's length. The scan flip-flops have only an inverted output, so
 the data at ``scan_out[N]`` is inverted once for every flip-flop of the
 chain. ``scan_mode`` holds the synchronized resets off, so the chains alone
-set every register, and the clock gates' test enable is ``scan_en``. Hold
+set every register, and the clock gates' test enable is ``scan_en``. The
+chains hold the 96 spare flip-flops too, whose own clock gates are open in
+``shift`` mode and shut in ``func`` mode. Hold
 ``rst_n`` and ``cfg_rst_n`` high in test. The two asynchronous stages of
 each of the three reset synchronizers are not on any chain. Capture is timed
 as ``func``.

@@ -684,10 +684,10 @@ sign-off check takes the power of the workload run at the typical corner,
 with the memories at the power given in "Memories", and ideal supplies at
 every M9 pin strap. Since the memories' power is assumed, the drop is an
 estimate. The table "Static IR drop" gives the worst drop of each net, its
-place and its share of the limit (1.86% on VDD in run r19, 62% of the
-limit, against 1.51% at 842 ps in run r14), and the two tile tables give a
-coarse map. In run r19 the worst VDD drop lies on the north edge beside the
-input buffer memories. No picture of the map is
+place and its share of the limit (1.83% on VDD in run r26, 61% of the
+limit, against 1.86% in run r19 and 1.51% at 842 ps in run r14), and the two
+tile tables give a coarse map. In run r26 the worst VDD drop lies on the
+north edge beside the input buffer memories. No picture of the map is
 drawn. The sign-off IR check writes the voltage at every supply pin of every
 cell to ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` in its run folder,
 and the tile tables are taken from those.
@@ -703,7 +703,14 @@ and the rest behind gates. In run r19, at the clock tree stage, the gated
 branches' means lay between 219 and 240 ps, and the free registers' at
 215 ps with the band port's early registers among them. With the same
 settings the builder makes about 1,130 buffers for ``clk`` at 748 ps, against
-712 at 842 ps (runs r17 and r19); the cause was not found. Run r13 tried LVT tree buffers and
+712 at 842 ps. The cause is the skew bound (below), which lies under the
+builder's own reserve for routing, so that at periods under about 830 ps it
+splits the gated branches' leaf clusters for 1.6 ps less skew of its own
+(run r23). Without the bound the tree had 712 buffers and drew about 2.9 mW
+less, but the band port's early clock then found its tree nets 86 to 116 um
+away and broke the port register skew, so the bound stays. The 48 clock
+gates of the spare cell islands (section "Spare cells") hang on the tree
+like the others. Run r13 tried LVT tree buffers and
 clusters of 40 sinks on the gated layout, and neither saved power worth
 its cost (0.07 mW less with 18.6 ps more insertion delay, and 1.6 mW more). The memories' clock pins are taken
 off the tree and given their own buffers, clocked early.
@@ -725,7 +732,7 @@ off the tree and given their own buffers, clocked early.
      - The scan stitch groups registers by the same count, so that chain neighbours share a leaf
    * - Skew bound
      - 10 ps, given to the tree builder
-     - The builder otherwise spends skew on timing
+     - The builder otherwise spends skew on timing, and the finer leaf level that the bound brings gives the band port's early clock its nets (run r23)
    * - Wire estimate while building
      - M5
      - The platform's single clock wire value is about M2's, far from the trunk layers
@@ -736,34 +743,42 @@ off the tree and given their own buffers, clocked early.
      - Double spacing on the upper half of the non-leaf levels
      - Lowers coupling on the long trunk nets
    * - Memory clock
-     - One ``BUFx6f_ASAP7_75t_SL`` beside each memory's clock pin, fed from the nearest tree net that switches 70 to 100 ps before the registers' mean arrival
+     - One ``BUFx6f_ASAP7_75t_SL`` beside each memory's clock pin, fed from the nearest tree net that switches 70 to 100 ps before the registers' mean arrival and feeds none of the band port's early buffers
      - See below
    * - Band port clock
-     - The band port's 129 input registers and its ready register in nine groups of 14 or 15 by place, each under one ``BUFx12f_ASAP7_75t_SL`` at its centre, fed from the nearest tree net that switches 65 to 90 ps before the registers' mean arrival
+     - The band port's 128 data registers in eight groups of 16 by place, each under one ``BUFx12f_ASAP7_75t_SL`` at its centre, fed from the nearest tree net that switches 72 to 97 ps before the registers' mean arrival, and its valid and ready registers under one more, fed 62 to 87 ps before it
      - See below
 
 The memories need 50 ps of hold time on every input and have setup time to
 spare there, so an early clock saves hold buffers on their inputs and gives
 their read data more time. The buffer keeps the wire to a far tree net off
-the memory's 25 fF clock pin. At 842 ps each memory was clocked 33 to 49 ps
-ahead of the registers' mean (run r14). In run r19 four memories are 30 to
-31 ps ahead, and the two input buffer memories of the second half 3 ps
-behind (table "Memory clock advance"), because their buffers share a tree
-net with the band port's early buffers below, whose load and long wires
-delay that net's far end. Their inputs meet hold with buffers.
+the memory's 25 fF clock pin. In release 1.2 (run r19) the two input buffer
+memories of the second half were clocked 3 ps after the mean, because their
+buffers shared a tree net with the band port's early buffers, whose load and
+long wires delayed that net's far end. The flow now places the band port's
+early buffers first and keeps the memories' buffers off their nets, and the
+clock tree stage stops if a memory is clocked after the mean. In run r25
+every memory is clocked ahead at that stage, 22 to 49 ps ahead of the mean
+of all ``clk`` registers, and 14 to 42 ps ahead of the free registers' mean
+that the table "Memory clock advance" of the physical figures gives.
 
 The band port's input registers are clocked ahead of the mean as well, by
-about 20 to 30 ps at SS, within the clock check's 5% of the period. So is
-the ready register, whose input comes from ``band_valid`` through three
-gates. The input's
+about 30 to 36 ps at SS, within the clock check's 5% of the period. So are
+the valid and ready registers, whose inputs come from ``band_valid`` through
+a few gates, with a group of their own and less lead, since their setup from
+``band_valid`` is the port's tightest and their hold has room to spare. In
+one group with data registers, ``ready_q`` came 38.4 ps ahead and broke the
+bound (run r24). The input's
 earliest arrival is the registers' mean clock, and at FF the derates put a
 port register that is clocked at the mean 29 ps after it, so each band input
 needs about 43 ps of hold buffers at FF. Those buffers are 2.2 times as slow
 at SS, where they took 127 ps of the band port's 201 ps inside the block at
 748 ps. Each picosecond of earlier clock takes about 2.2 ps of buffers out at
 SS for about 1.5 ps of capture time. With the early clock the layout's
-setup slack on the global routes went from +3.0 to +22.5 ps (run r17), and
-the band port's worst path has +15.9 ps in run r19.
+setup slack on the global routes went from +3.0 to +22.5 ps (run r17). With
+the data registers 72 ps and the valid and ready registers 62 ps early at the
+clock tree stage, the band inputs have +8.1 ps of hold at FF and the port's
+worst setup path +18.7 ps, and the port register skew is 36.5 ps (run r24).
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -930,6 +945,298 @@ shifted data. The table "Scan chains" gives each chain's clock, length, ends
 and units for its run. The scan shift simulation shifts through every chain
 of the placed netlist.
 
+Spare cells
+-----------
+
+The base layers hold islands of spare cells, so that a later fix of a few
+dozen gates and a few flip-flops in the control logic can be made in metal
+and vias alone. Every island holds the same mix of tied-off cells, and the
+layout flow places the islands after global placement.
+
+Islands
+~~~~~~~
+
+.. list-table:: Spare cell mix of one island
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - Count
+     - Reason
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - The scan flip-flop that replaces ``DFFHQNx1``, the size of 287 of the
+       288 control registers
+   * - ``gate``
+     - ``ICGx1_ASAP7_75t_L``
+     - 1
+     - Clocks the island's flip-flops and holds them off in ``func``
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - Any function can be built from them
+   * - ``aoi21``, ``oai21``, ``oai22``
+     - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+     - An enable or condition term in one cell
+   * - ``ao22``, ``ao32``
+     - ``AO22x1_ASAP7_75t_L``, ``AO32x1_ASAP7_75t_L``
+     - 1 each
+     - The load multiplexer of a register with an enable, the most used
+       multi-input cell of the control logic
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x2_ASAP7_75t_L``, ``XNOR2x2_ASAP7_75t_L``
+     - 1 each
+     - Counters and compares, at the only size that synthesis uses
+   * - ``and2``, ``or2``
+     - ``AND2x2_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L``
+     - 1 each
+     - The smallest sizes in the kit
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+     - The most used cell of the control logic
+   * - ``inv2``, ``buf``, ``buf4``
+     - ``INVx2_ASAP7_75t_L``, ``BUFx2_ASAP7_75t_L``, ``BUFx4_ASAP7_75t_L``
+     - 1 each
+     - Drive a larger load or a longer wire than an x1 cell can
+   * - ``tie_low``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 2
+     - The 40 logic inputs and flip-flop 1's data input, at most 21 on each
+   * - ``tie_high``
+     - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - The data input of flip-flop 0
+
+The mix follows the control logic of release 1.2. In the synthesized
+netlist of run r19, the 1,151 cells of the four logic levels before the data inputs of
+the 288 control registers are 33% ``INVx1``, 15% ``AO32x1``, 8% ``AND2x2``,
+4% ``OR2x2``, 3% ``OAI22x1`` and 2.5% ``NOR2x1``. The flow keeps the
+``xp`` and ``x1p`` sizes out of synthesis and repair, so x1 is the smallest
+size in use, and ``AND2`` and ``OR2`` have no size below x2 in the kit.
+``OA332x1`` (5.5%) and ``OA211x2`` (3.5%) are left out, and a fix builds
+them from several cells of the mix. Every spare is LVT, which leaks less
+than SLVT.
+
+An island has 24 cells and 2.916 um2 of cell area, about 10.8 um of row.
+The flow lays it out in two rows, or in three or four where a narrow
+channel has room for nothing wider, and legalizes it with the rest of the
+placement, after which its cells are fixed. Every cell of an island lies
+within 5 um of the island's median point, and the island's position is the
+centre of the bounding box of its cells.
+
+The flow places the islands after global placement, in three passes:
+
+1. A grid of 21.6 um pitch over the core, at the points where an island
+   clears the memories' halos and where the estimated wiring is at most
+   2.5 times the mean of the standard-cell area. The estimate spreads each
+   placed net's half perimeter evenly over its bounding box, in bins of
+   10.8 um. Only the two bins at the core input port's pins on the west
+   edge and at the mouth of the channel between the accumulator memories
+   exceed it.
+2. One island at each group of up to 24 control registers, grouped by
+   place, that has no island within 10 um of its centre. These make the
+   islands denser where the control units are placed.
+3. One island beside any control register that is still more than 19 um
+   from an island, which is the reach bound (below) less 4 um for the moves
+   of legalization and later repairs. A register in a busy bin or a narrow
+   channel gets its island there only if no other place lies within that
+   distance.
+
+The control registers are those of the port start, the frame control and
+the ``clk`` half of the register bridge, and the state, count and pointer
+registers of the band input, core input, solver output, flush and
+accumulator clearing, 288 registers that the flow settings list by name
+pattern.
+
+The layout of this release has 48 islands: 33 on the grid, 8 at groups of
+control registers and 7 beside registers that were still out of reach. The
+spares are 1,152 cells and 140.0 um2, 2.1% of the placed cells and 1.4% of
+their area. A fix of a few dozen gates and a few flip-flops finds its cells
+in the two or three islands nearest the changed registers. The farthest
+control register lies 16.0 um from a whole island (run r25).
+
+The spare cell check (``make check-spares``) holds the final layout to this
+section. It prints the islands, the spares by kind and region, and the
+farthest control register from a whole island.
+
+Instances and nets are named by island number ``NN`` (two digits or more),
+kind from the table above, and index ``K`` from 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Name
+     - Example
+   * - Cell
+     - ``spare_NN_KIND_K``
+     - ``spare_07_nand2_1``, ``spare_07_tie_low_1``
+   * - Tie-low nets
+     - ``spare_NN_low_K``
+     - ``spare_07_low_0``
+   * - Tie-high net
+     - ``spare_NN_high``
+     - ``spare_07_high``
+   * - Gated clock
+     - ``spare_NN_clock``
+     - The gate's ``GCLK`` to both flip-flops' ``CLK``
+   * - Enable
+     - ``spare_NN_enable``
+     - Flip-flop 0's ``QN`` to the gate's ``ENA`` and the next scan input
+
+Ties, scan and clock
+~~~~~~~~~~~~~~~~~~~~
+
+Every input of a logic spare is tied low through one of the island's two
+tie-low cells, and every output is left open. With all inputs low the cells
+sit in a fixed state and never switch, and in the TT Liberty models the
+logic spares of an island leak 19.6 nW in that state against 23.0 nW on
+average. Flip-flop 0 has its data input tied high and flip-flop 1 its data
+input tied low.
+
+Both flip-flops have ``SE`` on ``scan_en`` and are stitched into the ``clk``
+scan chains like every other flip-flop, so the scan shift simulation shifts
+through them. Both are clocked by the island's ``ICGx1``, whose ``CLK`` is
+on the ``clk`` tree, whose test enable is ``scan_en`` and whose ``ENA`` is
+flip-flop 0's ``QN``. In ``shift`` mode the gate is open. In ``func`` mode
+flip-flop 0 loads a 1 at the first clock edge that the gate passes, after
+which its ``QN`` holds the gate shut, so the spare flip-flops draw no clock
+power. The clock tree builds the gate's branch like that of any other gate.
+
+To give the spare flip-flops a functional clock, an ECO moves the gate's
+``ENA`` from ``spare_NN_enable`` to ``spare_NN_high``, which keeps the gate
+open, or to a functional enable, which clocks the flip-flops only with it.
+Both are metal changes. Flip-flop 0 is then free for use as well, and its
+``QN`` still drives the next scan input, so the chains keep their length
+and order. The spare flip-flops have no reset, so a reset comes through a
+logic spare, as the design's synchronous resets do.
+
+Reach bound
+~~~~~~~~~~~
+
+A fix that uses a spare adds wire from the control logic out to the island
+and back. Each leg is modelled as a spare x1 cell at the SS corner (0.63 V,
+100 C) driving a wire of length ``L`` on M2 to M4 into one input of a
+typical control gate. The leg adds the driver's delay into the wire's
+capacitance, the wire's distributed RC delay (Elmore), and the slower
+input transition that the receiving gate sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - Wire, the kit's signal RC values
+     - r = 0.0323 kohm/um, c = 0.173 fF/um
+   * - Driver, ``NAND2x1_ASAP7_75t_L`` at a 20 ps input transition, worst
+       arc and edge
+     - 5.14 ps/fF, so 0.89 ps for each um of wire
+   * - Receiver, ``AO32x1_ASAP7_75t_L`` input ``A1``
+     - C = 0.48 fF
+   * - Wire delay, 0.5 r c L\ :sup:`2` + r L C
+     - 0.0028 L\ :sup:`2` + 0.016 L ps
+   * - Budget for one leg, 5% of the period
+     - 37.4 ps
+   * - Delay of one leg at L = 26.0 um: driver, wire, receiver
+     - 23.2 + 2.3 + 11.9 = 37.4 ps
+   * - Route factor, wire length over the Manhattan distance between cell
+       centres
+     - 1.1
+   * - Reach bound, 26.0 / 1.1 = 23.6 um, rounded down
+     - 23 um
+
+The budget follows from the control paths' slack. Most of their setup
+paths have 100 ps or more of slack at SS in run r19, so two legs (74.8 ps)
+and the spare cell's own delay (about 16 ps) fit in such a path with about
+10 ps left. An ``INVx1_ASAP7_75t_L`` driver gives the same length
+(25.9 um). The receiver's share grows with the driver's output transition,
+which reaches 68 ps at 26 um against 18 ps at the receiver's pin alone. A
+leg of 40 um of Manhattan distance would cost 64 ps, and two such legs
+128 ps, more than the paths have. The two-pin nets over 10 um long in the
+layout of run r19 have a route factor of 0.99 at the median and 1.02 at the
+95th percentile, and 1.1 leaves room for the detours of an ECO route
+through the finished layout.
+
+A few control paths have less slack. The band port's ``port_valid`` and
+``ready_q`` registers have 19 and 29 ps at SS from ``band_valid``, and the
+core input's request registers and the port start's core state about 89 ps
+(run r25). A fix on those paths has no room
+for a leg to an island and must keep its logic where it is, or be timed
+with what slack is left.
+
+.. list-table:: Cost of the spares, with 48 islands
+   :header-rows: 1
+
+   * - Item
+     - One island
+     - All islands
+   * - Cells
+     - 24
+     - 1,152, 2.1% of the placed cells
+   * - Cell area
+     - 2.916 um2
+     - 140.0 um2, 1.4% of the placed cells' area
+   * - Leakage at TT, Liberty average
+     - 31.3 nW
+     - 1.50 uW
+   * - Clock, the gate's ``CLK`` pin, 2.27 fF x (0.7 V)\ :sup:`2` x 1.3365 GHz
+     - 1.49 uW
+     - 71.5 uW, 0.8% of the clock power of run r19
+
+The flip-flops behind a shut gate draw no clock power. The shut gate's own
+internal energy adds about 0.2 fJ a cycle (0.26 uW an island), and the wire
+of the tree to each gate is not counted. Sign-off's power check on the
+workload run gives the 1,152 spare cells 0.03 mW in all (run r26). The
+clock tree, with the 48 gates among its sinks, has 67 more buffers than
+release 1.2's and draws 9.34 mW against 8.47 mW, but the placement and the
+tree's nets changed with the islands too, so not all of that is theirs.
+The whole block draws 77.3 mW against 76.7 mW, under the goal of 81.0 mW.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A later fix is an ECO on the final database of this release. It may add,
+cut and reroute wires and vias on every metal and via layer, M1 to M9. It
+must leave the base layers exactly as they are. The base layers are every
+layer up to and including the cells' own layers, so no cell, filler or
+decap is added, removed, moved or resized.
+
+You map a gate-level change onto the spares as follows:
+
+1. Change the RTL and synthesize it. The equivalence checker, run between
+   the release's netlist and the new one, names the registers and outputs
+   whose logic differs, and the fix is the logic that feeds them.
+2. Write the changed logic in cells of the mix. An input that the function
+   does not use goes to the island's tie-low or tie-high net, as the
+   function needs, or is joined to another input.
+3. Take the cells from the nearest island within the reach bound of the
+   changed registers. Cut each input that you use from its tie net and
+   connect it to its signal. Cut the outputs of the cells that the fix
+   replaces from their loads, and leave the cells in place.
+4. For a changed or added register, use the island's flip-flops as described
+   in "Ties, scan and clock".
+5. Route the changed nets with the router in its incremental mode, and
+   extract the layout again.
+
+The ECO has its own sign-off configuration, with the same limits as the
+release and its own targets. Its ``[frozen]`` table names this release's
+final database as the start, with ``keep = ["base_layers"]``, so sign-off
+fails on any cell that was added, removed, moved or resized. Its ``equiv``
+check compares the changed layout with the resynthesized RTL. The timing,
+physical and power checks run as for the release.
+
+You get this release's final database by rebuilding it from the release
+commit with ``make layout``, which repeats the layout byte for byte at the
+pinned thread count of eight. The final DEF of run r25, built in a clean
+clone, equalled that of the working build it was committed from, and its
+GDS differed only in the dates of its library and structure records. The
+repository keeps no database, since a rebuild takes a few minutes. Compare
+the SHA-256 of the rebuilt ``final.def`` with the one in run r25's record
+before you start.
+
 Port budgets
 ------------
 
@@ -993,3 +1300,11 @@ tables "Port delays as signed off", "Register that the port delays count
 from" and "Worst output port slack" give what the sign-off run applied and
 found. ``rst_n`` and ``cfg_rst_n`` have no budget, and their delay to the
 synchronizers and handshake outputs is bounded to 5 ns.
+
+Every port end keeps at least 7 ps of hold at FF, the allowance that the
+integration guide gives for hold reading worse in a top's flat timing. The
+layout's ECO reads the constraints again on the extracted wires and aims its
+hold repair at 9.2 ps, because with both corners loaded it counts the port
+budgets from the register nearest the mean at both corners, and sign-off,
+one corner at a time, from the one nearest the fast corner's mean, which put
+band and core inputs up to 2.1 ps lower (run r24).

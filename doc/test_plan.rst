@@ -420,6 +420,16 @@ Timing and layout targets
      - Layout rule check
    * - About 50,000 placed cells
      - Sign-off ``size``
+   * - Spare cells for a metal-only fix: the whole mix in every island, tied
+       inputs, the spare flip-flops on the chains behind a gate that is shut
+       in ``func``, and every control register within 23 um of a whole
+       island
+     - Spare cell check on the final layout (``make check-spares``, in
+       ``make signoff``), its test on a small layout and damaged copies
+       (``make test-spares``), scan shift run
+   * - Every port end at least 7 ps of hold at FF
+     - Sign-off ``slack`` reports, read for each port group in the run
+       record; no check fails on it alone
 
 Verification and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -436,7 +446,11 @@ Verification and sign-off
    * - Testbench on RTL and netlists, coverage and mutants
      - Sign-off ``bench``, ``gatesim``, ``coverage``, ``mutants``
    * - Equivalence of the last netlist with the RTL
-     - ``make equiv``, with ``make equiv-fault`` as its failing case
+     - ``make equiv``, with ``make equiv-fault`` as its failing case. The
+       spare flip-flops and their gates are taken off the placed netlist's
+       copy there. Sign-off's ``equiv`` compares the final netlist with the
+       netlist after the spares stage, where the spares stand under their
+       own names, and ``rtl`` compares it with the RTL
    * - Scan shift simulation through every chain
      - Scan shift run
    * - Flow checks of floorplan and scan targets in CI

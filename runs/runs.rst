@@ -211,6 +211,42 @@ Runs
      - not run
      - 0
      - 9,902
+   * - r23
+     - ``db5a988`` (placements of r14 and r19)
+     - clock tree study: the builder's skew bound splits gated leaf clusters under about 830 ps
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r24 (L1 to L6)
+     - working tree of ``76bcf71``
+     - six layouts with spare cells; sign-off timing on the last three
+     - +1.3 to +18.9 (flow)
+     - 0
+     - +4.4 to +9.2 (flow)
+     - 0
+     - not run
+     - 10,012.7 to 10,051.0
+   * - r25
+     - ``856f208``
+     - whole sign-off, FAIL on equiv alone (spare flip-flops undecided)
+     - +18.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 10,019.8
+   * - r26
+     - ``43a1b88`` (layout of r25)
+     - whole sign-off, SIGNOFF PASS, recorded
+     - +18.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 10,019.8
 
 WNS, TNS and hold at placement are at SS with ideal clocks and estimated
 wires, before hold repair. On the final layout they come from the extracted wires,
