@@ -21,22 +21,24 @@ def window_places(folder, pitch):
         if top is None:
             raise ValueError(f"{file} has no cell")
 
-        # Take the window's place from the layers clipped to it, since others keep shapes that span the die
-        centres = []
-        for index in layout.layer_indexes():
-            box = top.dbbox_per_layer(index)
-            if not box.empty() and box.width() <= 2 * pitch and box.height() <= 2 * pitch:
-                centres.append((box.center().x, box.center().y))
-        if not centres:
-            raise ValueError(f"{file} has no layer clipped to a window")
-        centres.sort()
-        x, y = centres[len(centres) // 2]
-
         # Windows split the die evenly, into as many columns and rows as the pitch gives
         die = top.dbbox()
         columns = math.ceil(die.width() / pitch)
         rows = math.ceil(die.height() / pitch)
-        places.add((int((x - die.left) * columns // die.width()), int((y - die.bottom) * rows // die.height())))
+
+        # Take the window's place from the layers clipped to it, since others keep shapes that span the die
+        # Each clipped layer votes for the place of its centre by its area, because at a memory's edge a layer can
+        # hold only a via or two outside the window's own place.
+        votes = {}
+        for index in layout.layer_indexes():
+            box = top.dbbox_per_layer(index)
+            if not box.empty() and box.width() <= 2 * pitch and box.height() <= 2 * pitch:
+                x, y = box.center().x, box.center().y
+                place = (int((x - die.left) * columns // die.width()), int((y - die.bottom) * rows // die.height()))
+                votes[place] = votes.get(place, 0.0) + box.area()
+        if not votes:
+            raise ValueError(f"{file} has no layer clipped to a window")
+        places.add(max(sorted(votes), key=votes.get))
     if len(places) != len(files):
         raise ValueError(f"{folder}: {len(files)} windows fall on {len(places)} places of the {pitch:g} um grid")
     return places

@@ -51,3 +51,20 @@ def test_windows_on_one_place_fail(tmp_path):
     result = run(make_run(tmp_path / "same", [(0.5, 0.5), (1.5, 1.5)]))
     assert result.returncode != 0
     assert "fall on 1 places" in result.stderr
+
+
+def test_stray_via_outside_the_window(tmp_path):
+    # A memory's edge can leave a layer with one via in the next window's place
+    folder = tmp_path / "edge"
+    (folder / "drc").mkdir(parents=True)
+    write_window(folder / "drc" / "window0.gds", 10.5, 0.5)
+    layout = db.Layout()
+    layout.read(str(folder / "drc" / "window0.gds"))
+    top = layout.top_cell()
+    top.shapes(layout.layer(19, 0)).insert(db.DBox(8.0, 4.0, 8.1, 4.1))
+    top.shapes(layout.layer(20, 0)).insert(db.DBox(8.0, 4.0, 8.1, 4.1))
+    layout.write(str(folder / "drc" / "window0.gds"))
+    write_window(folder / "drc" / "window1.gds", 0.5, 0.5)
+    result = run(f"edge={folder}")
+    assert result.returncode == 0, result.stderr
+    assert "edge: 2 windows, 2 not checked by an earlier run, 2 in all" in result.stdout
