@@ -205,7 +205,7 @@ under 10 ps and a worst of +1.8 ps in r19. The scan class here holds the
 chains' inner steps, whose worst is +7.8 ps; the scan ports themselves have
 +13.3 ps or more.
 
-.. list-table:: Hold at FF in func mode, ends under 10 ps
+.. list-table:: Hold at FF in func mode, ends under 10 ps (run r26)
    :header-rows: 1
 
    * - Class
@@ -237,6 +237,58 @@ chains' inner steps, whose worst is +7.8 ps; the scan ports themselves have
      - 0
      - 235
      - +7.8
+     -
+
+Worst setup path by class
+-------------------------
+
+The same study at SS with the sign-off run's slow corner SPEF. It reads the
+band port's worst path at +16.9 ps where sign-off reads +18.7 ps. The band
+port binds, at ``band_valid`` into ``port_valid``, and every other class has
++33 ps or more.
+
+.. list-table:: Setup at SS in func mode, ends under 60 ps (run r26)
+   :header-rows: 1
+
+   * - Class
+     - Under 0
+     - Under 60 ps
+     - Worst (ps)
+     - Worst path
+   * - Band port
+     - 0
+     - 131
+     - +16.9
+     - ``band_valid`` to ``u_front_end.u_band_input.port_valid$_SDFF_PP0_/D``
+   * - Core port
+     - 0
+     - 4
+     - +54.5
+     - ``core_valid`` to ``u_port_start.core_dropped[6]$_DFFE_PP_/D``
+   * - Solver port
+     - 0
+     - 1
+     - +40.4
+     - ``sol_ready`` to ``u_back_end.u_solver_output.count[1]$_DFF_P_/D``
+   * - Memory read
+     - 0
+     - 12
+     - +39.9
+     - ``u_back_end.u_accumulator.g_lane[0].u_memory.u_ram/rd_out[4]`` to ``u_back_end.u_accumulator.g_lane[0].u_lane.write_data[39]$_DFF_P_/D``
+   * - Classifier and tap former
+     - 0
+     - 31
+     - +33.6
+     - ``u_front_end.u_classifier.stage2_magnitude[1][1][1]$_DFF_P_/QN`` to ``u_front_end.u_classifier.gradient_sum[1][13]$_DFF_P_/D``
+   * - Window former
+     - 0
+     - 1
+     - +55.2
+     - ``u_front_end.u_window_former.block_x[0]$_DFF_P_/QN`` to ``u_front_end.u_window_former.next_skip$_DFFE_PP_/D``
+   * - All
+     - 0
+     - 180
+     - +16.9
      -
 
 Spare cells by type and by region (``make check-spares``)

@@ -247,6 +247,33 @@ Runs
      - 0
      - 0
      - 10,019.8
+   * - r27
+     - ``b1a59b1`` (layout of r26)
+     - release run, SIGNOFF PASS with ``--release``; release 1.3
+     - +18.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 10,019.8
+   * - r28 (842 ps)
+     - ``b1a59b1`` (layout of r26)
+     - whole sign-off of the 842 ps grade, SIGNOFF PASS halyard_alf-842, recorded
+     - +112.7 (at 842 ps)
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 10,019.8
+   * - r29
+     - layout of r26, counted by ``43e0b1e``
+     - DRC check with 18 further seeds: PASS each, 241 of 340 windows with r26's draw
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 10,019.8
 
 WNS, TNS and hold at placement are at SS with ideal clocks and estimated
 wires, before hold repair. On the final layout they come from the extracted wires,
