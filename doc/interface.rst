@@ -7,6 +7,11 @@ register map, what happens when two requests meet on one word or resource,
 and what each reset does. The statistics themselves are defined in the
 specification, section "Statistics".
 
+This page describes release 1.4. Release 1.4 is release 1.3's layout with a
+change in metal alone that lets the ports find one frame after a reset of
+``clk`` for frames of any length. Where release 1.3 behaves differently, the
+text says so, in "Frames", "Starting the ports" and "Resets".
+
 Ports
 -----
 
@@ -322,7 +327,13 @@ drain ends: after the core port's ``FRAME_LAST`` beat ``core_ready`` stays low,
 and no block of a segment after the band's ``FRAME_LAST`` segment starts. The
 band port may meanwhile fill the free half of the input buffer, so it can
 take up to one segment of the next frame and two beats more, which wait in
-its skid buffer. A segment's seam, and whether it is enabled, are judged by
+its skid buffer. It never takes the end of the next frame, though. While a
+frame whose band end marker has been taken waits for its drain, the band port
+stops inside the next frame's last segment, after at least 248 and at most
+250 of its beats, and takes the rest once the drain ends. A frame's last
+segment has to wait for that drain in any case, so the stop costs at most a
+few cycles. Release 1.3 had no such stop: with a next frame of one segment it
+took that segment whole and two beats of the frame after it. A segment's seam, and whether it is enabled, are judged by
 the geometry of the frame that the segment belongs to, when its blocks start. When the drain ends, the pending
 geometry is loaded into the active set, ``FRAME_COUNT`` is incremented, and
 both ports resume.
@@ -399,7 +410,16 @@ decide:
    * - Core tag one behind the band tag (modulo 4)
      - The core port seeks again, through one more frame. The band port waits.
    * - Two apart
-     - ``ERRORS.TAG_MISMATCH`` is set and both ports seek again.
+     - The core port seeks again, through one more frame. The band port
+       waits. No error bit is set.
+
+With both sources going on in order after a reset, the band port waits at
+most two frames ahead of the core port and at most one frame behind it, so
+each tag difference names one case. The band port is ahead when its source
+had run ahead into the next frame before the reset (see "Frames"), and behind
+when the core source stood at a frame's first beat, held for a drain. In
+release 1.3 two tags two apart set ``ERRORS.TAG_MISMATCH`` and sent both ports
+seeking again, and a band port three frames ahead read as one behind.
 
 A seeking port stays ready, so that the two ports never wait on each other
 while either discards. A waiting port waits for the other port to reach a
@@ -501,8 +521,8 @@ ends, and while clearing. ``BAND_DONE`` and ``CORE_DONE`` show that the
 frame's end marker has been taken on that port. ``STARTED`` is set by a start
 write that was acted on. ``BAND_SEEKING`` and ``CORE_SEEKING`` are set while
 that port is seeking or waiting (see "Starting the ports"). ``ERRORS`` bits
-0 to 3 are set by the cases in "Malformed beats" and by the tag rule of
-"Starting the ports", ``RESET`` by ``rst_n``. They stay set and are cleared by
+0 to 3 are set by the cases in "Malformed beats", ``RESET`` by ``rst_n``. In
+release 1.3 the tag rule of "Starting the ports" set ``TAG_MISMATCH`` too. They stay set and are cleared by
 writing 1. A write that clears a bit in the same cycle as a new error leaves
 it set.
 
@@ -581,15 +601,21 @@ describes. The seam router and the cores can simply go on sending in order,
 or start again at a frame's first beat. Every frame that is drained after
 the resynchronization pairs band segments and core sums of one frame.
 
-Going on in order needs frames of at least three band segments. The band
-port may have taken one segment and two beats of the next frame when the
-reset comes, and those beats are lost with it. In a next frame of one or two
-segments the band source then stands inside that frame's last segment,
-whose end the port cannot recognize, so the two ports wait two or three
-frames apart. Tags two apart then never agree, and tags three apart read
-as one behind, so frames four apart are paired. Where frames can be that short, the seam router and the cores must
-both start again at the first beat of one frame after ``rst_n``, which works
-for any frame length. A ``cfg_rst_n`` alone never changes the statistics.
+Going on in order works for frames of any length, one band segment
+included, and for a reset at any beat. A reset can find the band source
+inside the next frame's last segment, whose end the band port cannot
+recognize after the reset, so the port seeks through the frame after it as
+well and waits two frames ahead of the core port. The tag rule of "Starting
+the ports" then lets the core port seek twice. A reset while the ports seek
+leaves them within the same bounds. A ``cfg_rst_n`` alone never changes the
+statistics.
+
+Release 1.3 needed frames of at least three band segments here. With a next
+frame of one or two segments its ports waited two or three frames apart:
+tags two apart never agreed, and tags three apart read as one behind, so
+frames four apart were paired. With release 1.3, where frames can be that
+short, the seam router and the cores must both start again at the first beat
+of one frame after ``rst_n``.
 
 In ``scan_mode`` the synchronized resets are held off, and ``rst_n`` and
 ``cfg_rst_n`` reach only the handshake outputs and the synchronizers' first

@@ -831,7 +831,19 @@ class Resynchronization:
 
 
 def tag_outcome(band, core):
-    """What two waiting ports do with their tags: run, or which port seeks again."""
+    """What two waiting ports do with their tags: run, or which port seeks again.
+
+    With sources that go on in order the band port waits at most two frames ahead of the core port and
+    one behind, so a band tag two ahead means the core port is two frames behind."""
+    if band == core:
+        return "run"
+    if (band + 1) % TAGS == core:
+        return "band"
+    return "core"
+
+
+def tag_outcome_release_1_3(band, core):
+    """Release 1.3's rule: tags two apart set TAG_MISMATCH and send both ports seeking."""
     if band == core:
         return "run"
     if (band + 1) % TAGS == core:
@@ -841,8 +853,27 @@ def tag_outcome(band, core):
     return "both"
 
 
+# How far the band source can be ahead of a frame that has not drained
+SKID_BEATS = 2
+LAST_SEGMENT_STOP = 250
+
+
+def band_reach(band_beats, frame, release="1.4"):
+    """Furthest band beat that the band source can stand at while frame has not drained.
+
+    The input buffer's free half takes one segment past the frame's end, and the skid buffer two beats more.
+    From release 1.4 the band port also stops inside the next frame's last segment, after at most 250 of its
+    beats, until the frame has drained."""
+    bounds = band_frame_bounds(band_beats)
+    reach = bounds[frame][1] + SEGMENT_BEATS + SKID_BEATS
+    if release != "1.3" and frame + 1 < len(bounds):
+        last_segment = bounds[frame + 1][1] - SEGMENT_BEATS
+        reach = min(reach, last_segment + LAST_SEGMENT_STOP)
+    return reach
+
+
 def resynchronize(band_beats, core_beats, band_from, core_from, no_seek=False,
-                  band_seek=band_marker_after, core_seek=core_marker_after):
+                  band_seek=band_marker_after, core_seek=core_marker_after, tag_rule=None):
     """Where both started ports begin to run, given where each source stands at the start write.
 
     Each entry of steps is (band wait, core wait, outcome) for one comparison of two waiting ports."""
@@ -859,7 +890,7 @@ def resynchronize(band_beats, core_beats, band_from, core_from, no_seek=False,
 
     # Compare while both sources offer a beat at a frame start
     while band_at is not None and core_at is not None and band_at < len(band_beats) and core_at < len(core_beats):
-        outcome = tag_outcome(band_tag(band_beats[band_at]), core_tag(core_beats[core_at]))
+        outcome = (tag_rule or tag_outcome)(band_tag(band_beats[band_at]), core_tag(core_beats[core_at]))
         result.steps.append((band_at, core_at, outcome))
         if outcome == "run":
             result.band_start = band_at

@@ -587,12 +587,18 @@ def test_tag_wrap():
 
 
 def test_tags_two_apart():
-    print("check: tags two apart set TAG_MISMATCH and both ports seek again")
-    band, core = tagged_stream((1, 1, 1), tags=(0, 2, 1), core_tags=(0, 0, 1))
-    resync = model.resynchronize(band, core, 0, 1)
-    assert [outcome for _, _, outcome in resync.steps] == ["both", "run"]
-    assert resync.errors == model.TAG_MISMATCH
-    assert (resync.band_start, resync.core_start, resync.dropped) == (512, 6, 2)
+    print("check: band tag two ahead sends the core port through two more frames, with no error")
+    band, core = tagged_stream((1, 1, 1, 1, 1))
+    resync = model.resynchronize(band, core, 512, 1)
+    assert [outcome for _, _, outcome in resync.steps] == ["core", "core", "run"]
+    assert resync.errors == 0
+    assert (resync.band_start, resync.core_start, resync.dropped) == (768, 9, 3)
+    assert model.pairing_faults(band, core, resync.band_start, resync.core_start) == []
+
+    print("check: release 1.3's rule set TAG_MISMATCH and sent both ports seeking, so they never agree")
+    old = model.resynchronize(band, core, 512, 1, tag_rule=model.tag_outcome_release_1_3)
+    assert [outcome for _, _, outcome in old.steps] == ["both", "both"]
+    assert old.errors == model.TAG_MISMATCH and not old.locked
 
 
 def test_wrong_rules_are_caught():
@@ -632,18 +638,81 @@ def test_wrong_rules_are_caught():
     assert (wrong.errors, wrong.dropped) != (right.errors, right.dropped)
 
 
-# The band port's run-ahead of one segment and two beats can take it past the first beat of a short next
-# frame's FRAME_LAST segment, and a gap of two or three frames is then read modulo 4
-@pytest.mark.xfail(strict=True, reason="the interface's rule pairs wrong frames, or never agrees, when the "
-                                       "frame after the reset's frame has one or two segments")
-@pytest.mark.parametrize("next_frame", [1, 2])
+# A next frame of one segment puts the band source inside the frame after it, two frames ahead of the cores
+@pytest.mark.parametrize("next_frame", [1, 2, 3])
 def test_short_next_frame(next_frame):
     print(f"check: review case with a next frame of {next_frame} segment(s)")
     band, core = tagged_stream((1, next_frame, 1, 1, 1, 1, 1, 1))
-    resync = model.resynchronize(band, core, 256 + model.SEGMENT_BEATS + 2, 1)
-    print(f"  steps {resync.steps}, DROPPED {resync.dropped}")
+    reach = model.band_reach(band, 0)
+    resync = model.resynchronize(band, core, reach, 1)
+    print(f"  band source at beat {reach}, steps {resync.steps}, DROPPED {resync.dropped}")
     assert resync.locked
     assert model.pairing_faults(band, core, resync.band_start, resync.core_start) == []
+
+
+@pytest.mark.parametrize("next_frame", [1, 2])
+def test_short_next_frame_release_1_3(next_frame):
+    print(f"check: release 1.3 fails the review case with a next frame of {next_frame} segment(s)")
+    band, core = tagged_stream((1, next_frame, 1, 1, 1, 1, 1, 1))
+    reach = model.band_reach(band, 0, release="1.3")
+    assert reach == 256 + model.SEGMENT_BEATS + 2
+    resync = model.resynchronize(band, core, reach, 1, tag_rule=model.tag_outcome_release_1_3)
+    print(f"  steps {resync.steps}")
+    assert not resync.locked or model.pairing_faults(band, core, resync.band_start, resync.core_start) != []
+
+
+def reset_positions(band, core, frame):
+    """Band and core positions that can meet at a reset while frame has not drained: the cores part-way
+    through it, or done with it and holding the next frame's first beat."""
+    band_bounds = model.band_frame_bounds(band)
+    core_bounds = model.core_frame_bounds(core)
+    core_start, core_end = core_bounds[frame]
+    for band_at in range(band_bounds[frame][0], model.band_reach(band, frame) + 1):
+        for core_at in range(core_start, core_end):
+            yield band_at, core_at
+    for band_at in range(band_bounds[frame][0], band_bounds[frame][1]):
+        yield band_at, core_end
+
+
+@pytest.mark.parametrize("sizes", [(1, 1, 1, 1, 1, 1, 1, 1, 1), (2, 1, 2, 1, 1, 1, 1, 1, 1),
+                                   (1, 2, 1, 3, 1, 1, 1, 1, 1), (3, 1, 1, 2, 2, 1, 1, 1, 1)])
+def test_reset_at_any_beat(sizes):
+    print(f"check: frames of {sizes} segments, every band and core position of a reset in frames 0 to 2")
+    band, core = tagged_stream(sizes)
+    checked = 0
+    for frame in range(3):
+        for band_at, core_at in reset_positions(band, core, frame):
+            resync = model.resynchronize(band, core, band_at, core_at)
+            assert resync.locked, (frame, band_at, core_at, resync.steps)
+            assert resync.errors == 0
+            assert model.pairing_faults(band, core, resync.band_start, resync.core_start) == [], (band_at, core_at)
+            checked += 1
+    print(f"  {checked} reset positions lock on one frame")
+
+
+@pytest.mark.parametrize("sizes", [(1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1), (2, 1, 1, 2, 1, 1, 1, 1, 1, 1, 1)])
+def test_reset_while_seeking(sizes):
+    print(f"check: frames of {sizes} segments, a second reset at each comparison and part-way through each seek")
+    band, core = tagged_stream(sizes)
+    checked = 0
+    for band_at, core_at in reset_positions(band, core, 0):
+        first = model.resynchronize(band, core, band_at, core_at)
+        for band_wait, core_wait, outcome in first.steps:
+            # the waiting port's source holds its frame's first beat, the seeking one may stand anywhere in its frame
+            if outcome == "band":
+                end = model.band_marker_after(band, band_wait)
+                points = [(position, core_wait) for position in range(band_wait, end, 37)]
+            elif outcome == "core":
+                end = model.core_marker_after(core, core_wait)
+                points = [(band_wait, position) for position in range(core_wait, end)]
+            else:
+                points = [(band_wait, core_wait)]
+            for band_again, core_again in points:
+                second = model.resynchronize(band, core, band_again, core_again)
+                assert second.locked, (band_at, core_at, band_again, core_again)
+                assert model.pairing_faults(band, core, second.band_start, second.core_start) == []
+                checked += 1
+    print(f"  {checked} second resets lock on one frame")
 
 
 def test_solver_voids_cut_drain():
