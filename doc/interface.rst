@@ -329,11 +329,12 @@ band port may meanwhile fill the free half of the input buffer, so it can
 take up to one segment of the next frame and two beats more, which wait in
 its skid buffer. It never takes the end of the next frame, though. While a
 frame whose band end marker has been taken waits for its drain, the band port
-stops inside the next frame's last segment, after at least 248 and at most
-250 of its beats, and takes the rest once the drain ends. A frame's last
-segment has to wait for that drain in any case, so the stop costs at most a
-few cycles. Release 1.3 had no such stop: with a next frame of one segment it
-took that segment whole and two beats of the frame after it. A segment's seam, and whether it is enabled, are judged by
+stops in the next frame's last segment after at most three of its beats, and
+takes the rest once the drain ends. Only a next frame of one segment meets
+this stop, since the input buffer holds back the second segment of a longer
+frame until the drain ends anyway. Such a frame then completes up to 253
+cycles later than with release 1.3, which took its segment whole and two beats
+of the frame after it. A segment's seam, and whether it is enabled, are judged by
 the geometry of the frame that the segment belongs to, when its blocks start. When the drain ends, the pending
 geometry is loaded into the active set, ``FRAME_COUNT`` is incremented, and
 both ports resume.

@@ -855,14 +855,14 @@ def tag_outcome_release_1_3(band, core):
 
 # How far the band source can be ahead of a frame that has not drained
 SKID_BEATS = 2
-LAST_SEGMENT_STOP = 250
+LAST_SEGMENT_STOP = 3
 
 
 def band_reach(band_beats, frame, release="1.4"):
     """Furthest band beat that the band source can stand at while frame has not drained.
 
     The input buffer's free half takes one segment past the frame's end, and the skid buffer two beats more.
-    From release 1.4 the band port also stops inside the next frame's last segment, after at most 250 of its
+    From release 1.4 the band port also stops in the next frame's last segment, after at most three of its
     beats, until the frame has drained."""
     bounds = band_frame_bounds(band_beats)
     reach = bounds[frame][1] + SEGMENT_BEATS + SKID_BEATS
