@@ -23,7 +23,7 @@ start=$(date +%s)
 echo "four-state runs with clk at $period ns"
 "$root/tests/scan/cell_models.sh" "$build/asap7_cells.v" || { echo "FAIL: no cell models"; exit 1; }
 
-rtl_files=("$root"/rtl/*.sv "$models/asap7_icg.v" "$models/fakeram_256x64.v" "$models/fakeram7_256x256.v" "$bench")
+rtl_files=("${RTL_DIR:-$root/rtl}"/*.sv "$models/asap7_icg.v" "$models/fakeram_256x64.v" "$models/fakeram7_256x256.v" "$bench")
 gate_files=("$build/asap7_cells.v" "$models/fakeram_256x64.v" "$models/fakeram7_256x256.v" "$netlist" "$bench")
 
 # Run the bench once, and tell whether it passed
