@@ -856,6 +856,7 @@ def tag_outcome_release_1_3(band, core):
 # How far the band source can be ahead of a frame that has not drained
 SKID_BEATS = 2
 LAST_SEGMENT_STOP = 3
+LAST_SEGMENT_STOP_FEWEST = 1
 
 
 def band_reach(band_beats, frame, release="1.4"):

@@ -335,6 +335,8 @@ SCENARIO_MID = 3
 SCENARIO_BETWEEN = 4
 SCENARIO_RESTART = 5
 SCENARIO_DRAIN = 6
+SCENARIO_RUN_AHEAD = 7
+SCENARIO_STAND = 8
 
 NONE = 0xFFFFFFFF
 RESYNC_WIDTH = 64
@@ -356,6 +358,20 @@ class ResetPlan:
     band_restart: int = None
     core_restart: int = None
     hold: str = "core"
+    resets: str = "clk"
+    first_access: str = None
+    access_in_reset: bool = False
+    offer: str = None
+
+    @property
+    def extended(self):
+        return self.scenario > SCENARIO_DRAIN or self.resets != "clk" or self.first_access is not None
+
+
+# First register access after the reset, as resync.hex codes it
+ACCESS_CODES = {None: 0, "status": 1, "errors": 2, "dropped": 3, "write": 4}
+OFFER_CODES = {None: 0, "band": 1, "core": 2, "both": 3}
+
 
 
 def frame_stream(case, sizes, first_tag, seed):
@@ -476,9 +492,128 @@ def case_band_ahead():
     return case
 
 
+# Resets of clk alone with short next frames, the ports going on in order
+
+def case_resync_next_one():
+    case = Case("resync_next_one", "Frames of one segment with tags 0 to 3, 0 and 1. The cores are part-way "
+                                   "through frame 0 (core beat 3) and the band source runs ahead until the band "
+                                   "port stops inside frame 1's only segment, after one to three of its beats, when "
+                                   "rst_n is pulsed. Both sources go on in order. The band port cannot recognize "
+                                   "frame 1's end, so it seeks through frame 2 as well and waits at frame 3, two "
+                                   "frames ahead of the core port at frame 1. The core port seeks twice, frames 3 "
+                                   "to 5 drain and DROPPED is 3. A STATUS read raised while rst_n is low completes "
+                                   "after the clearing and reads 0. Release 1.3 takes the whole segment and two "
+                                   "beats of frame 2, waits at frame 4, seeks again as one behind and pairs band "
+                                   "frame 5 with core frame 1.")
+    frame_stream(case, (1, 1, 1, 1, 1, 1), 0, 2000)
+    case.plan = ResetPlan(SCENARIO_RUN_AHEAD, 0, model.band_reach(case.band, 0), 3, (0, 0),
+                          first_access="status", access_in_reset=True)
+    return case
+
+
+def case_resync_next_two():
+    case = Case("resync_next_two", "Frames of 1, 2, 1, 1 and 1 segments with tags 2, 3, 0, 1 and 2. The cores "
+                                   "are part-way through frame 0 and the band port has taken frame 1's first "
+                                   "segment and two beats of its last when rst_n is pulsed. Both sources go on "
+                                   "in order. The band port seeks through frames 1 and 2 and waits at frame 3 "
+                                   "(tag 1) against the core port's frame 1 (tag 3), so the core port seeks "
+                                   "twice. Frames 3 and 4 drain and DROPPED is 3. An ERRORS read raised in the "
+                                   "first cfg_clk cycle after rst_n reads 0x10. Release 1.3 sees tags two apart "
+                                   "at every comparison, sets TAG_MISMATCH and never runs.")
+    frame_stream(case, (1, 2, 1, 1, 1), 2, 2100)
+    case.plan = ResetPlan(SCENARIO_RUN_AHEAD, 0, model.band_reach(case.band, 0), 3, (0, 0), first_access="errors")
+    return case
+
+
+def case_resync_next_three():
+    case = Case("resync_next_three", "Frames of 1, 3, 1 and 1 segments with tags 1 to 3 and 0. The cores are "
+                                     "part-way through frame 0 and the band port has taken frame 1's first "
+                                     "segment and two beats of its second when rst_n is pulsed. The band port "
+                                     "takes frame 1's last segment whole, recognizes its end and waits at frame "
+                                     "2, one ahead, so the core port seeks once more. Frames 2 and 3 drain and "
+                                     "DROPPED is 2. A DROPPED read raised while rst_n is low reads 0. Release 1.3 "
+                                     "behaves the same.")
+    frame_stream(case, (1, 3, 1, 1), 1, 2200)
+    case.plan = ResetPlan(SCENARIO_RUN_AHEAD, 0, model.band_reach(case.band, 0), 3, (0, 0), first_access="dropped",
+                          access_in_reset=True)
+    return case
+
+
+def case_resync_first_beat():
+    case = Case("resync_first_beat", "Frames of 1, 2, 1 and 1 segments with tags 3 and 0 to 2. The band source "
+                                     "offers the first beat of frame 1's last segment (band beat 512) as rst_n "
+                                     "falls, and the cores are part-way through frame 0. The band port takes that "
+                                     "beat after the reset, recognizes frame 1's end and waits at frame 2, one "
+                                     "ahead, so the core port seeks once more. Frames 2 and 3 drain and DROPPED "
+                                     "is 2. The first access after rst_n writes 1 to ERRORS.RESET, and ERRORS then "
+                                     "reads 0.")
+    frame_stream(case, (1, 2, 1, 1), 3, 2300)
+    case.plan = ResetPlan(SCENARIO_STAND, 0, band_bounds(case)[1][0] + model.SEGMENT_BEATS, 3, (0, 0),
+                          first_access="write", offer="band")
+    return case
+
+
+def case_resync_mid_segment():
+    case = Case("resync_mid_segment", "Frames of one segment with tags 1 to 3, 0 and 1. The band source stands "
+                                      "in the middle of frame 0's only segment (band beat 128) and the cores "
+                                      "part-way through frame 0 when rst_n is pulsed. The band port discards the "
+                                      "rest of that segment uncounted, counts frame 1's and waits at frame 2, one "
+                                      "ahead of the core port at frame 1, which seeks once more. Frames 2 to 4 "
+                                      "drain and DROPPED is 2. An ERRORS read raised while rst_n is low reads "
+                                      "0x10. Release 1.3 behaves the same. With release 1.4 the band source cannot "
+                                      "stand further into a next frame of one segment while the cores are in "
+                                      "frame 0, since the band port stops after that segment's first beats.")
+    frame_stream(case, (1, 1, 1, 1, 1), 1, 2400)
+    case.plan = ResetPlan(SCENARIO_STAND, 0, band_bounds(case)[0][0] + model.SEGMENT_BEATS // 2, 3, (0, 0),
+                          first_access="errors", access_in_reset=True)
+    return case
+
+
+def case_resync_last_beat():
+    case = Case("resync_last_beat", "Frames of 2, 1, 1 and 1 segments with tags 2, 3, 0 and 1. The band source "
+                                    "offers the last beat of frame 0's last segment, its frame end marker (band "
+                                    "beat 511), as rst_n falls, and the cores are part-way through frame 0. The "
+                                    "band port cannot recognize frame 0's end after the reset, seeks through "
+                                    "frame 1 too and waits at frame 2, one ahead. Frames 2 and 3 drain and "
+                                    "DROPPED is 2. A STATUS read raised in the first cfg_clk cycle after rst_n "
+                                    "reads 0.")
+    frame_stream(case, (2, 1, 1, 1), 2, 2500)
+    case.plan = ResetPlan(SCENARIO_STAND, 0, band_bounds(case)[0][1] - 1, 3, (0, 0), first_access="status",
+                          offer="band")
+    return case
+
+
+def case_resync_drain_short():
+    case = Case("resync_drain_short", "Frames of 2, 1, 1, 1 and 1 segments with tags 3 and 0 to 3. rst_n is "
+                                      "pulsed while frame 0 drains, with the core port held at frame 1's first "
+                                      "beat and the band port stopped inside frame 1's only segment. The band "
+                                      "port waits at frame 3, the core port at frame 2, one behind, which seeks "
+                                      "once more. Frames 3 and 4 drain, DROPPED is 2 and the solver voids frame "
+                                      "0. A DROPPED read raised in the first cfg_clk cycle after rst_n reads 0. "
+                                      "Release 1.3 has taken two beats of frame 2, waits two frames ahead and "
+                                      "never runs.")
+    frame_stream(case, (2, 1, 1, 1, 1), 3, 2600)
+    case.plan = ResetPlan(SCENARIO_DRAIN, 0, model.band_reach(case.band, 0), core_bounds(case)[0][1],
+                          (1, model.DRAIN_BEATS - 1), hold="band", first_access="dropped")
+    return case
+
+
+def case_resync_both_short():
+    case = Case("resync_both_short", "The reset point of resync_next_one with frames of one segment and tags 3 "
+                                     "and 0 to 3, but rst_n and cfg_rst_n are pulsed together for 10 ns. Frames 3 "
+                                     "and 4 drain and DROPPED is 3. A STATUS read raised in the first cfg_clk "
+                                     "cycle after the resets reads 0.")
+    frame_stream(case, (1, 1, 1, 1, 1), 3, 2700)
+    case.plan = ResetPlan(SCENARIO_RUN_AHEAD, 0, model.band_reach(case.band, 0), 3, (0, 0), resets="both",
+                          first_access="status")
+    return case
+
+
 CASES = (case_workload, case_vertical, case_horizontal, case_crossings, case_two_frames, case_collide,
          case_malformed, case_resync_band_done, case_resync_core_done, case_resync_mid, case_resync_between,
-         case_resync_restart, case_resync_drain, case_resync_wrap, case_start_caught, case_band_ahead)
+         case_resync_restart, case_resync_drain, case_resync_wrap, case_start_caught, case_band_ahead,
+         case_resync_next_one, case_resync_next_two, case_resync_next_three, case_resync_first_beat,
+         case_resync_mid_segment, case_resync_last_beat, case_resync_drain_short, case_resync_both_short)
 
 
 # Checks and summaries
@@ -529,7 +664,39 @@ def resync_lines(case):
              resync.steps[0][0], resync.steps[0][1], len(resync.steps)]
     for band_wait, core_wait, _ in resync.steps:
         lines += [band_wait, core_wait]
+    if plan.extended:
+        if plan.scenario == SCENARIO_STAND:
+            stop_low = stop_high = plan.band_taken
+        else:
+            stop_low, stop_high = band_stop_range(case.band, plan.frame)
+        lines += [int(plan.resets == "both"), ACCESS_CODES[plan.first_access], int(plan.access_in_reset),
+                  first_access_value(plan.first_access), stop_low, stop_high, plan.core_taken, OFFER_CODES[plan.offer]]
     return lines
+
+
+def band_stop_range(band, frame):
+    """Fewest and most band beats taken when the band port stops while frame waits for its drain. Where the
+    stop inside the next frame's last segment comes first, it falls after one to three of that segment's beats.
+    Otherwise the free buffer half and the skid buffer set only the most."""
+    reach = model.band_reach(band, frame)
+    end = model.band_frame_bounds(band)[frame][1]
+    if reach < end + model.SEGMENT_BEATS + model.SKID_BEATS:
+        return reach - model.LAST_SEGMENT_STOP + model.LAST_SEGMENT_STOP_FEWEST, reach
+    return end, reach
+
+
+def first_access_value(access):
+    """What the first register access after rst_n reads: STATUS, ERRORS or DROPPED, or ERRORS after a
+    write of 1 to ERRORS.RESET."""
+    control = model.PortControl()
+    if access == "status":
+        return control.status()
+    if access == "errors":
+        return control.errors
+    if access == "write":
+        control.write_errors(model.RESET)
+        return control.errors
+    return model.Resynchronization().dropped
 
 
 def check_whole_picture(case):
@@ -683,7 +850,8 @@ def readme_text(cases, summaries):
 
 RESYNC_FIELDS = (
     "Procedure that reaches the reset point: 1 band done, 2 core done, 3 both mid-frame, 4 between frames, "
-    "5 between frames with the sources starting again, 6 during the drain",
+    "5 between frames with the sources starting again, 6 during the drain, 7 band run ahead until its port "
+    "stops with the cores part-way through the frame, 8 both sources stopped at given beats",
     "Frame in progress at the reset",
     "First band beat that the band source may stand at when the reset falls",
     "Last such band beat",
@@ -707,15 +875,29 @@ RESYNC_FIELDS = (
 )
 
 
+RESYNC_EXTENSION = (
+    "Resets pulsed: 0 ``rst_n`` alone, 1 ``rst_n`` and ``cfg_rst_n`` together, both for 10 ns",
+    "First register access after the reset: 0 none, 1 read of ``STATUS``, 2 read of ``ERRORS``, 3 read of "
+    "``DROPPED``, 4 write of 1 to ``ERRORS.RESET``, then a read of ``ERRORS``",
+    "When that access is raised: 0 in the first ``cfg_clk`` cycle after the release, 1 while ``rst_n`` is low",
+    "Value that the access reads, or that ``ERRORS`` reads after the write",
+    "Fewest band beats taken at the reset",
+    "Most band beats taken at the reset",
+    "Core beat at which the core source stands at the reset",
+    "Sources that offer their beat as the reset falls: bit 0 band, bit 1 core",
+)
+
+
 def reset_readme(cases):
     lines = [
         "Reset cases",
         "-----------",
         "",
-        "A reset case sends several frames of one vertical seam, and ``rst_n`` alone is pulsed at the point",
-        "that its ``resync.hex`` describes. The model gives the outcome for any source position within the",
-        "given ranges, and the testbench fails if the reset falls outside them. After the reset the host",
-        "starts the ports without ``NO_SEEK``. Each line of ``resync.hex`` holds:",
+        "A reset case sends several frames of one vertical seam, and ``rst_n`` alone, or with ``cfg_rst_n``",
+        "where line ``E`` below says so, is pulsed at the point that its ``resync.hex`` describes. Both sources",
+        "go on in order unless lines 8 and 9 name a beat to start again from. The model gives the outcome for",
+        "any source position within the given ranges, and the testbench fails if the reset falls outside them.",
+        "After the reset the host starts the ports without ``NO_SEEK``. Each line of ``resync.hex`` holds:",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -728,6 +910,28 @@ def reset_readme(cases):
     lines += [
         f"   * - {len(RESYNC_FIELDS)} to {len(RESYNC_FIELDS) + 1}, and so on",
         "     - Band beat and core beat at which the two ports wait for each tag comparison, ``K`` pairs",
+        "",
+        "The cases with procedure 7 or 8, and those that name a first register access or pulse both resets,",
+        f"go on after the ``K`` pairs. Counting from line ``E = {len(RESYNC_FIELDS)} + 2K``, they hold:",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - Line",
+        "     - Entry",
+    ]
+    for number, text in enumerate(RESYNC_EXTENSION):
+        lines += [f"   * - E + {number}" if number else "   * - E", f"     - {text}"]
+    lines += [
+        "",
+        "In procedure 7 the testbench holds the core source at line ``E + 6`` and lets the band source run",
+        "until the band port has taken at least the beats of line ``E + 4`` and then nothing for 200 cycles.",
+        "In procedure 8 both sources stop at the beats of lines ``E + 4`` and ``E + 6``, and the sources that",
+        "line ``E + 7`` names offer that beat as the reset falls, so that the reset refuses it. In every",
+        "procedure the band port must have taken between ``E + 4`` and ``E + 5`` beats when the reset falls.",
+        "A case with these lines runs to its end even where the reset point falls outside the given ranges,",
+        "and compares every solver word, so that frames paired wrongly show as wrong statistics. It stops",
+        "waiting, and fails, once no port has moved for three segments' work.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
