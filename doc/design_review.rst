@@ -127,10 +127,11 @@ testbench, named by their ``+test`` plusarg.
        beat pairing the wrong frames. The rule still fails when the frame after
        the reset's frame has one or two segments: the band port's run-ahead
        takes it past that frame's marker, and the tags are then two or three
-       apart. The model test ``test_short_next_frame`` is kept as an expected
-       failure for this, and the interface now asks for frames of at least
-       three segments, or sources that start again at one frame's first beat,
-       after ``rst_n``.
+       apart. In release 1.3 the model test ``test_short_next_frame`` was an
+       expected failure for this, and the interface asked for frames of at
+       least three segments, or sources that start again at one frame's
+       first beat, after ``rst_n``. Release 1.4 fixes it (section
+       "Resynchronization for frames of any length").
    * - A reset during the drain left the solver with a frame that never ended.
        If frame N's drain had delivered k words when ``rst_n`` fell, a solver
        that counted 475 beats joined those k words to the first 475 - k of the
@@ -335,3 +336,85 @@ the lock-step test fails on each copy.
      - Lock-step test, runs ``registers``, ``reset_cfg`` and
        ``reset_both``. The sign-off crossings check reads the final netlist
        and has not run on the gated RTL.
+
+Resynchronization for frames of any length
+------------------------------------------
+
+Release 1.4 lets the ports find one frame again after a reset of ``clk``
+alone for frames of any length: while a frame waits for its drain, the band
+port stops after the first beats of the next frame's last segment, and tags
+two apart send the core port seeking. The interface description, the
+change and the reference model were reviewed before the RTL change was made,
+working the short frames and the resets through the model: ``rst_n`` at each
+beat of a segment, at a frame's last beat, during a drain and during the
+seeks, ``cfg_rst_n`` alone, both resets together, and the first register
+access after each. The review ran on the change's first form, in which the
+band port stopped after 248 to 250 beats of that segment, and the stop then
+moved to the segment's first three beats, so the positions that the band
+source can reach became a subset of those swept. Over 1,555,713 positions of a
+single ``rst_n`` (every
+band and core position while frame 0, 1 or 2 has not drained, for every
+sequence of one to three segments in the first four frames, and three core
+beat patterns) the ports lock on one frame with no error bit, and for frames
+of three or four segments release 1.4 and release 1.3 give the same steps,
+start beats, ``DROPPED`` and ``ERRORS`` at 209,328 positions. The rows below
+are the faults that the review showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23\. A second ``rst_n`` during the ports' first seek. With frames of
+       three segments and tags 0, 1, 2, 3, the first ``rst_n`` finds the band
+       source at band beat 100 and the cores holding frame 1's first beat.
+       The core port seeks and waits at frame 2 while the band source,
+       running slowly, reaches only band beat 352. After a second ``rst_n``
+       the band port waits at frame 1 and the core port at frame 3, the tags
+       read two apart, the core port seeks twice, and band frame 1 is paired
+       with core frame 5, with no error bit. A port that waits at a frame's
+       first beat seeks through that whole frame after the reset, so each
+       such reset adds a frame to its lead, and no rule on two-bit tags can
+       tell the gaps apart over repeated resets. Release 1.3 sets
+       ``TAG_MISMATCH`` and never runs in this case, but pairs wrong frames
+       silently in others.
+     - High
+     - No change in the design. The interface description (section
+       "Resets") and the integration guide ask both sources to start again
+       at the first beat of one frame when ``rst_n`` falls after a start
+       write that was acted on and before the host has read ``STATUS`` with
+       ``BAND_SEEKING`` and ``CORE_SEEKING`` both 0, which always locks.
+       The claim that a reset during the seeks keeps the bounds now covers
+       only the seeks after a comparison.
+     - Model test ``test_second_reset_review_case`` (the case, and a restart
+       of both sources at each of frames 0 to 3), and
+       ``test_second_reset_during_first_seek``, kept as a strict expected
+       failure, which sweeps the first seek with frames of one segment and of
+       two and one. Bench case ``resync_restart`` runs sources that start
+       again. No bench case pulses a second ``rst_n`` during the first seek.
+   * - 24\. The bench could not tell release 1.3 from release 1.4. The
+       run-ahead check fails only a beat taken 258 or more beats into a frame
+       that has not begun to drain, and ``band_ahead`` has a next frame of two
+       segments, so an RTL without the stop passed. No reset case put the
+       band source inside a short next frame's last segment, and none
+       compared tags two apart.
+     - Medium
+     - Eight reset cases, run by the bench run ``resync_all`` of release
+       1.4's bench. In ``resync_next_one`` and ``resync_both_short`` the
+       band source runs until its port stops, and the bench fails unless the
+       port has taken 1 to 3 beats of the next frame's last segment. In
+       ``resync_next_one``, ``resync_next_two``, ``resync_drain_short`` and
+       ``resync_both_short`` the tags compare two apart.
+     - ``make eco-bench-release-1.3``, which runs the eight cases on release
+       1.3's RTL and passes only if those four fail and the other four pass.
+   * - 25\. The interface gave only one reason for the band port waiting
+       ahead of the core port, its run into the next frame, although the
+       model also puts it one frame ahead when the reset finds its source
+       inside a frame's last segment or at a frame's first beat.
+     - Low
+     - The interface description's section "Starting the ports" names all
+       three.
+     - Model tests ``test_reset_at_any_beat`` and ``test_tags_two_apart``.

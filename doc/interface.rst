@@ -414,13 +414,14 @@ decide:
      - The core port seeks again, through one more frame. The band port
        waits. No error bit is set.
 
-With both sources going on in order after a reset, the band port waits at
+With both sources going on in order after one reset, the band port waits at
 most two frames ahead of the core port and at most one frame behind it, so
-each tag difference names one case. The band port is ahead when its source
-had run ahead into the next frame before the reset (see "Frames"), and behind
-when the core source stood at a frame's first beat, held for a drain. In
-release 1.3 two tags two apart set ``ERRORS.TAG_MISMATCH`` and sent both ports
-seeking again, and a band port three frames ahead read as one behind.
+each tag difference names one case. The band port is ahead when the reset
+finds its source inside a frame's last segment, at a frame's first beat, or
+run ahead into the next frame (see "Frames"), and behind when the core source
+stood at a frame's first beat, held for a drain. In release 1.3 tags two
+apart set ``ERRORS.TAG_MISMATCH`` and sent both ports seeking again, and a
+band port three frames ahead read as one behind.
 
 A seeking port stays ready, so that the two ports never wait on each other
 while either discards. A waiting port waits for the other port to reach a
@@ -608,8 +609,20 @@ inside the next frame's last segment, whose end the band port cannot
 recognize after the reset, so the port seeks through the frame after it as
 well and waits two frames ahead of the core port. The tag rule of "Starting
 the ports" then lets the core port seek twice. A reset while the ports seek
-leaves them within the same bounds. A ``cfg_rst_n`` alone never changes the
-statistics.
+after a comparison leaves them within the same bounds.
+
+A second ``rst_n`` during the ports' first seek after a start write is
+different. One port may then already wait at a frame's first beat while the
+other source has hardly moved, and after the reset that port seeks through
+the whole frame that it waited at, one frame further. The ports can then
+wait two or three frames apart the other way round, which the tags read
+wrongly, and frames four apart are paired with no error bit. So if ``rst_n``
+falls after a start write that was acted on and before you have read
+``STATUS`` with ``BAND_SEEKING`` and ``CORE_SEEKING`` both 0, the seam router
+and the cores must both start again at the first beat of one frame. That
+always locks. Release 1.3 behaves the same way here, but with some frame
+lengths it sets ``TAG_MISMATCH`` and never runs instead. A ``cfg_rst_n``
+alone never changes the statistics.
 
 Release 1.3 needed frames of at least three band segments here. With a next
 frame of one or two segments its ports waited two or three frames apart:

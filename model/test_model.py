@@ -692,10 +692,12 @@ def test_reset_at_any_beat(sizes):
 
 @pytest.mark.parametrize("sizes", [(1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1), (2, 1, 1, 2, 1, 1, 1, 1, 1, 1, 1)])
 def test_reset_while_seeking(sizes):
-    print(f"check: frames of {sizes} segments, a second reset at each comparison and part-way through each seek")
+    print(f"check: frames of {sizes} segments, a second reset at each comparison and part-way through the seek "
+          f"that it starts")
     band, core = tagged_stream(sizes)
     checked = 0
-    for band_at, core_at in reset_positions(band, core, 0):
+    # the cores holding the next frame's first beat come last in reset_positions, and fail soonest
+    for band_at, core_at in reversed(list(reset_positions(band, core, 0))):
         first = model.resynchronize(band, core, band_at, core_at)
         for band_wait, core_wait, outcome in first.steps:
             # the waiting port's source holds its frame's first beat, the seeking one may stand anywhere in its frame
@@ -713,6 +715,50 @@ def test_reset_while_seeking(sizes):
                 assert model.pairing_faults(band, core, second.band_start, second.core_start) == []
                 checked += 1
     print(f"  {checked} second resets lock on one frame")
+
+
+# A second reset of clk during the first seek, when one port already waits and the other source has not moved,
+# gives the waiting port one more frame of lead, which the tag rule cannot tell from the other direction
+@pytest.mark.xfail(strict=True, reason="a second rst_n during the first seek can pair frames four apart; the "
+                                       "interface asks both sources to start again at one frame's first beat")
+@pytest.mark.parametrize("sizes", [(1,) * 14, (2, 1, 1, 2, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1)])
+def test_second_reset_during_first_seek(sizes):
+    print(f"check: frames of {sizes[:4]} and on, a second rst_n while both ports make their first seek")
+    band, core = tagged_stream(sizes)
+    checked = 0
+    # the cores holding the next frame's first beat come last in reset_positions, and fail soonest
+    for band_at, core_at in reversed(list(reset_positions(band, core, 0))):
+        band_wait = model.band_marker_after(band, band_at)
+        core_wait = model.core_marker_after(core, core_at)
+        # each source at its own rate, up to the beat at which its port waits
+        for band_again in sorted(set(range(band_at, band_wait, 32)) | {band_wait}):
+            for core_again in range(core_at, core_wait + 1):
+                second = model.resynchronize(band, core, band_again, core_again)
+                checked += 1
+                assert second.locked, (band_at, core_at, band_again, core_again)
+                assert model.pairing_faults(band, core, second.band_start, second.core_start) == [], \
+                    (band_at, core_at, band_again, core_again, second.steps)
+    print(f"  {checked} second resets lock on one frame")
+
+
+def test_second_reset_review_case():
+    print("check: the review's case, frames of three segments, the core port waiting at frame 2 and the band "
+          "source in frame 0 at the second rst_n")
+    band, core = tagged_stream((3,) * 8)
+    first = model.resynchronize(band, core, 100, 3)
+    assert [outcome for _, _, outcome in first.steps] == ["band", "run"]
+    second = model.resynchronize(band, core, 352, 6)
+    print(f"  steps {second.steps}")
+    assert [outcome for _, _, outcome in second.steps] == ["core", "core", "run"] and second.errors == 0
+    assert model.pairing_faults(band, core, second.band_start, second.core_start) != []
+
+    print("check: both sources starting again at one frame's first beat lock on the frame after it")
+    band_bounds = model.band_frame_bounds(band)
+    core_bounds = model.core_frame_bounds(core)
+    for frame in range(4):
+        again = model.resynchronize(band, core, band_bounds[frame][0], core_bounds[frame][0])
+        assert [outcome for _, _, outcome in again.steps] == ["run"]
+        assert model.pairing_faults(band, core, again.band_start, again.core_start) == []
 
 
 def test_solver_voids_cut_drain():
