@@ -13,14 +13,21 @@ What is seen at the ports and registers is defined in the interface
 description, and the figures measured on the layout are in the page
 "Physical figures", which names the run that each comes from.
 
+This guide describes release 1.4, which is release 1.3's layout with a fix
+made in metal alone ("Release 1.4"). Its outline, pins, abstract, supplies,
+clocks, budgets and constraints are release 1.3's.
+
 Views
 -----
 
-``make handoff`` builds the views from the final layout in ``build/flow``
-and writes them to ``build/handoff``. ``make handoff-views`` copies the
-abstract and the four timing models into ``views/``, and ``make
-handoff-check`` checks their contents and compares each model's port timing
-with that of the flat layout in the model's own mode.
+``make eco-handoff`` builds release 1.4's views from its final layout in
+``build/eco/flow`` and writes them to ``build/eco/handoff``. ``make
+eco-handoff-views`` copies the abstract and the four timing models into
+``eco/views/``, and ``make eco-handoff-check`` checks their contents and
+compares each model's port timing with that of the flat layout in the
+model's own mode. ``make handoff``, ``make handoff-views`` and ``make
+handoff-check`` do the same for release 1.3, from ``build/flow`` into
+``build/handoff`` and ``views/``.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +60,30 @@ with that of the flat layout in the model's own mode.
 The corners are SS (0.63 V, 100 C) and FF (0.77 V, 0 C), both with 5%
 on-chip variation. ASAP7 has one set of extraction rules, so the FF file is a
 copy of the SS file.
+
+Release 1.4
+-----------
+
+Release 1.4 changes two things that the ports show, both in the interface
+description:
+
+* While a frame waits for its drain, the band port stops after the first
+  one to three beats of the next frame's last segment and takes the rest
+  when the drain ends. Only a next frame of one segment meets this stop.
+  Release 1.3 took that segment whole and two beats of the frame after it.
+* After a reset of ``clk`` alone, with the seam router and the cores going
+  on in order, the ports find one frame again for frames of any length.
+  Tags two apart at the ports' comparison send the core port seeking and set
+  no ``ERRORS.TAG_MISMATCH``. Release 1.3 needed frames of at least three
+  band segments, or sources that start again at one frame's first beat.
+
+No pin, budget, clock arrival or constraint changes. The change rewires 18
+nets inside the block and reroutes them, so take release 1.4's routed
+netlist, SPEF, GDS and timing models, and time the block again in your
+design: the band port's ready register has a new input, the abstract is
+release 1.3's, and the models' port timing moves by at most a few hundredths
+of a picosecond. The run record of release 1.4 lists the port timing of both
+releases.
 
 Placing the block
 -----------------
@@ -286,7 +317,10 @@ bring-up, when neither source has sent a beat since the reset, set
 After a reset of ``clk`` alone, in traffic, run the same sequence without
 ``NO_SEEK``. The frame in progress is lost, and each port then seeks a frame
 boundary that it can prove, and the two ports agree on a frame by its tag.
-The seam router and the cores can go on sending in order. The solver must
+The seam router and the cores can go on sending in order. If ``rst_n`` falls
+again before you have read ``STATUS`` with ``BAND_SEEKING`` and
+``CORE_SEEKING`` both 0, both sources must start again at the first beat of
+one frame (interface description, section "Resets"). The solver must
 count a frame only once its ``FRAME_LAST`` beat is taken (interface
 description, section "Solver port at a reset"). After a ``cfg_rst_n`` alone,
 repeat the register access that it caught, since a write in flight may or
@@ -367,8 +401,10 @@ Known limits
   the memories' typical views and assumed power, and are estimates.
 * A reset of ``clk`` alone loses the frame in progress. The ports find the
   next whole frame of both streams again, as "Bring-up and recovery"
-  describes, where frames have at least three band segments or the sources
-  start again at one frame's first beat.
+  describes. Release 1.3 does so only where frames have at least three band
+  segments or the sources start again at one frame's first beat. After a
+  second ``rst_n`` during the ports' first seek, both releases need the
+  sources to start again at one frame's first beat.
 * A reset pulse shorter than the interface's minimum can leave the register
   bridge's halves out of step, so that a stale acknowledge completes a later
   access with the data of an earlier one. Hold each reset for at least

@@ -10,6 +10,10 @@ pixel clock, with a 200 MHz register clock. The same layout also serves the
 and resets are in the interface description. This page defines the
 statistics, the units that form them, and the floorplan and clocking.
 
+This page describes release 1.4, which is release 1.3's layout with a change
+in metal alone to the port start ("Port start", "Release 1.4's metal
+change"). Everything else is release 1.3's.
+
 Data flow
 ---------
 
@@ -300,6 +304,18 @@ next frame. This adds one gate between ``band_valid`` and the ready register
 to the band port's input paths. A waiting port reads the tag from the beat held in its port register, which
 the source must keep offering until it is taken. Discarded beats never
 enter the skid buffers, so they set no ``BUSY`` and no error bit.
+
+Release 1.4 changes two things. The band input drops its running ready while
+the segment being written is a ``FRAME_LAST`` segment and an earlier frame's
+band end marker waits for its drain (``in_segment``, ``current_frame_last``
+and ``band_last_taken`` all set). The segment state is set when the framing
+takes the segment's first beat, one edge after the port register, and the
+ready register falls one edge later, so the port takes at most three beats
+of that segment. In the port start, tags two apart leave the band port
+waiting and send the core port seeking, as tags one apart do, and the tag
+comparison no longer sets ``TAG_MISMATCH``. The interface description,
+sections "Frames", "Starting the ports" and "Resets", gives the reasons and
+the bounds. Release 1.3 had neither change.
 
 Window former
 ~~~~~~~~~~~~~
@@ -1236,6 +1252,59 @@ GDS differed only in the dates of its library and structure records. The
 repository keeps no database, since a rebuild takes a few minutes. Compare
 the SHA-256 of the rebuilt ``final.def`` with the one in run r25's record
 before you start.
+
+Release 1.4's metal change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 makes the port start change of "Port start" in metal alone, on
+release 1.3's final database as make rebuilds it. The RTL change is
+``eco/rtl.patch``, and ``eco/change.tcl`` is the change as a list of
+connection commands that the ECO layout stage (``eco/layout.tcl``) runs
+before it routes the changed nets again and extracts the layout.
+
+Synthesized alone, the changed port start has 229 cells against release
+1.3's 230, and the changed band input 1,802 against 1,832, with the same 37
+and 632 flip-flops. Synthesis restructures the units around the change, so
+these counts differ by more than the change itself. Written in cells of the
+mix on the release's netlist, the change takes six logic gates and one tie,
+and no flip-flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Island
+   * - ``in_segment & current_frame_last``
+     - ``NOR2x1`` of the two registers' ``QN``
+     - 11
+   * - ``band_last_taken``
+     - ``INVx1`` of its ``QN``
+     - 11
+   * - The band port's run branch off, now also on the stop, into the
+       ``OR4x1`` that gathered ``~band_state[1]``
+     - ``AO32x1``, with ``A3`` and ``B2`` on the island's tie-high net
+     - 11
+   * - The two-apart tag condition inverted
+     - ``INVx1`` of the net that fed ``err_tag_mismatch``
+     - 35
+   * - ``band_state[0]`` next state without the two-apart case
+     - ``AND2x2`` of the old next state and the inverted condition
+     - 35
+   * - ``band_state[1]`` next state with the two-apart case
+     - ``OR2x2`` of the old next state and the condition
+     - 35
+   * - ``err_tag_mismatch`` next state
+     - ``D`` on the tie-low net ``spare_07_low_0``
+     - 7
+
+The old next-state gates of ``band_state`` and ``err_tag_mismatch`` keep
+their inputs and lose their load. Every gate used lies within 16 um of the
+registers whose outputs it reads, inside the reach bound, and islands 11,
+35 and 7 are the nearest to those registers. The change rewires 18 nets and
+adds no cell, so every flip-flop keeps its place on its scan chain. The run
+record of release 1.4 gives the distances and the wire added.
+
 
 Port budgets
 ------------
