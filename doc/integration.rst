@@ -80,10 +80,11 @@ description:
 No pin, budget, clock arrival or constraint changes. The change rewires 18
 nets inside the block and reroutes them, so take release 1.4's routed
 netlist, SPEF, GDS and timing models, and time the block again in your
-design: the band port's ready register has a new input, the abstract is
-release 1.3's, and the models' port timing moves by at most a few hundredths
-of a picosecond. The run record of release 1.4 lists the port timing of both
-releases.
+design: the band port's ready register has a new input, and the abstract is
+release 1.3's. The rerouted wires couple to 344 neighbouring nets, some of
+them clock nets, and the models' port slacks move by at most 2.2 ps (the
+output setup of ``core_ready`` at SS), 3.9 ps in flat timing. The run record
+of release 1.4 lists the port timing of both releases.
 
 Placing the block
 -----------------
