@@ -83,8 +83,8 @@ netlist, SPEF, GDS and timing models, and time the block again in your
 design: the band port's ready register has a new input, and the abstract is
 release 1.3's. The rerouted wires couple to 344 neighbouring nets, some of
 them clock nets, and the models' port slacks move by at most 2.2 ps (the
-output setup of ``core_ready`` at SS), 3.9 ps in flat timing. The run record
-of release 1.4 lists the port timing of both releases.
+output setup of ``core_ready`` at SS), 3.9 ps in flat timing. Run r31's record
+lists the port timing of both releases.
 
 Placing the block
 -----------------

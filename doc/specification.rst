@@ -1302,8 +1302,8 @@ The old next-state gates of ``band_state`` and ``err_tag_mismatch`` keep
 their inputs and lose their load. Every gate used lies within 16 um of the
 registers whose outputs it reads, inside the reach bound, and islands 11,
 35 and 7 are the nearest to those registers. The change rewires 18 nets and
-adds no cell, so every flip-flop keeps its place on its scan chain. The run
-record of release 1.4 gives the distances and the wire added.
+adds no cell, so every flip-flop keeps its place on its scan chain. Run r31's
+record gives the distances and the wire added (78.5 um).
 
 
 Port budgets

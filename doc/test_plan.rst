@@ -283,6 +283,74 @@ check. Such a half follows the request level back to idle, and a write that
 had reached its synchronizer takes effect, which the interface allows, so the
 difference does not show at the ports.
 
+Release 1.4
+-----------
+
+Release 1.4's bench is release 1.3's with ``eco/bench.patch`` applied to a
+copy. The patch removes and weakens nothing. It adds eight reset cases, which
+``model/make_cases.py`` writes to ``tests/cases`` like every other case, the
+run ``resync_short``, which runs them, and the run ``resync_all``, which runs
+the ``resync`` run's cases and then those eight. The sign-off command allows
+twelve runs, so release 1.4's design file lists ``+test=resync_all +seed=13``
+in place of release 1.3's ``+test=resync +seed=13`` and keeps the other
+eleven. The twelve runs take about 70 s together in the sign-off command's
+simulator, against its guideline of 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Case
+     - Frames (segments), reset point
+     - What is checked
+   * - ``resync_next_one``
+     - 1, 1, 1, 1, 1, 1; band source run ahead until its port stops, cores
+       at core beat 3
+     - The band port has taken 1 to 3 beats of frame 1's only segment, tags
+       two apart send the core port seeking twice, frames 3 to 5 drain, a
+       ``STATUS`` read raised while ``rst_n`` is low
+   * - ``resync_next_two``
+     - 1, 2, 1, 1, 1; run ahead
+     - Frame 1's second segment entered, core port seeks twice, an
+       ``ERRORS`` read in the first ``cfg_clk`` cycle after the reset
+   * - ``resync_next_three``
+     - 1, 3, 1, 1; run ahead
+     - One comparison "core", as in release 1.3, a ``DROPPED`` read
+   * - ``resync_first_beat``
+     - 1, 2, 1, 1; band source offering the first beat of frame 1's last
+       segment as the reset falls
+     - The beat is refused at the reset and taken after it, a write of
+       ``ERRORS.RESET`` and a read
+   * - ``resync_mid_segment``
+     - all 1; band source at band beat 128, in the middle of frame 0's
+       segment
+     - The rest of the segment discarded uncounted
+   * - ``resync_last_beat``
+     - 2, 1, 1, 1; band source offering frame 0's frame end marker
+     - The marker refused, frame 1 sought through as well
+   * - ``resync_drain_short``
+     - 2, 1, 1, 1, 1; during frame 0's drain, band port stopped in frame 1
+     - The solver voids frame 0, tags compare two apart
+   * - ``resync_both_short``
+     - all 1; the point of ``resync_next_one`` with both resets for 10 ns
+     - As for ``rst_n``, with a ``STATUS`` read after the resets
+
+Each case compares every solver word with the model's and checks
+``DROPPED`` while a port waits and at the end, ``ERRORS``, ``FRAME_COUNT``,
+the frames the solver voids, the beat at which each port waits, the band
+port's stop and the first register access. A case whose reset falls outside
+the model's ranges runs to its end and compares every word, so that frames
+paired wrongly show as wrong statistics.
+
+``make eco-bench-release-1.3`` runs the eight cases on release 1.3's RTL and
+passes only if ``resync_next_one``, ``resync_next_two``,
+``resync_drain_short`` and ``resync_both_short`` fail and the other four
+pass, as the short-frame fault predicts. On release 1.4's RTL it fails,
+since every case passes there. Five changes to release 1.4's RTL were each
+caught by ``resync_all``: no stop, a stop without the undrained frame, a stop
+without ``FRAME_LAST``, the band port seeking on tags two apart, and
+``TAG_MISMATCH`` set again at the comparison.
+
 Requirements
 ------------
 
@@ -529,9 +597,13 @@ These are not covered, or only in part:
   ``+verilator+rand+reset+2`` and so from zeros. The runs other than
   ``reset_sweep`` take the simulator's default seed, which the plusargs do
   not name.
-* The model's rule for a frame after the reset's frame with one or two
-  segments. Model test ``test_short_next_frame`` is an expected failure,
-  because the interface's rule then pairs the wrong frames or never agrees.
+* A second ``rst_n`` during the ports' first seek, where the interface asks
+  both sources to start again at one frame's first beat (design review, row
+  23). Model test ``test_second_reset_during_first_seek`` is a strict
+  expected failure for sources that go on in order, and no bench case pulses
+  a second ``rst_n`` then. In release 1.3, model test
+  ``test_short_next_frame`` was an expected failure for a next frame of one
+  or two segments; it passes in release 1.4.
 * A gate enable's reset term where no port shows its loss: removing the
   reset from the accumulator's address gate, the sequencer's count gate,
   the band input's segment end gate, a tap former slot gate or the window

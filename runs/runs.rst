@@ -274,6 +274,24 @@ Runs
      - not run
      - 0
      - 10,019.8
+   * - r30
+     - working tree of ``9242383``
+     - first whole sign-off of release 1.4's metal change, FAIL on ``record`` alone (no recorded row)
+     - +18.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 10,019.8
+   * - r31
+     - working tree of ``9242383``
+     - whole sign-off of release 1.4, SIGNOFF PASS halyard_alf_eco, recorded; 0 cells added, removed, resized or moved, 18 nets rerouted
+     - +18.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 10,019.8
 
 WNS, TNS and hold at placement are at SS with ideal clocks and estimated
 wires, before hold repair. On the final layout they come from the extracted wires,
