@@ -50,6 +50,28 @@ in the simulator: no stop, a stop without ``band_last_taken``, a stop without
 stop, a time-out with no transfer, a band beat taken before the core port
 reached its frame, ``ERRORS`` reading 0x08), so none survives.
 
+The new reset cases on release 1.3's RTL (``make eco-bench-release-1.3``,
+in CI's ``make test`` on ``c40af20``) fail where the short-frame fault
+predicts, and pass where it does not:
+
+.. code-block:: text
+
+    resync_next_one: 12 failures
+    resync_next_two: 6 failures
+    resync_drain_short: 8 failures
+    resync_both_short: 10 failures
+    resync_next_three: 0 failures
+    resync_first_beat: 0 failures
+    resync_mid_segment: 0 failures
+    resync_last_beat: 0 failures
+    RELEASE 1.3 FAILS AS PREDICTED: 4 cases fail and 4 pass
+
+In ``resync_next_one`` release 1.3's band port takes 514 beats where release
+1.4's stops at 257 to 259, waits at frame 4, seeks as one behind and pairs
+band frame 5 with core frame 1, so every solver word of the frames drained
+differs; in ``resync_next_two`` the tags stay two apart, ``TAG_MISMATCH`` is
+set and no frame drains.
+
 The change
 ----------
 

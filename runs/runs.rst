@@ -292,6 +292,15 @@ Runs
      - 0
      - 0
      - 10,019.8
+   * - r32
+     - ``c40af20`` (clean clone; release 1.3's layout copied)
+     - release run, SIGNOFF PASS halyard_alf_eco with ``--release``; release 1.4
+     - +18.7
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 10,019.8
 
 WNS, TNS and hold at placement are at SS with ideal clocks and estimated
 wires, before hold repair. On the final layout they come from the extracted wires,
