@@ -301,6 +301,24 @@ Runs
      - 0
      - 0
      - 10,019.8
+   * - r33 (842 ps)
+     - ``c40af20`` (layout of r31)
+     - whole sign-off of release 1.4's 842 ps grade, SIGNOFF PASS halyard_alf_eco-842, recorded
+     - +112.7 (at 842 ps)
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 10,019.8
+   * - r34
+     - release 1.4's GDS (r31, r32)
+     - DRC check with 26 seeds: PASS each, 270 of 340 windows with release 1.3's draws, all 8 windows of the changed nets
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 10,019.8
 
 WNS, TNS and hold at placement are at SS with ideal clocks and estimated
 wires, before hold repair. On the final layout they come from the extracted wires,

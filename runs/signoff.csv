@@ -53,3 +53,21 @@ halyard_alf_eco,setup_slack_ns,0.018714
 halyard_alf_eco,synth_cells,48901
 halyard_alf_eco,timed_endpoints,65548
 halyard_alf_eco,wire_length_um,448759
+halyard_alf_eco-842,bench_band_msamples_per_s,197.9
+halyard_alf_eco-842,bench_band_run_ahead_beats,258
+halyard_alf_eco-842,bench_cycles,63545
+halyard_alf_eco-842,bench_steady_from_ns,7478.2
+halyard_alf_eco-842,bench_steady_to_ns,39811
+halyard_alf_eco-842,cell_area_um2,10019.8
+halyard_alf_eco-842,core_area_um2,31318.1
+halyard_alf_eco-842,die_area_um2,32872.2
+halyard_alf_eco-842,excepted_endpoints,1284
+halyard_alf_eco-842,exceptions,8
+halyard_alf_eco-842,hold_slack_ns,0.007868
+halyard_alf_eco-842,max_delays_ns,5.842
+halyard_alf_eco-842,period_ns,0.842
+halyard_alf_eco-842,power_mw,71.9634
+halyard_alf_eco-842,setup_slack_ns,0.112714
+halyard_alf_eco-842,synth_cells,48901
+halyard_alf_eco-842,timed_endpoints,65548
+halyard_alf_eco-842,wire_length_um,448759
