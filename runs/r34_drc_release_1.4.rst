@@ -3,12 +3,12 @@ r34: DRC draws on release 1.4's GDS
 
 The sign-off command's DRC check runs the kit's deck on 68 of the die's 340
 windows of about 10 um, drawn by the run's seed. On release 1.4's GDS (as
-r31 and r32 built it) 26 draws ran, seeds 20 to 45, two at a time at three
+r31 and r32 built it) 30 draws ran, seeds 20 to 49, two at a time at three
 cores each while r31 to r33 went on, each with its own output folder::
 
     signoff run signoff/halyard_alf_eco.toml --only drc --seed N -j 3 --out <folder of seed N>
 
-Every draw passed its three items with no judged marker, in 962 to 1,198 s.
+Every draw passed its three items with no judged marker, in 886 to 1,198 s.
 The GDS's SHA-256 was compared before each draw, and it did not change.
 
 The change's 18 nets lie, after routing, in 8 windows, found from the final
@@ -53,15 +53,19 @@ count (b) is the 1.4 draws alone:
     seed43: 68 windows; (a) 1 new [(7, 15)], 265 in all; (b) 1 new, 239 in all
     seed44: 68 windows; (a) 3 new [(8, 2), (15, 3), (17, 13)], 268 in all; (b) 3 new, 242 in all
     seed45: 68 windows; (a) 2 new [(1, 1), (10, 6)], 270 in all; (b) 2 new, 244 in all
+    seed46: 68 windows; (a) 0 new [], 270 in all; (b) 1 new, 245 in all
+    seed47: 68 windows; (a) 0 new [], 270 in all; (b) 1 new, 246 in all
+    seed48: 68 windows; (a) 0 new [], 270 in all; (b) 0 new, 246 in all
+    seed49: 68 windows; (a) 0 new [], 270 in all; (b) 1 new, 247 in all
 
-Neither stopping rule was reached: the draws added windows again at seeds
-43 to 45 after four quiet draws (seeds 39 to 42), so five draws in a row with none new did
-not occur, and 270 of 340 windows are checked, 244 of them on release 1.4's
-GDS. The 70 windows left lie beside and over the input buffers in the north,
+Neither stopping rule was reached. The draws added windows again at seeds
+43 to 45 after four quiet draws (seeds 39 to 42), and the last four draws
+(seeds 46 to 49) added none, one short of five in a row, when the draws were
+stopped so that the release could land. 270 of 340 windows are checked, 247
+of them on release 1.4's GDS. The 70 windows left lie beside and over the input buffers in the north,
 over the accumulator memories in the east half (the memories have no layout
 in the kit and the draw picks their windows rarely), and along the south
-edge. Draws of seeds 46 and later were still running when this record was
-written and are not counted. The map runs from the south-west corner
+edge. The map runs from the south-west corner
 (bottom left), one character a window, ``#`` for a window that count (a) holds:
 
 .. code-block:: text

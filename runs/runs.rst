@@ -312,7 +312,7 @@ Runs
      - 10,019.8
    * - r34
      - release 1.4's GDS (r31, r32)
-     - DRC check with 26 seeds: PASS each, 270 of 340 windows with release 1.3's draws, all 8 windows of the changed nets
+     - DRC check with 30 seeds: PASS each, 270 of 340 windows with release 1.3's draws, all 8 windows of the changed nets
      - not run
      - not run
      - not run
