@@ -62,10 +62,10 @@ Neither stopping rule was reached. The draws added windows again at seeds
 43 to 45 after four quiet draws (seeds 39 to 42), and the last four draws
 (seeds 46 to 49) added none, one short of five in a row, when the draws were
 stopped so that the release could land. 270 of 340 windows are checked, 247
-of them on release 1.4's GDS. The 70 windows left lie beside and over the input buffers in the north,
-over the accumulator memories in the east half (the memories have no layout
-in the kit and the draw picks their windows rarely), and along the south
-edge. The map runs from the south-west corner
+of them on release 1.4's GDS. Of the 70 windows left, 40 lie at least half
+over the memories, which have no layout in the kit and which the draw picks
+rarely (55 of 99 by the same measure in r29), and the other 30 lie in the two
+rows along the south edge and in the north corners. The map runs from the south-west corner
 (bottom left), one character a window, ``#`` for a window that count (a) holds:
 
 .. code-block:: text
