@@ -121,6 +121,7 @@ module alf_band_input (
   // so count the beats already on their way, assuming nothing is consumed.
   logic [2:0] pending_beats;
   logic       ready_q;
+  logic       last_segment_stop;
 
   assign pending_beats = {1'b0, skid_count} + {2'b00, run_taken} - {2'b00, consume} + {2'b00, ready_q};
 
@@ -171,7 +172,7 @@ module alf_band_input (
     end else if (port_seek) begin
       ready_q <= seek_ready;
     end else begin
-      ready_q <= port_enable & (pending_beats <= 3'd1);
+      ready_q <= port_enable & ~last_segment_stop & (pending_beats <= 3'd1);
     end
   end
 
@@ -236,6 +237,12 @@ module alf_band_input (
       current_frame_tag <= head_data[127:126];
     end
   end
+
+  // Stop in the next frame's last segment while a frame waits for its drain.
+  // Once the band end marker is taken, the port takes at most the first beats of the next frame's last segment, so
+  // that a reset of clk alone never finds the band source more than two frames ahead of the core source or one
+  // behind, and the ports can find one frame again by their tags.
+  assign last_segment_stop = in_segment & current_frame_last & band_last_taken;
 
   // Buffer write register
   logic complete_q;

@@ -19,7 +19,6 @@ module alf_port_start (
   output logic        started,
   output logic        band_seeking,
   output logic        core_seeking,
-  output logic        err_tag_mismatch,
   output logic [15:0] dropped
 );
 
@@ -35,32 +34,30 @@ module alf_port_start (
   logic        compare;
   logic        tags_equal;
   logic        band_behind;
-  logic        core_behind;
   logic [15:0] band_dropped;
   logic [15:0] core_dropped;
   logic        dropped_clk;
 
-  // Compare the tags once both ports stand at a frame start
+  // Compare the tags once both ports stand at a frame start.
+  // Equal tags start both ports. Otherwise the port whose frame is behind seeks the next frame end: the band port
+  // when its tag is one less than the core port's, the core port in every other case, since the band port never
+  // stands more than one frame behind or two ahead of the core port. No tag pair is an error here.
   assign compare = (band_state == WAITING) & (core_state == WAITING) & band_offer_valid & core_offer_valid;
   assign tags_equal = band_offer_tag == core_offer_tag;
   assign band_behind = 2'(band_offer_tag + 2'd1) == core_offer_tag;
-  assign core_behind = 2'(core_offer_tag + 2'd1) == band_offer_tag;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       band_state <= STOPPED;
       core_state <= STOPPED;
-      err_tag_mismatch <= 1'b0;
     end else begin
-      err_tag_mismatch <= compare & ~tags_equal & ~band_behind & ~core_behind;
-
       case (band_state)
         STOPPED: if (start) band_state <= no_seek ? RUNNING : SEEKING;
         SEEKING: if (band_frame_end) band_state <= WAITING;
         WAITING: begin
           if (compare & tags_equal) begin
             band_state <= RUNNING;
-          end else if (compare & ~core_behind) begin
+          end else if (compare & band_behind) begin
             band_state <= SEEKING;
           end
         end

@@ -82,8 +82,6 @@ module halyard_alf #(
   logic         err_band_seam;
   logic         err_core_index;
   logic         err_tag_mismatch;
-  logic         err_drain_tag_mismatch;
-  logic         err_start_tag_mismatch;
   logic         band_seek;
   logic         band_run;
   logic         core_seek;
@@ -235,7 +233,7 @@ module halyard_alf #(
     .core_done        (core_done),
     .core_beat_taken  (core_beat_taken),
     .err_core_index   (err_core_index),
-    .err_tag_mismatch (err_drain_tag_mismatch),
+    .err_tag_mismatch (err_tag_mismatch),
     .core_seek        (core_seek),
     .core_run         (core_run),
     .core_frame_end   (core_frame_end),
@@ -263,11 +261,8 @@ module halyard_alf #(
     .started          (ports_started),
     .band_seeking     (band_seeking),
     .core_seeking     (core_seeking),
-    .err_tag_mismatch (err_start_tag_mismatch),
     .dropped          (frames_dropped)
   );
-
-  assign err_tag_mismatch = err_drain_tag_mismatch | err_start_tag_mismatch;
 
   // Registers
   alf_registers u_registers (
