@@ -305,15 +305,10 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS := 8
 
-.PHONY: test test-eco test-model test-docs figures test-function early test-flow-checks test-flow-checks-routed test-spares equiv-fault signoff eco-signoff release
+.PHONY: test test-model test-docs figures test-function early test-flow-checks test-flow-checks-routed test-spares equiv-fault signoff release
 
-test: test-model test-docs test-unit test-function test-gating test-gating-fault place checks early test-flow-checks test-spares equiv equiv-fault scan-sim fourstate test-eco
+test: test-model test-docs test-unit test-function test-gating test-gating-fault place checks early test-flow-checks test-spares equiv equiv-fault scan-sim fourstate
 	@echo "make test: all steps passed"
-
-# Release 1.4's changed RTL and bench in the sign-off command, and its new reset cases on release 1.3's RTL
-test-eco: $(ECO_SRC)/applied
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(ECO_SIGNOFF_OUT)/function
-	@$(MAKE) --no-print-directory eco-bench-release-1.3
 
 test-model:
 	$(PYTHON) -m pytest -q model
@@ -349,17 +344,11 @@ test-spares:
 
 SIGNOFF_PREREQUISITES := layout $(SPARES_NETLIST) checks checks-routed check-spares test-flow-checks-routed equiv scan-sim fourstate handoff handoff-check formal-hold-off
 
-# Release 1.3's layout, then release 1.4's metal change on it
+# The whole sign-off of the layout
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
 signoff: $(SIGNOFF_PREREQUISITES)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D grade=$(GRADE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full$(GRADE_SUFFIX)
-	@$(MAKE) --no-print-directory eco-signoff
 
-eco-signoff: $(ECO_SIGNOFF_PREREQUISITES)
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D grade=$(GRADE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	  --out $(ECO_SIGNOFF_OUT)/full$(GRADE_SUFFIX)
-
-# The release bars on release 1.4, with nothing open
-release: $(ECO_SIGNOFF_PREREQUISITES)
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -D grade=$(GRADE) -j $(SIGNOFF_JOBS) --release \
-	  --out $(ECO_SIGNOFF_OUT)/release$(GRADE_SUFFIX)
+# The release bars, with nothing open
+release: $(SIGNOFF_PREREQUISITES)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D grade=$(GRADE) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release$(GRADE_SUFFIX)

@@ -78,7 +78,7 @@
       "+test=reset_sweep +case=collide +seed=14 +verilator+rand+reset+2 +verilator+seed+14",
       "+test=malformed +case=malformed +seed=11 +verilator+rand+reset+2",
       "+test=registers +case=two_frames +seed=12 +verilator+rand+reset+2",
-      "+test=resync +seed=13 +verilator+rand+reset+2"
+      "+test=resync_all +seed=13 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,4 +1,4 @@
-# Halyard-ALF settings that release 1.3's layout and release 1.4's metal change share
+# Halyard-ALF settings that the sign-off and the hand-off check share
 
 # Modes
 # Each mode sets CLK_PERIOD_PS for the constraints, so that they take the grade's period whatever the caller exports.

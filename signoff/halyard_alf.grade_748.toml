@@ -12,3 +12,13 @@ output_ns = [0.0, 0.187]
 [[goal]]
 figure = "period_ns"
 max = 0.748
+
+# Power at the workload run, typical corner, after the clock tree's skew bound was set above the tree builder's own
+# reserve for routing
+[[goal]]
+figure = "clock_power_mw"
+max = 8.2
+
+[[goal]]
+figure = "power_mw"
+max = 75.5

@@ -14,3 +14,12 @@ output_ns = [0.0, 0.210]
 [[goal]]
 figure = "period_ns"
 max = 0.842
+
+# Power at the workload run, typical corner, on the 748 ps layout
+[[goal]]
+figure = "clock_power_mw"
+max = 7.3
+
+[[goal]]
+figure = "power_mw"
+max = 70.5
