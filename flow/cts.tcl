@@ -12,14 +12,34 @@ if {$::env(FLOW_HOOKS) ne ""} {
   source $::env(FLOW_HOOKS)
 }
 
-# Take the memories' clock pins off the net, so that the builder gives them no tree of their own
-set memory_clocks {}
+# Take the memories' and the band port's early registers' clock pins off the net, so that the builder gives them no tree
+# They are clocked ahead of the registers from branches of their own, which the tree's coarse leaves cannot give.
+set memory_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set pin [$inst findITerm $memory_clock_pin]
-    lappend memory_clocks $pin [[$pin getNet] getName]
+    if {[[$pin getNet] getName] ne "clk"} {
+      error "memory [$inst getName] is not clocked by clk"
+    }
+    lappend memory_pins $pin
     $pin disconnect
   }
+}
+set control_names [lmap register [registers_named $early_control_registers] { get_full_name $register }]
+set data_items {}
+set control_pins {}
+foreach register [registers_named $early_port_registers] {
+  set inst [sta::sta_to_db_inst $register]
+  set pin [$inst findITerm CLK]
+  if {[[$pin getNet] getName] ne "clk"} {
+    error "band port register [$inst getName] is not clocked by clk directly"
+  }
+  if {[$inst getName] in $control_names} {
+    lappend control_pins $pin
+  } else {
+    lappend data_items [concat [inst_centre $inst] [list $pin]]
+  }
+  $pin disconnect
 }
 
 # Build the tree, with each clock gate's branch balanced against the free branches
@@ -29,195 +49,218 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -apply_ndr $clock_ndr {*}$clock_tree_options
 report_cts -out_file $report_dir/cts_tree.rpt
 
-# Follow a clock net up through the tree's buffers to the net that a port drives
-proc clock_source {net} {
-  while {![llength [$net getBTerms]]} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return ""
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
+# Find the root net, the first net below the clk port that branches, and the net that feeds its driver
+set root_net [[$block findBTerm clk] getNet]
+while {[llength [$root_net getITerms]] == 1} {
+  set load [[lindex [$root_net getITerms] 0] getInst]
+  if {![string match BUF* [[$load getMaster] getName]]} {
+    break
   }
-  return [$net getName]
+  set root_net [[$load findITerm Y] getNet]
 }
+set root_driver [[$root_net getFirstOutput] getInst]
+lassign [inst_centre $root_driver] root_x root_y
 
-# Collect the buffered nets of each clock's free tree, from its register leaves up to its port
-set free_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set registers 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-      incr registers
-    }
-  }
-  while {$registers && ![dict exists $free_nets $net]} {
-    dict set free_nets $net ""
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-dict for {net source} $free_nets {
-  dict set free_nets $net [clock_source $net]
-}
+# Feed the early branches from a buffer of their own beside the root buffer, on the root buffer's input
+# The root buffer drives the whole tree and takes about 40 ps at SS, which the early branches cannot spare.
+set early_root_master [[ord::get_db] findMaster $early_root_buffer]
+set early_root [odb::dbInst_create $block $early_root_master early_clock_root]
+set early_root_net [odb::dbNet_create $block early_root_clock]
+$early_root_net setSigType CLOCK
+[$early_root findITerm A] connect [[$root_driver findITerm A] getNet]
+[$early_root findITerm Y] connect $early_root_net
+$early_root setLocation [expr {$root_x - [$early_root_master getWidth] / 2}] [expr {$root_y - [$early_root_master getHeight] / 2}]
+$early_root setPlacementStatus PLACED
 
-# Estimate the tree's wires for the arrivals that place the early and memory clock buffers
+# Take the registers' mean arrival from the tree's estimated wires
 estimate_parasitics -placement
-
-# Clock the band port's input registers ahead of the others, from leaf buffers of their own
-# Their hold at the fast corner, counted from the registers' mean arrival, takes buffers that are twice as slow at the
-# slow corner, so each picosecond of early clock saves more setup in those buffers than it costs at the capture.
-# The valid and ready registers take less lead than the data registers, since their hold has room to spare and their
-# setup from band_valid is the band port's tightest.
 set arrivals [lmap pin [all_registers -clock [get_clocks clk] -clock_pins] { get_property $pin arrival_max_rise }]
 set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set control_names [lmap register [registers_named $early_control_registers] { get_full_name $register }]
-set data_items {}
-set control_items {}
-foreach register [registers_named $early_port_registers] {
-  set inst [sta::sta_to_db_inst $register]
-  if {[get_full_name $register] in $control_names} {
-    lappend control_items [concat [inst_centre $inst] [list $inst]]
-  } else {
-    lappend data_items [concat [inst_centre $inst] [list $inst]]
-  }
-}
-set early_master [[ord::get_db] findMaster $early_port_buffer]
-set index 0
-set emptied {}
-set early_feeds [dict create]
-set early_report [open $report_dir/early_clock.rpt w]
-foreach {items advance} [list $data_items $early_port_advance $control_items $early_control_advance] {
-  set latest [expr {$mean_arrival - $advance}]
-  foreach group [split_by_place $items $early_port_cluster] {
-    lassign [centre_of $group] x y
 
-    # Find the nearest net of the free clk tree that switches early enough, but not far earlier
-    set best NULL
-    set best_distance inf
-    dict for {net net_source} $free_nets {
-      set driver [$net getFirstOutput]
-      if {$net_source ne "clk" || $driver eq "NULL"} {
-        continue
-      }
-      set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-      if {$arrival > $latest || $arrival < $latest - $early_port_window} {
-        continue
-      }
-      lassign [inst_centre [$driver getInst]] driver_x driver_y
-      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-    if {$best eq "NULL"} {
-      error "no net of the clk tree switches within $early_port_window ps before [format %.1f $latest] ps"
-    }
-
-    # Hang the group's registers on a new buffer at their centre
-    set buffer [odb::dbInst_create $block $early_master early_clock_buffer_$index]
-    set net [odb::dbNet_create $block early_clock_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $net
-    dict set early_feeds $best 1
-    foreach item $group {
-      set pin [[lindex $item 2] findITerm CLK]
-      lappend emptied [$pin getNet]
-      $pin disconnect
-      $pin connect $net
-    }
-    $buffer setLocation [expr {$x - [$early_master getWidth] / 2}] [expr {$y - [$early_master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    set line [format "Early clock: %d band port registers from %s through %s, %.1f um from its driver" [llength $group] \
-      [$best getName] [$buffer getName] [ord::dbu_to_microns $best_distance]]
-    puts $line
-    puts $early_report $line
-    incr index
+# Make a branch: a driver fed from the early root through a chain of delay buffers, and its net
+proc make_branch {name loads} {
+  global block early_root_net early_branch_buffer branch_centres
+  set master [[ord::get_db] findMaster $early_branch_buffer]
+  set driver [odb::dbInst_create $block $master ${name}_driver]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect $early_root_net
+  [$driver findITerm Y] connect $net
+  set x 0
+  set y 0
+  foreach pin $loads {
+    $pin connect $net
+    lassign [inst_centre [$pin getInst]] load_x load_y
+    set x [expr {$x + $load_x / double([llength $loads])}]
+    set y [expr {$y + $load_y / double([llength $loads])}]
   }
+  dict set branch_centres ${name}_driver [list $x $y]
+  place_on_branch $driver ${name}_driver 0 1
+  return $driver
 }
 
-# Take out the leaf buffers that drive nothing now
-foreach net [lsort -unique $emptied] {
-  if {[llength [$net getITerms]] == 1} {
-    set driver [[$net getFirstOutput] getInst]
-    puts $early_report "Early clock: removed [$driver getName], which drove nothing"
-    dict unset free_nets $net
-    odb::dbInst_destroy $driver
+# Place a branch's cell a share of the way from the root buffer to the centre of the branch's loads
+proc place_on_branch {inst branch index count} {
+  global root_x root_y branch_centres
+  lassign [dict get $branch_centres $branch] x y
+  set share [expr {double($index) / $count}]
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($root_x + $share * ($x - $root_x)) - [$master getWidth] / 2}] \
+    [expr {round($root_y + $share * ($y - $root_y)) - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Give a branch's driver a chain of delay buffers, replacing the chain it had
+# The chain and the driver stand evenly from the root buffer towards the loads, so that the branch's delay lies in
+# cells rather than in one long wire, and scales from SS to FF as the tree's does.
+proc set_delay {driver count} {
+  global block early_root_net early_delay_buffer
+  set input [$driver findITerm A]
+  while {[$input getNet] ne $early_root_net} {
+    set delay [[[$input getNet] getFirstOutput] getInst]
+    set net [$input getNet]
+    $input disconnect
+    $input connect [[$delay findITerm A] getNet]
+    odb::dbInst_destroy $delay
     odb::dbNet_destroy $net
   }
+  set master [[ord::get_db] findMaster $early_delay_buffer]
+  for {set k 0} {$k < $count} {incr k} {
+    set delay [odb::dbInst_create $block $master [$driver getName]_delay_$k]
+    set net [odb::dbNet_create $block [$driver getName]_delayed_$k]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect [$input getNet]
+    [$delay findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    place_on_branch $delay [$driver getName] $k [expr {$count + 1}]
+  }
+  place_on_branch $driver [$driver getName] $count [expr {$count + 1}]
 }
-close $early_report
 
-# Give each memory a clock buffer beside its clock pin, fed from the nearest net of its own clock's free tree that
-# switches a set time before the registers on average. The memories need 50 ps of hold on every input and have setup
-# time to spare there, so an early clock saves hold buffers and gives the read data more time. The buffer keeps the
-# wire to a far tree net off the memory's 25 fF pin.
-set clock_buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
+set branch_centres [dict create]
+
+# Hang each group of 16 band port data registers on a leaf buffer at its centre, and the leaves on one branch
+set leaf_master [[ord::get_db] findMaster $early_port_buffer]
+set leaf_inputs {}
+set data_pins {}
 set index 0
-foreach {pin source} $memory_clocks {
-  set arrivals [lmap register [all_registers -clock [get_clocks $source] -clock_pins] {
-    get_property $register arrival_max_rise
-  }]
-  set latest [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $memory_clock_advance}]
+foreach group [split_by_place $data_items $early_port_cluster] {
+  lassign [centre_of $group] x y
+  set leaf [odb::dbInst_create $block $leaf_master early_clock_buffer_$index]
+  set net [odb::dbNet_create $block early_clock_$index]
+  $net setSigType CLOCK
+  [$leaf findITerm Y] connect $net
+  foreach item $group {
+    [lindex $item 2] connect $net
+    lappend data_pins [lindex $item 2]
+  }
+  $leaf setLocation [expr {$x - [$leaf_master getWidth] / 2}] [expr {$y - [$leaf_master getHeight] / 2}]
+  $leaf setPlacementStatus PLACED
+  lappend leaf_inputs [$leaf findITerm A]
+  incr index
+}
 
-  # Place the buffer just outside the memory's halo, level with the pin
+# Clock the valid and ready registers from a branch of their own, with less lead than the data registers
+# Their setup from band_valid is the band port's tightest and their hold has room to spare.
+set branches [list \
+  [make_branch band_data_clock $leaf_inputs] $data_pins [expr {$mean_arrival - $early_port_advance}] $early_port_window \
+  [make_branch band_control_clock $control_pins] $control_pins [expr {$mean_arrival - $early_control_advance}] $early_port_window]
+
+# Give each memory a buffer beside its clock pin, on a branch of its own
+# The memories need 50 ps of hold on every input and have setup time to spare there, so an early clock saves hold
+# buffers and gives the read data more time. The buffer keeps the long branch wire off the memory's 25 fF pin.
+set memory_master [[ord::get_db] findMaster $memory_clock_buffer]
+set index 0
+foreach pin $memory_pins {
   set memory [$pin getInst]
   set memory_box [$memory getBBox]
   set box [$pin getBBox]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set gap [ord::microns_to_dbu [expr {$macro_halo + 0.5}]]
   if {[$box xMin] - [$memory_box xMin] < [$memory_box xMax] - [$box xMax]} {
-    set x [expr {[$memory_box xMin] - $gap - [$clock_buffer_master getWidth]}]
+    set x [expr {[$memory_box xMin] - $gap - [$memory_master getWidth]}]
   } else {
     set x [expr {[$memory_box xMax] + $gap}]
   }
-
-  # Find the nearest tree net that switches early enough, but not far earlier
-  set best NULL
-  set best_distance inf
-  dict for {net net_source} $free_nets {
-    set driver [$net getFirstOutput]
-    if {$net_source ne $source || $driver eq "NULL" || [dict exists $early_feeds $net]} {
-      continue
-    }
-    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-    if {$arrival > $latest || $arrival < $latest - $memory_clock_window} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      lassign [inst_centre [$iterm getInst]] load_x load_y
-      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-  }
-  if {$best eq "NULL"} {
-    error "no net of the $source tree switches within $memory_clock_window ps before [format %.1f $latest] ps"
-  }
-
-  # Join the buffer between that net and the memory's clock pin
-  set buffer [odb::dbInst_create $block $clock_buffer_master memory_clock_buffer_$index]
+  set buffer [odb::dbInst_create $block $memory_master memory_clock_buffer_$index]
   set net [odb::dbNet_create $block memory_clock_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation $x [expr {$y - [$clock_buffer_master getHeight] / 2}]
+  $buffer setLocation $x [expr {$y - [$memory_master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  puts [format "Memory clock: %s from %s through %s, %.1f um from the net's nearest load" [$memory getName] \
-    [$best getName] [$buffer getName] [ord::dbu_to_microns $best_distance]]
+  lappend branches [make_branch memory_branch_clock_$index [list [$buffer findITerm A]]] [list $pin] \
+    [expr {$mean_arrival - $memory_clock_advance}] $memory_clock_window
   incr index
 }
+
+# The mean late arrival of a branch's clock pins
+proc branch_arrival {pins} {
+  set arrivals [lmap pin $pins { get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise }]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# Delay each branch to arrive within its window, as late as one delay buffer allows
+# The first two passes measure each branch's arrival without a chain and with one buffer, for a first count, and
+# later passes move each count by one until its branch lies in its window. The chain's cells spread out as it grows,
+# so one buffer's step only estimates the next.
+set counts [dict create]
+set first [dict create]
+for {set pass 0} {$pass <= 15} {incr pass} {
+  estimate_parasitics -placement
+  set settled 1
+  foreach {driver pins latest window} $branches {
+    set arrival [branch_arrival $pins]
+    set name [$driver getName]
+    if {$pass == 0} {
+      dict set first $name $arrival
+      dict set counts $name 1
+      set settled 0
+    } elseif {$pass == 1} {
+      set step [expr {$arrival - [dict get $first $name]}]
+      if {$step <= 0} {
+        error "a delay buffer on $name moves its arrival by [format %.1f $step] ps"
+      }
+      dict set counts $name [expr {min($early_delay_limit, max(0, int(floor(($latest - [dict get $first $name]) / $step))))}]
+      set settled 0
+    } elseif {$arrival > $latest} {
+      if {[dict get $counts $name] == 0} {
+        error [format "%s arrives at %.1f ps with no delay buffer, after its latest %.1f ps" $name $arrival $latest]
+      }
+      dict incr counts $name -1
+      set settled 0
+    } elseif {$arrival < $latest - $window} {
+      dict incr counts $name
+      set settled 0
+    }
+  }
+  if {$settled} {
+    break
+  }
+  if {$pass == 15} {
+    foreach {driver pins latest window} $branches {
+      puts [format "Early clock: %s with %d delay buffers arrives at %.1f ps, window %.1f to %.1f" [$driver getName] \
+        [dict get $counts [$driver getName]] [branch_arrival $pins] [expr {$latest - $window}] $latest]
+    }
+    error "the early branches found no delay within their windows"
+  }
+  foreach {driver pins latest window} $branches {
+    set_delay $driver [dict get $counts [$driver getName]]
+  }
+}
+
+# Report each branch
+set early_report [open $report_dir/early_clock.rpt w]
+foreach {driver pins latest window} $branches {
+  set arrival [branch_arrival $pins]
+  set line [format "Early clock: %s to %d clock pins, %d delay buffers, arrival %.1f ps, %.1f ps before the registers' mean (window %.1f to %.1f)" \
+    [$driver getName] [llength $pins] [dict get $counts [$driver getName]] $arrival [expr {$mean_arrival - $arrival}] \
+    [expr {$mean_arrival - $latest}] [expr {$mean_arrival - $latest + $window}]]
+  puts $line
+  puts $early_report $line
+}
+close $early_report
 
 detailed_placement
 
@@ -266,7 +309,7 @@ foreach pin [all_registers -clock_pins] {
   }
   dict lappend branches $branch [get_property $pin arrival_max_rise]
 }
-foreach {pin source} $memory_clocks {
+foreach pin $memory_pins {
   dict set branches [[$pin getInst] getName] [get_property [get_pins [[$pin getInst] getName]/$memory_clock_pin] arrival_max_rise]
 }
 
@@ -278,7 +321,7 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
   }
 }
 set clk_mean [expr {[tcl::mathop::+ {*}$clk_arrivals] / [llength $clk_arrivals]}]
-foreach {pin source} $memory_clocks {
+foreach pin $memory_pins {
   set memory [[$pin getInst] getName]
   set lead [expr {$clk_mean - [dict get $branches $memory]}]
   puts [format "Memory clock: %s arrives %.1f ps before the clk registers' mean" $memory $lead]

@@ -121,6 +121,9 @@ set spare_prefix spare_
 # near its centre, and one beside any control register still out of reach, away from the memories' halos and from
 # bins whose estimated wiring is far above the mean. The reach is the specification's bound on a metal-only
 # connection, and the flow covers it with 4 um to spare for the moves of legalization and later repair.
+# The count is release 1.3's. Islands beyond those that the grid and reach need go beside the control registers
+# farthest from any island.
+set spare_count 48
 set spare_pitch 21.6
 set spare_reach 23.0
 set spare_cover 19.0
@@ -171,27 +174,35 @@ set mac_stage_repair_aim 500
 
 # Clock tree
 # SLVT buffers shorten the insertion delay, and with it the 5% derates' skew, which halved the hold buffers that
-# the scan paths and the ports take at the fast corner. The memories are clocked about 45 ps ahead of the registers.
+# the scan paths and the ports take at the fast corner. The skew bound lies above the builder's own reserve of about
+# 32 ps for routing, under which it splits the gated branches' leaf clusters at short periods.
 set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_cluster_size 30
 set clock_cluster_diameter 60
-set clock_max_skew 10
+set clock_max_skew 40
 set clock_ndr half
 set memory_clock_pin clk
 set memory_clock_buffer BUFx6f_ASAP7_75t_SL
-set memory_clock_advance 70
+set memory_clock_advance 55
 set memory_clock_window 30
 
-# Band port input, valid and ready registers, clocked ahead of the mean at the slow corner from leaf buffers of their own
+# Memories and band port input, valid and ready registers, clocked ahead of the registers' mean at the slow corner
+# The port registers' windows keep them within the clock check's 5% of the period from the mean at every corner.
 set early_port_registers {*u_band_input.port_data* *u_band_input.port_valid* *u_band_input.ready_q*}
 set early_port_buffer BUFx12f_ASAP7_75t_SL
-set early_port_advance 72
+set early_port_advance 30
 set early_control_registers {*u_band_input.port_valid* *u_band_input.ready_q*}
-set early_control_advance 62
-set early_port_window 25
+set early_control_advance 10
+set early_port_window 15
 set early_port_cluster 16
+
+# Early branches from beside the root buffer, each a chain of delay buffers and a driver along the way to its loads
+set early_root_buffer BUFx12f_ASAP7_75t_SL
+set early_branch_buffer BUFx12f_ASAP7_75t_SL
+set early_delay_buffer BUFx6f_ASAP7_75t_SL
+set early_delay_limit 10
 
 # Timing repair after the tree and on the global routes
 # Both repairs aim 25 ps past the target, within 4% of the period (30 ps at 748 ps) of where the layout stands, since

@@ -212,6 +212,28 @@ foreach register $control {
   }
 }
 
+# Top the islands up to the set count, each beside the control register farthest from any island
+while {[llength $centres] < $spare_count} {
+  set farthest {}
+  set farthest_distance -1
+  foreach register $control {
+    lassign $register x y
+    set distance inf
+    foreach centre $centres {
+      set distance [expr {min($distance, abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y))}]
+    }
+    if {$distance > $farthest_distance} {
+      set farthest $register
+      set farthest_distance $distance
+    }
+  }
+  lassign [nearest_fit {*}[lrange $farthest 0 1]] px py rows
+  lappend centres [list $px $py count $rows]
+}
+if {[llength $centres] > $spare_count} {
+  error "[llength $centres] spare islands are needed for reach, more than the $spare_count set"
+}
+
 # Build each island in its rows from its centre, with its tie cells
 set scan_enable [$block findNet $scan_enable_port]
 set clock_net [[$block findBTerm clk] getNet]
@@ -306,7 +328,8 @@ hold_spares logic
 global_connect
 check_supplies $block
 set origins [lmap centre $centres { lindex $centre 2 }]
-puts [format "Spares: %d islands (%d on the grid, %d at groups of control registers, %d within reach of the rest), %d cells" \
-  $index $grid_islands [llength [lsearch -all $origins control]] [llength [lsearch -all $origins reach]] [llength $spares]]
+puts [format "Spares: %d islands (%d on the grid, %d at groups of control registers, %d within reach of the rest, %d to make up the count), %d cells" \
+  $index $grid_islands [llength [lsearch -all $origins control]] [llength [lsearch -all $origins reach]] \
+  [llength [lsearch -all $origins count]] [llength $spares]]
 
 write_stage spares
