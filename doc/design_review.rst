@@ -418,3 +418,96 @@ are the faults that the review showed.
      - The interface description's section "Starting the ports" names all
        three.
      - Model tests ``test_reset_at_any_beat`` and ``test_tags_two_apart``.
+
+Clock tree of release 2.0
+-------------------------
+
+Release 2.0's clock tree plan (specification, "Clock tree") was reviewed
+before its layout was signed off, by timing queries on copies of the clock
+tree stage's database with the plan's first settings (data registers 50 to
+75 ps, valid and ready registers 40 to 65 ps and memories 40 to 70 ps
+before the registers' mean, each branch's driver beside the root buffer)
+and of release 1.3's, at SS, TT and FF, at 748 and 842 ps, in ``func`` and
+``shift``. Every figure of the review is a placement estimate at the clock
+tree stage. One layout and a sign-off run of ``slack``, ``clocks`` and
+``power`` on it had already been made with those settings (run r35), and
+its clock check failed as row 26 predicts. The band port's hold and setup,
+the other port registers, the clock gates' and spare islands' enables, the
+clock pin slew and ``shift`` mode showed no fault of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26\. The data registers' window broke the port register skew bound.
+       All 128 band port data registers stood 51 to 57 ps ahead of the mean
+       at SS and up to 40 ps at TT, against 37.4 ps at 748 ps and 42.1 ps at
+       842 ps, and the valid and ready registers stood on the bound. The
+       advances of releases 1.3 and 1.4 were measured at the tree net that
+       fed the early buffers, not at the registers.
+     - High
+     - Windows of 30 to 45 ps for the data registers and 10 to 25 ps for
+       the valid and ready registers, measured at the registers. The ECO
+       stage reports the largest lead of a port register.
+     - Sign-off's ``clocks`` check (port register skew at SS, TT and FF) in
+       run r36, and at 842 ps in run r38.
+   * - 27\. The data branch was one long wire. Its driver beside the root
+       buffer drove 76 to 122 um of wire to the eight leaf buffers with 93
+       to 125 ps of slew at their inputs, so the lead fell from 55 ps at SS
+       to 25 ps at FF (the tree's mean scales by 0.65, the branch by 0.46).
+       With the lead cut for row 26 by delay buffers alone, a band input's
+       hold at FF read -9.9 ps before repair.
+     - High
+     - Each branch's delay buffers and driver stand evenly along the line
+       from the root buffer to its loads, so that its delay lies in cells.
+     - Sign-off's ``slack`` check (band input hold at FF, setup at SS) in
+       runs r36 and r38.
+   * - 28\. The clock tree stage measures the leads as late arrivals at SS
+       against the mean before repair, not as the clock check does at every
+       corner. One memory read 41.7 ps ahead at the window step and 37.8 ps
+       after legalization, below its window, with no stop.
+     - Medium
+     - Not changed in the stage. The ECO stage's report of the largest port
+       register lead and sign-off's ``clocks`` check judge the result, and
+       the memory windows now start 15 ps higher (row 29).
+     - Sign-off's ``clocks`` check in run r36.
+   * - 29\. The hold buffers came mostly from the early branches, not from
+       the skew bound. The branches share no clock path with the tree after
+       the ``clk`` port, so no reconvergence credit is taken, and the
+       accumulator memories' write inputs took 519 hold buffers against 113
+       in release 1.3.
+     - Medium
+     - The memories' window moves to 55 to 85 ps ahead, since their inputs
+       have over 100 ps of setup to spare at SS and their read paths over
+       120 ps of hold. The clock tree stage's hold buffers fell from 1,380
+       to 1,059 on the same placement (661 in release 1.3).
+     - Hold buffer count of the clock tree stage in run r36's layout, and
+       its record's power by group.
+   * - 30\. The plan said that an earlier memory clock costs hold buffers on
+       the read paths, which keep 128 to 149 ps of hold at every corner. Its
+       limit is setup at the memory inputs.
+     - Low
+     - The specification gives the real limit.
+     - Sign-off's ``slack`` check.
+   * - 31\. ``band_ready`` took a hold buffer of 35.5 ps at SS after
+       ``ready_q``'s early launch, and its setup at SS fell from +74.7 to
+       +30.7 ps.
+     - Low
+     - The valid and ready registers' window starts at 10 ps ahead.
+     - Sign-off's ``slack`` check (port output setup at SS) in run r36.
+   * - 32\. The plan gave a skew bound of 30 ps as lying above the builder's
+       reserve for routing. The builder's log says that its 32 ps reserve
+       takes up a bound of 30 ps and that about 40 ps leaves room.
+     - Low
+     - A bound of 40 ps, which gave the same tree of 715 buffers.
+     - The tree report of run r36's layout.
+   * - 33\. Text faults: a run named before it existed, a comparison of hold
+       buffers at the clock tree stage alone, about 500 free registers
+       where 383 hang on the free tree, and the root buffer's delay.
+     - Low
+     - The specification's section "Clock tree" corrected.
+     - Reading of the section.

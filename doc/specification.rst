@@ -711,25 +711,22 @@ and the tile tables are taken from those.
 Clock tree
 ----------
 
-Each clock has one tree from its pin on the south edge. The 133 clock gates
-(section "Clock gating") are the kit's ICG cells, and each gate's branch
-gets a tree of its own, balanced against the free registers of its clock.
-Since the gating, about 500 of the ``clk`` registers hang on the free tree
-and the rest behind gates. In run r19, at the clock tree stage, the gated
-branches' means lay between 219 and 240 ps, and the free registers' at
-215 ps with the band port's early registers among them. With the same
-settings the builder makes about 1,130 buffers for ``clk`` at 748 ps, against
-712 at 842 ps. The cause is the skew bound (below), which lies under the
-builder's own reserve for routing, so that at periods under about 830 ps it
-splits the gated branches' leaf clusters for 1.6 ps less skew of its own
-(run r23). Without the bound the tree had 712 buffers and drew about 2.9 mW
-less, but the band port's early clock then found its tree nets 86 to 116 um
-away and broke the port register skew, so the bound stays. The 48 clock
+Each clock has one tree from its pin on the south edge, with its root
+buffer near the middle of the registers. The 133 clock gates (section
+"Clock gating") are the kit's ICG cells, and each gate's branch gets a tree
+of its own, balanced against the free registers of its clock. The 48 clock
 gates of the spare cell islands (section "Spare cells") hang on the tree
-like the others. Run r13 tried LVT tree buffers and
-clusters of 40 sinks on the gated layout, and neither saved power worth
-its cost (0.07 mW less with 18.6 ps more insertion delay, and 1.6 mW more). The memories' clock pins are taken
-off the tree and given their own buffers, clocked early.
+like the others. About 500 of the ``clk`` registers hang on the free tree
+and the rest behind gates.
+
+The band port's input registers, its valid and ready registers and the six
+memories are clocked ahead of the registers' mean. They are taken off the
+``clk`` net before the tree is built and fed afterwards from branches of
+their own, which start beside the root buffer. The tree's leaves can then
+be coarse. In releases 1.2 to 1.4 these registers and memories hung on the
+nearest leaf net of the tree that switched early enough. That needed a
+fine leaf level, which the builder made only under a skew bound of 10 ps,
+at a cost of about 1,130 tree buffers where 712 serve (run r23).
 
 .. list-table::
    :header-rows: 1
@@ -747,8 +744,8 @@ off the tree and given their own buffers, clocked early.
      - At most 30 sinks within 60 um under one leaf buffer
      - The scan stitch groups registers by the same count, so that chain neighbours share a leaf
    * - Skew bound
-     - 10 ps, given to the tree builder
-     - The builder otherwise spends skew on timing, and the finer leaf level that the bound brings gives the band port's early clock its nets (run r23)
+     - 30 ps, given to the tree builder
+     - Above the builder's own reserve for routing (31 to 32 ps in run r23, of which a bound of 25 ps or more leaves room), so that it does not split the gated branches' leaf clusters; the builder otherwise spends skew on timing
    * - Wire estimate while building
      - M5
      - The platform's single clock wire value is about M2's, far from the trunk layers
@@ -758,43 +755,58 @@ off the tree and given their own buffers, clocked early.
    * - Non-default rule
      - Double spacing on the upper half of the non-leaf levels
      - Lowers coupling on the long trunk nets
+   * - Early root
+     - One ``BUFx12f_ASAP7_75t_SL`` beside the root buffer, on the root buffer's input net
+     - The root buffer drives the whole tree and takes about 35 ps at SS, which the early branches cannot spare
+   * - Early branches
+     - Eight, each a ``BUFx12f_ASAP7_75t_SL`` driver beside the root buffer fed from the early root through a chain of ``BUFx4f_ASAP7_75t_SL`` delay buffers, also beside the root buffer
+     - One branch for the band port's data registers, one for its valid and ready registers and one for each memory, so that each is delayed on its own into its window
+   * - Band port data clock
+     - The 128 data registers in eight groups of 16 by place, each under one ``BUFx12f_ASAP7_75t_SL`` at its centre, all on one branch, 50 to 75 ps before the registers' mean arrival
+     - See below
+   * - Band port valid and ready clock
+     - Both registers directly on their branch, 40 to 65 ps before the mean
+     - See below
    * - Memory clock
-     - One ``BUFx6f_ASAP7_75t_SL`` beside each memory's clock pin, fed from the nearest tree net that switches 70 to 100 ps before the registers' mean arrival and feeds none of the band port's early buffers
+     - One ``BUFx6f_ASAP7_75t_SL`` beside each memory's clock pin, on its branch, 40 to 70 ps before the mean
      - See below
-   * - Band port clock
-     - The band port's 128 data registers in eight groups of 16 by place, each under one ``BUFx12f_ASAP7_75t_SL`` at its centre, fed from the nearest tree net that switches 72 to 97 ps before the registers' mean arrival, and its valid and ready registers under one more, fed 62 to 87 ps before it
-     - See below
+
+The clock tree stage sets each branch's chain as long as its window allows:
+it measures each branch's arrival without a chain and with one delay
+buffer, takes the longest chain that keeps the branch at or before its
+latest time, and corrects the count where the root net's changed loads
+move a branch out of its window. It stops if a branch cannot reach its
+window, or if a memory is clocked after the registers' mean. The data
+branch's earliest arrival is bounded by its wire of about 100 um from the
+root to the north edge, which at the clock tree stage puts the data
+registers about 65 to 77 ps ahead of the mean with no delay buffer. The
+windows therefore start 12 ps lower than the advances of releases 1.3 and
+1.4 (62 and 72 ps for the port, 70 ps for the memories).
 
 The memories need 50 ps of hold time on every input and have setup time to
 spare there, so an early clock saves hold buffers on their inputs and gives
-their read data more time. The buffer keeps the wire to a far tree net off
-the memory's 25 fF clock pin. In release 1.2 (run r19) the two input buffer
-memories of the second half were clocked 3 ps after the mean, because their
-buffers shared a tree net with the band port's early buffers, whose load and
-long wires delayed that net's far end. The flow now places the band port's
-early buffers first and keeps the memories' buffers off their nets, and the
-clock tree stage stops if a memory is clocked after the mean. In run r25
-every memory is clocked ahead at that stage, 22 to 49 ps ahead of the mean
-of all ``clk`` registers, and 14 to 42 ps ahead of the free registers' mean
-that the table "Memory clock advance" of the physical figures gives.
+their read data more time. Their read data then reaches the registers
+earlier, which costs hold buffers on those paths, so the memories are not
+clocked earlier than the window. The buffer beside the pin keeps the long
+branch wire off the memory's 25 fF clock pin.
 
-The band port's input registers are clocked ahead of the mean as well, by
-about 30 to 36 ps at SS, within the clock check's 5% of the period. So are
-the valid and ready registers, whose inputs come from ``band_valid`` through
-a few gates, with a group of their own and less lead, since their setup from
-``band_valid`` is the port's tightest and their hold has room to spare. In
-one group with data registers, ``ready_q`` came 38.4 ps ahead and broke the
-bound (run r24). The input's
-earliest arrival is the registers' mean clock, and at FF the derates put a
-port register that is clocked at the mean 29 ps after it, so each band input
-needs about 43 ps of hold buffers at FF. Those buffers are 2.2 times as slow
-at SS, where they took 127 ps of the band port's 201 ps inside the block at
-748 ps. Each picosecond of earlier clock takes about 2.2 ps of buffers out at
-SS for about 1.5 ps of capture time. With the early clock the layout's
-setup slack on the global routes went from +3.0 to +22.5 ps (run r17). With
-the data registers 72 ps and the valid and ready registers 62 ps early at the
-clock tree stage, the band inputs have +8.1 ps of hold at FF and the port's
-worst setup path +18.7 ps, and the port register skew is 36.5 ps (run r24).
+The band port's input registers are clocked ahead of the mean so that the
+inputs need fewer hold buffers. The input's earliest arrival is the
+registers' mean clock, and at FF the derates put a port register that is
+clocked at the mean 29 ps after it, so each band input needs about 43 ps of
+hold buffers at FF without an early clock. Those buffers are 2.2 times as
+slow at SS, where they took 127 ps of the band port's 201 ps inside the
+block at 748 ps (run r17). The valid and ready registers take less lead,
+since their setup from ``band_valid`` is the port's tightest and their hold
+has room to spare. Every early register stays within the clock check's
+bound on port registers, 5% of the period (37.4 ps at 748 ps) from the
+mean at every corner.
+
+The wider skew bound costs hold buffers. With the early branches, the
+clock tree stage inserted 1,818 hold buffers on 2.0's placement, against
+661 in release 1.3 (run r35), most of them on the band input's buffer write
+registers and the core sums port. Their area and power are in the run
+record of release 2.0's sign-off.
 
 .. list-table:: Clock gates
    :header-rows: 1
