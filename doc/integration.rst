@@ -13,21 +13,21 @@ What is seen at the ports and registers is defined in the interface
 description, and the figures measured on the layout are in the page
 "Physical figures", which names the run that each comes from.
 
-This guide describes release 1.4, which is release 1.3's layout with a fix
-made in metal alone ("Release 1.4"). Its outline, pins, abstract, supplies,
-clocks, budgets and constraints are release 1.3's.
+This guide describes release 2.0, which has the function of release 1.4 on
+a new layout. Its outline, pins, memory places, supplies, clocks and budgets
+are those of releases 1.3 and 1.4, and section "Release 2.0" lists what you
+must take and time again.
 
 Views
 -----
 
-``make eco-handoff`` builds release 1.4's views from its final layout in
-``build/eco/flow`` and writes them to ``build/eco/handoff``. ``make
-eco-handoff-views`` copies the abstract and the four timing models into
-``eco/views/``, and ``make eco-handoff-check`` checks their contents and
-compares each model's port timing with that of the flat layout in the
-model's own mode. ``make handoff``, ``make handoff-views`` and ``make
-handoff-check`` do the same for release 1.3, from ``build/flow`` into
-``build/handoff`` and ``views/``.
+``make handoff`` builds the views from the final layout in ``build/flow``
+and writes them to ``build/handoff``. ``make handoff-views`` copies the
+abstract and the four timing models into ``views/``, and ``make
+handoff-check`` checks their contents and compares each model's port timing
+with that of the flat layout in the model's own mode. It also fails where
+the register arrivals in the integration constraints lie more than 5 ps from
+those of the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -61,11 +61,82 @@ The corners are SS (0.63 V, 100 C) and FF (0.77 V, 0 C), both with 5%
 on-chip variation. ASAP7 has one set of extraction rules, so the FF file is a
 copy of the SS file.
 
-Release 1.4
+Release 2.0
 -----------
 
-Release 1.4 changes two things that the ports show, both in the interface
-description:
+Release 2.0 is laid out again on new base layers, with a new clock tree and
+the spare cell islands placed again. Its outline, pins, supply straps and
+memory places are those of releases 1.3 and 1.4, so a top needs no
+floorplan change. Everything else that you took from the block's layout is
+new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Against release 1.3
+     - Against release 1.4
+   * - Outline, pins, supply straps, memory places
+     - Unchanged
+     - Unchanged
+   * - Port budgets, clocks, modes and resets
+     - Unchanged
+     - Unchanged
+   * - GDS, abstract, routed netlist, SPEF and timing models
+     - New
+     - New
+   * - Clock arrival at the block's registers, port register skew
+     - Changed, since the clock tree is new
+     - Changed, since the clock tree is new
+   * - Register arrivals in the integration constraints
+     - Renewed for the new tree
+     - Renewed for the new tree
+   * - Band port stop and tag rule after a reset of ``clk``
+     - Changed, see below
+     - Unchanged
+   * - Sources of ``ERRORS.TAG_MISMATCH``
+     - The drain's tag comparison alone, no longer the port start's
+     - Unchanged at the registers
+   * - Scan chains
+     - Stitched again on the new placement
+     - Stitched again on the new placement
+
+Take every view of release 2.0 and time the block again in your design.
+Between releases 1.3 and 1.4 only the 18 nets of the metal change moved.
+Here the placement, the clock tree and the routing are all new, so every
+port's timing has changed, and you must balance your clock tree again to the
+block's new clock arrival. Read release 2.0's integration constraints, whose
+register arrivals are those of the new tree. The scan chains follow the new
+clock tree and the design has one flip-flop fewer, so their order and
+lengths can differ from release 1.3's (table "Scan chains").
+
+The figures below move with the layout. Take release 2.0's from the page
+"Physical figures" of its sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (run r26), kept by release 1.4
+     - Release 2.0
+   * - Mean ``clk`` arrival at SS, TT and FF
+     - 216.1, 166.7 and 140.8 ps
+     - See the run record of release 2.0's sign-off
+   * - Band port registers clocked ahead of the mean, at SS
+     - Up to 36.5 ps
+     - See the run record of release 2.0's sign-off
+   * - Port register skew, at most 37.4 ps at 748 ps
+     - 36.5 ps
+     - See the run record of release 2.0's sign-off
+   * - Worst port end hold at FF, at least 7 ps
+     - +8.1 ps (band input)
+     - See the run record of release 2.0's sign-off
+   * - Static IR drop on VDD, share of the 21 mV limit
+     - 61%
+     - See the run record of release 2.0's sign-off
+
+Release 2.0 has the function of release 1.4. Against release 1.3 two things
+change at the ports, both in the interface description:
 
 * While a frame waits for its drain, the band port stops after the first
   one to three beats of the next frame's last segment and takes the rest
@@ -74,17 +145,18 @@ description:
 * After a reset of ``clk`` alone, with the seam router and the cores going
   on in order, the ports find one frame again for frames of any length.
   Tags two apart at the ports' comparison send the core port seeking and set
-  no ``ERRORS.TAG_MISMATCH``. Release 1.3 needed frames of at least three
-  band segments, or sources that start again at one frame's first beat.
+  no error bit. Release 1.3 needed frames of at least three band segments,
+  or sources that start again at one frame's first beat.
 
-No pin, budget, clock arrival or constraint changes. The change rewires 18
-nets inside the block and reroutes them, so take release 1.4's routed
-netlist, SPEF, GDS and timing models, and time the block again in your
-design: the band port's ready register has a new input, and the abstract is
-release 1.3's. The rerouted wires couple to 344 neighbouring nets, some of
-them clock nets, and the models' port slacks move by at most 2.2 ps (the
-output setup of ``core_ready`` at SS), 3.9 ps in flat timing. Run r31's record
-lists the port timing of both releases.
+``ERRORS.TAG_MISMATCH`` is set only when the band and core tags of a frame
+differ at the start of its drain. In release 1.3 the port start's
+comparison also set it, for tags two apart. Release 1.4 held that source at
+0 in metal but kept its register, and release 2.0 has removed the register
+and its logic, so software reads the bit as on release 1.4.
+
+A metal-only fix made for release 1.4 does not carry over, since it used
+spare cells of release 1.3's base layers. Release 2.0's islands stand in new
+places (specification, section "Spare cells").
 
 Placing the block
 -----------------
@@ -203,9 +275,8 @@ assumes an ideal supply at each of its M9 straps.
 The block's own static IR drop, from those straps to its cells, is limited
 to 3% of 0.7 V (21 mV) on each rail. The drop of your grid up to the straps
 adds to it, so your grid must keep its own drop within your chip's budget
-less the block's 3%. The block used 61% of its limit on VDD in run r26, and
-the table "Static IR drop" gives the worst drop and its share for the current
-run. The memories' power in that analysis is assumed (3 mW for each
+less the block's 3%. The table "Static IR drop" gives the worst drop and its
+share of the limit for the current run. The memories' power in that analysis is assumed (3 mW for each
 ``fakeram_256x64`` and 8 mW for each ``fakeram7_256x256``), so the drop is
 an estimate, and you should check it again with the memories' own power.
 
@@ -215,14 +286,12 @@ Clocks
 ``clk`` and ``cfg_clk`` each drive one buffered tree inside the block. The
 clock reaches the block's registers a set time after the clock pin: the
 table "Mean clock arrival and port register skew" gives the mean arrival at
-each corner (for ``clk`` 216.1 ps at SS, 166.7 ps at TT and 140.8 ps at FF in
-run r26), and the table "Insertion delay on the routed layout" the earliest
+each corner, and the table "Insertion delay on the routed layout" the earliest
 and latest sinks. Balance your clock tree so that the block's clock pin is
 reached this much earlier than your registers that exchange data with the
 block. The memories and the band port's registers inside are clocked ahead
-of the block's other registers (the band port's registers up to 36.5 ps at
-SS in run r26), which is part of the block's design and needs nothing from
-you.
+of the block's other registers, from early branches of the tree's root,
+which is part of the block's design and needs nothing from you.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -248,9 +317,9 @@ cut. It times the 748 ps grade by default. To time the 842 ps grade, set the
 global variable ``halyard_alf_period`` to 842 before you read it. Both grades
 take the same models, register arrivals and absolute budgets.
 
-Every port end keeps at least 7 ps of hold at FF against these budgets
-(+8.1 ps at the worst band input in run r26), so that hold in your flat
-timing may read up to 6 ps worse than the block's own and still be met.
+Every port end keeps at least 7 ps of hold at FF against these budgets, so
+that hold in your flat timing may read up to 6 ps worse than the block's own
+and still be met.
 
 Timing models and their limits
 ------------------------------
@@ -404,7 +473,7 @@ Known limits
   next whole frame of both streams again, as "Bring-up and recovery"
   describes. Release 1.3 does so only where frames have at least three band
   segments or the sources start again at one frame's first beat. After a
-  second ``rst_n`` during the ports' first seek, both releases need the
+  second ``rst_n`` during the ports' first seek, every release needs the
   sources to start again at one frame's first beat.
 * A reset pulse shorter than the interface's minimum can leave the register
   bridge's halves out of step, so that a stale acknowledge completes a later

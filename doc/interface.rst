@@ -7,10 +7,12 @@ register map, what happens when two requests meet on one word or resource,
 and what each reset does. The statistics themselves are defined in the
 specification, section "Statistics".
 
-This page describes release 1.4. Release 1.4 is release 1.3's layout with a
-change in metal alone that lets the ports find one frame after a reset of
-``clk`` for frames of any length. Where release 1.3 behaves differently, the
-text says so, in "Frames", "Starting the ports" and "Resets".
+This page describes release 2.0, whose ports find one frame again after a
+reset of ``clk`` alone for frames of any length. Release 1.4 made the same
+change in metal on release 1.3's layout, and its function is that of
+release 2.0 at every port and register. Its port start kept an error register, held at 0,
+which release 2.0 no longer has. Where release 1.3 behaves differently, the
+text says so, in "Frames", "Starting the ports", "Registers" and "Resets".
 
 Ports
 -----
@@ -439,7 +441,8 @@ and is counted only where a port recognized its end marker after the reset.
 A frame whose drain a reset cut short is never counted.
 
 After the first frame, the tags advance by one per drain in both streams,
-and a drain whose band and core tags differ sets ``TAG_MISMATCH`` as before.
+and each drain compares them again. A drain whose band and core tags differ
+sets ``TAG_MISMATCH``.
 A ``cfg_rst_n`` alone neither stops nor restarts the ports.
 
 Solver port at a reset
@@ -523,10 +526,14 @@ ends, and while clearing. ``BAND_DONE`` and ``CORE_DONE`` show that the
 frame's end marker has been taken on that port. ``STARTED`` is set by a start
 write that was acted on. ``BAND_SEEKING`` and ``CORE_SEEKING`` are set while
 that port is seeking or waiting (see "Starting the ports"). ``ERRORS`` bits
-0 to 3 are set by the cases in "Malformed beats", ``RESET`` by ``rst_n``. In
-release 1.3 the tag rule of "Starting the ports" set ``TAG_MISMATCH`` too. They stay set and are cleared by
-writing 1. A write that clears a bit in the same cycle as a new error leaves
-it set.
+0 to 3 are set by the cases in "Malformed beats", ``RESET`` by ``rst_n``.
+They stay set and are cleared by writing 1. A write that clears a bit in the
+same cycle as a new error leaves it set.
+
+Only the tag comparison at the start of a drain sets ``TAG_MISMATCH``. In
+release 1.3 the port start's comparison of "Starting the ports" set it too,
+for tags two apart. Release 1.4 held that source at 0, and release 2.0 has
+none.
 
 A write with ``START`` set is a start write and does nothing else: its
 ``APPLY`` is ignored. It is acted on only if ``ERRORS.RESET`` is 0 and the

@@ -10,9 +10,11 @@ pixel clock, with a 200 MHz register clock. The same layout also serves the
 and resets are in the interface description. This page defines the
 statistics, the units that form them, and the floorplan and clocking.
 
-This page describes release 1.4, which is release 1.3's layout with a change
-in metal alone to the port start ("Port start", "Release 1.4's metal
-change"). Everything else is release 1.3's.
+This page describes release 2.0. Its RTL holds the port start and band
+input change that release 1.4 made in metal (section "Port start"), and it is
+laid out again on new base layers, with a new clock tree and the spare cell
+islands placed again. Section "Earlier releases" says where releases 1.3 and
+1.4 differ.
 
 Data flow
 ---------
@@ -265,7 +267,7 @@ Units
      - Three-word buffer and output register
    * - Frame control
      - ``alf_frame_control``
-     - End-of-frame markers, port holds, drain start and end
+     - End-of-frame markers, port holds, drain start and end, band and core tag comparison at the drain
    * - Port start
      - ``alf_port_start``
      - State of each input port after ``rst_n``, tag comparison, frames dropped
@@ -305,17 +307,26 @@ to the band port's input paths. A waiting port reads the tag from the beat held 
 the source must keep offering until it is taken. Discarded beats never
 enter the skid buffers, so they set no ``BUSY`` and no error bit.
 
-Release 1.4 changes two things. The band input drops its running ready while
-the segment being written is a ``FRAME_LAST`` segment and an earlier frame's
-band end marker waits for its drain (``in_segment``, ``current_frame_last``
-and ``band_last_taken`` all set). The segment state is set when the framing
+While a frame waits for its drain, the band input also drops its running
+ready in the next frame's last segment. The stop holds while the segment
+being written is a ``FRAME_LAST`` segment and an earlier frame's band end
+marker waits for its drain (``in_segment``, ``current_frame_last`` and
+``band_last_taken`` all set). The segment state is set when the framing
 takes the segment's first beat, one edge after the port register, and the
 ready register falls one edge later, so the port takes at most three beats
-of that segment. In the port start, tags two apart leave the band port
-waiting and send the core port seeking, as tags one apart do, and the tag
-comparison no longer sets ``TAG_MISMATCH``. The interface description,
-sections "Frames", "Starting the ports" and "Resets", gives the reasons and
-the bounds. Release 1.3 had neither change.
+of that segment before the drain ends.
+
+When both ports wait, the port start compares their tags. Equal tags start
+both ports. The band port seeks again when its tag is one less than the core
+port's, and the core port seeks again for every other difference, tags two
+apart included, because after one reset the band port never waits more than
+one frame behind or two ahead. The comparison sets no error bit, and the
+port start holds no error register. ``ERRORS.TAG_MISMATCH`` is set by the
+frame control alone, when the band and core tags of a frame differ at the
+start of its drain. The interface description, sections "Frames",
+"Starting the ports" and "Resets", gives the reasons and the bounds.
+Release 1.3 had neither the stop nor the two-apart rule, and release 1.4
+made both in metal (section "Earlier releases").
 
 Window former
 ~~~~~~~~~~~~~
@@ -393,7 +404,9 @@ while the seam router delivers 1,280 new band samples, counting each band row
 once. That is about 223 Msample/s of band samples (198 at 842 ps), against
 the 138 Msample/s of an 8K120 frame's seam bands, and 167 Msample/s through
 the array (148.5 at 842 ps). The workload run of the testbench prints the
-accepted rate as ``FIGURE band_msamples_per_s``.
+accepted rate as ``FIGURE band_msamples_per_s``. The band port's stop in the
+next frame's last segment (section "Port start") delays only a next frame of
+one segment, and leaves the rate of longer frames as it was.
 
 Clocks, resets and modes
 ------------------------
@@ -1253,58 +1266,78 @@ repository keeps no database, since a rebuild takes a few minutes. Compare
 the SHA-256 of the rebuilt ``final.def`` with the one in run r25's record
 before you start.
 
-Release 1.4's metal change
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Earlier releases
+----------------
 
-Release 1.4 makes the port start change of "Port start" in metal alone, on
-release 1.3's final database as make rebuilds it. The RTL change is
-``eco/rtl.patch``, and ``eco/change.tcl`` is the change as a list of
-connection commands that the ECO layout stage (``eco/layout.tcl``) runs
-before it routes the changed nets again and extracts the layout.
+Releases 1.3 and 1.4 are built again from their commits, ``b1a59b1`` and
+``c40af20``, and their sign-offs stand: runs r27 and r28 for release 1.3 and
+runs r32 and r33 for release 1.4, at 748 and 842 ps.
 
-Synthesized alone, the changed port start has 229 cells against release
-1.3's 230, and the changed band input 1,802 against 1,832, with the same 37
-and 632 flip-flops. Synthesis restructures the units around the change, so
-these counts differ by more than the change itself. Written in cells of the
-mix on the release's netlist, the change takes six logic gates and one tie,
-and no flip-flop:
+Release 1.3 placed the spare cell islands in the base layers, with the RTL
+of releases 1.1 and 1.2. While a frame waited for its drain, its band port
+took a next frame of one segment whole and two beats of the frame after it.
+Its port start set ``ERRORS.TAG_MISMATCH`` and sent both ports seeking again
+when the tags stood two apart. After a reset of ``clk`` alone, with the
+sources going on in order, its ports found one frame again only for frames
+of at least three band segments.
+
+Release 1.4 is release 1.3's layout with the change of section "Port start"
+made in metal alone, on release 1.3's final database as make rebuilds it. Its
+RTL was release 1.3's with the band input's stop and the two-apart rule
+added, and with the next state of the port start's error register tied to
+0, so the register stayed in the layout and the OR of its bit into
+``ERRORS.TAG_MISMATCH`` remained. The change took six logic gates from
+islands 11 and 35 and a tie-low net of island 7, and no flip-flop. It
+rewired 18 nets and added 78.5 um of wire (run r31's record). Release 1.4
+behaves at its ports as release 2.0 does.
+
+Release 2.0 writes release 1.4's change into the RTL and removes what it
+left constant or unloaded: the port start's error register, its
+``core_behind`` comparison and the OR. The equivalence tool proves release
+2.0's RTL equal to release 1.4's changed RTL at every output (test plan,
+section "Release 2.0 against release 1.4"). The cell counts in the table are those of each unit
+synthesized alone with its clock. Synthesis restructures a unit around a
+change, so the counts move by more than the change itself.
 
 .. list-table::
    :header-rows: 1
 
-   * - Function
-     - Spares
-     - Island
-   * - ``in_segment & current_frame_last``
-     - ``NOR2x1`` of the two registers' ``QN``
-     - 11
-   * - ``band_last_taken``
-     - ``INVx1`` of its ``QN``
-     - 11
-   * - The band port's run branch off, now also on the stop, into the
-       ``OR4x1`` that gathered ``~band_state[1]``
-     - ``AO32x1``, with ``A3`` and ``B2`` on the island's tie-high net
-     - 11
-   * - The two-apart tag condition inverted
-     - ``INVx1`` of the net that fed ``err_tag_mismatch``
-     - 35
-   * - ``band_state[0]`` next state without the two-apart case
-     - ``AND2x2`` of the old next state and the inverted condition
-     - 35
-   * - ``band_state[1]`` next state with the two-apart case
-     - ``OR2x2`` of the old next state and the condition
-     - 35
-   * - ``err_tag_mismatch`` next state
-     - ``D`` on the tie-low net ``spare_07_low_0``
-     - 7
+   * - Item
+     - Release 1.3
+     - Release 1.4
+     - Release 2.0
+   * - Base layers
+     - With the spare cell islands
+     - Release 1.3's
+     - New, with a new clock tree and the islands placed again
+   * - Band port stop in the next frame's last segment
+     - None
+     - Made in metal
+     - In the RTL
+   * - Tags two apart at the comparison
+     - Both ports seek again, ``TAG_MISMATCH`` set
+     - The core port seeks again, no error bit
+     - As release 1.4
+   * - The port start's error register
+     - Set by tags two apart
+     - Held at 0
+     - Removed
+   * - ``ERRORS.TAG_MISMATCH`` set by
+     - The port start's comparison and the drain's
+     - The drain's comparison
+     - The drain's comparison
+   * - Port start, cells and flip-flops
+     - 230, 37
+     - 229, 37
+     - 228, 36
+   * - Band input, cells and flip-flops
+     - 1,832, 632
+     - 1,802, 632
+     - 1,802, 632
 
-The old next-state gates of ``band_state`` and ``err_tag_mismatch`` keep
-their inputs and lose their load. Every gate used lies within 16 um of the
-registers whose outputs it reads, inside the reach bound, and islands 11,
-35 and 7 are the nearest to those registers. The change rewires 18 nets and
-adds no cell, so every flip-flop keeps its place on its scan chain. Run r31's
-record gives the distances and the wire added (78.5 um).
-
+Release 1.4's change script and its spare cells belong to release 1.3's
+base layers and do not apply to release 2.0's layout. A later metal change
+starts from release 2.0's final database (section "Metal-only changes").
 
 Port budgets
 ------------

@@ -45,6 +45,11 @@ Checks
    * - Equivalence
      - ``make equiv``, ``make equiv-fault``
      - Placed netlist equal to the RTL, and a damaged netlist found unequal
+   * - RTL equivalence with release 1.4
+     - ``make equiv-rtl``, ``make equiv-rtl-fault``
+     - Release 2.0's RTL equal to release 1.4's changed RTL at every output,
+       and a candidate with one changed term found unequal (see "Release 2.0
+       against release 1.4")
    * - Four-state reset run
      - ``make fourstate``
      - No control output unknown after both resets at 10 ns, on the RTL and
@@ -67,6 +72,12 @@ Checks
      - ``make gate-activity``, ``make power-prediction``
      - Not a check: each gate's open share on the workload run, and the
        saving it predicts against an earlier run's power instance table
+   * - Metal change trial
+     - ``make eco-trial``
+     - Not a check: a trial change with a spare gate in the cones of the
+       band port's ``port_valid`` and ``ready_q``, applied, routed and timed
+       on a copy of the final database, to show that the metal change stage
+       runs on release 2.0's base layers
    * - Floorplan and layout rules
      - ``make checks``, ``make checks-routed``, ``make test-flow-checks``
      - Outline, utilization, pin sides, macro placement, chains, layers,
@@ -139,10 +150,12 @@ every memory word its own random value as well.
      - ``two_frames``
      - Reset values, unmapped indices, pending geometry, ``STATUS`` through a
        frame, ``APPLY`` ignored while busy, ``FRAME_COUNT``
-   * - ``resync``
+   * - ``resync_all``
      - ``resync_*``, ``start_caught``, ``band_ahead``
      - ``rst_n`` at each position of the resynchronization cases, the start
-       write caught by ``rst_n``, and the band port's run-ahead
+       write caught by ``rst_n`` and the band port's run-ahead (run
+       ``resync``), then the eight short-frame cases of "Short frames" (run
+       ``resync_short``)
 
 Every run applies these checks whenever they apply. Each solver word taken
 must equal the model's word. From the edge after ``rst_n`` falls until the
@@ -172,7 +185,7 @@ case that the requirements name, and the runs that apply it.
      - Runs
      - What is checked after the reset
    * - ``rst_n`` alone in traffic
-     - ``reset_clk``, ``resync``
+     - ``reset_clk``, ``resync_all``
      - No transfer from the edge after the fall, the accumulators cleared
        (an empty frame after each of 16 resets drains as zeros), the start
        sequence, and the next frame word for word
@@ -283,18 +296,16 @@ check. Such a half follows the request level back to idle, and a write that
 had reached its synchronizer takes effect, which the interface allows, so the
 difference does not show at the ports.
 
-Release 1.4
------------
+Short frames
+------------
 
-Release 1.4's bench is release 1.3's with ``eco/bench.patch`` applied to a
-copy. The patch removes and weakens nothing. It adds eight reset cases, which
-``model/make_cases.py`` writes to ``tests/cases`` like every other case, the
-run ``resync_short``, which runs them, and the run ``resync_all``, which runs
-the ``resync`` run's cases and then those eight. The sign-off command allows
-twelve runs, so release 1.4's design file lists ``+test=resync_all +seed=13``
-in place of release 1.3's ``+test=resync +seed=13`` and keeps the other
-eleven. The twelve runs take about 70 s together in the sign-off command's
-simulator, against its guideline of 40 s.
+The run ``resync_short`` applies eight reset cases with next frames of one
+to three band segments, which ``model/make_cases.py`` writes to
+``tests/cases`` like every other case. The run ``resync_all`` runs the
+``resync`` run's cases and then those eight. The sign-off command allows
+twelve runs, so both design files list ``+test=resync_all +seed=13`` and the
+other eleven. The twelve runs take about 70 s together in the sign-off
+command's simulator, against its guideline of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -342,14 +353,42 @@ port's stop and the first register access. A case whose reset falls outside
 the model's ranges runs to its end and compares every word, so that frames
 paired wrongly show as wrong statistics.
 
-``make eco-bench-release-1.3`` runs the eight cases on release 1.3's RTL and
-passes only if ``resync_next_one``, ``resync_next_two``,
-``resync_drain_short`` and ``resync_both_short`` fail and the other four
-pass, as the short-frame fault predicts. On release 1.4's RTL it fails,
-since every case passes there. Five changes to release 1.4's RTL were each
-caught by ``resync_all``: no stop, a stop without the undrained frame, a stop
-without ``FRAME_LAST``, the band port seeking on tags two apart, and
-``TAG_MISMATCH`` set again at the comparison.
+The locked testbench is release 1.4's. Release 1.4 built it from release
+1.3's bench with a patch that removed and weakened nothing and added these
+cases and the two runs. On release 1.4's commit,
+``make eco-bench-release-1.3`` ran the eight cases on release 1.3's RTL and
+passed only if ``resync_next_one``, ``resync_next_two``,
+``resync_drain_short`` and ``resync_both_short`` failed and the other four
+passed, as the short-frame fault predicts. It passed there (run r31's
+record), and on release 1.4's RTL, where every case passes, it failed. Five
+changes to release 1.4's RTL were each caught by ``resync_all`` in the
+simulator: no stop, a stop without the undrained frame, a stop without
+``FRAME_LAST``, the band port seeking on tags two apart, and ``TAG_MISMATCH``
+set again at the comparison. Release 1.3's RTL is no longer in the tree, so
+that comparison runs only from release 1.4's commit, and the five changes
+were not repeated on release 2.0's RTL.
+
+Release 2.0 against release 1.4
+-------------------------------
+
+Release 2.0 writes release 1.4's metal change into the RTL by hand, and
+removes the logic that the change left constant or unloaded: the port
+start's error register, its ``core_behind`` comparison and the OR of its bit
+into ``ERRORS.TAG_MISMATCH``. ``make equiv-rtl`` proves release 2.0's RTL
+equal to release 1.4's changed RTL with the equivalence tool, at every
+output of ``halyard_alf``, with both clocks and with ``scan_en`` and
+``scan_mode`` held at 0 as in ``make equiv``. The memories are boxes
+compared at their pins. Release 1.4's changed modules are kept in
+``tests/equiv_rtl/release_1_4`` as copies that a script writes from release
+1.4's commit and its RTL patch, so the proof reads no history and runs in a
+shallow clone. The other modules come from ``rtl/``. Release 1.4's RTL has
+one register more than release 2.0's, so the registers cannot pair one to
+one, and the tools' own page states the kind of proof that the tool gives
+and what it leaves out. Only a proof passes, and an undecided answer fails
+the check.
+
+``make equiv-rtl-fault`` runs the same proof on a copy of ``rtl/`` with one
+term changed, and passes only if the proof refuses it.
 
 Requirements
 ------------
@@ -432,11 +471,11 @@ Resets
    * - Requirement
      - Covered by
    * - A reset of one domain alone does what the specification says
-     - ``reset_clk``, ``reset_cfg``, ``reset_sweep``, ``resync``
+     - ``reset_clk``, ``reset_cfg``, ``reset_sweep``, ``resync_all``
    * - No port accepts a transfer while the logic behind it is in reset
      - The port checks of every run (see "Bench runs")
    * - Each reset alone, in mid-traffic
-     - ``reset_clk``, ``resync``, ``reset_cfg``, ``reset_sweep``
+     - ``reset_clk``, ``resync_all``, ``reset_cfg``, ``reset_sweep``
    * - An access in the first cycle after each reset ends
      - ``reset_sweep``, ``reset_cfg``, ``reset_clk``, ``reset_both``
    * - Each reset at the specification's minimum length, alone and together
@@ -519,6 +558,10 @@ Verification and sign-off
        copy there. Sign-off's ``equiv`` compares the final netlist with the
        netlist after the spares stage, where the spares stand under their
        own names, and ``rtl`` compares it with the RTL
+   * - Release 2.0's RTL has release 1.4's function, the metal change
+       written into the RTL
+     - ``make equiv-rtl``, with ``make equiv-rtl-fault`` as its failing
+       case, and ``resync_all``
    * - Scan shift simulation through every chain
      - Scan shift run
    * - Flow checks of floorplan and scan targets in CI
@@ -554,7 +597,7 @@ Design review
      - Model test ``test_every_block_counted_once``
    * - A reset of ``clk`` alone could pair band and core data of different
        frames
-     - ``resync``, ``malformed`` (``TAG_MISMATCH``), model tests from
+     - ``resync_all``, ``malformed`` (``TAG_MISMATCH``), model tests from
        ``test_review_failing_case`` to ``test_wrong_rules_are_caught``
    * - New geometry could not be applied between back-to-back frames
      - Model case and bench run ``two_frames``
@@ -568,16 +611,36 @@ The review of the port start change added three cases.
    * - Failing case
      - Covered by
    * - A port could lock on the middle of a frame
-     - ``resync`` at each reset position, model tests from
+     - ``resync_all`` at each reset position, model tests from
        ``test_review_failing_case`` to ``test_tags_two_apart``
    * - A drain cut by a reset left the solver with a frame that never ends
-     - ``resync`` (case ``resync_drain``, with the solver's count of voided
+     - ``resync_all`` (case ``resync_drain``, with the solver's count of voided
        frames), ``reset_clk`` (reset C), model test
        ``test_solver_voids_cut_drain``
    * - A start write caught by a reset started the ports on cleared geometry
-     - ``resync`` (``start_caught``), ``reset_sweep`` (a start write in
+     - ``resync_all`` (``start_caught``), ``reset_sweep`` (a start write in
        every third cycle of the access under ``rst_n`` and under both),
        model test ``test_start_write_rules``
+
+The review of release 1.4's resynchronization added three more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Failing case
+     - Covered by
+   * - A second ``rst_n`` during the ports' first seek could pair frames
+       four apart
+     - Model tests ``test_second_reset_review_case`` and
+       ``test_second_reset_during_first_seek`` (a strict expected failure),
+       and case ``resync_restart`` in ``resync_all``, whose sources start
+       again. No bench case pulses the second reset (see "Not covered").
+   * - The bench could not tell release 1.3 from release 1.4
+     - The eight cases of "Short frames" in ``resync_all``. Their failure on
+       release 1.3's RTL was shown from release 1.4's commit.
+   * - The interface gave only one reason for the band port waiting ahead
+     - Model tests ``test_reset_at_any_beat`` and ``test_tags_two_apart``
 
 Not covered
 -----------
@@ -585,8 +648,8 @@ Not covered
 These are not covered, or only in part:
 
 * A reset in each ``clk`` cycle of the data ports' traffic. ``reset_clk``
-  places 16 resets 8 cycles apart in one block period, and ``resync`` one
-  reset at each position of its cases.
+  places 16 resets 8 cycles apart in one block period, and ``resync_all``
+  one reset at each position of its cases.
 * ``cfg_rst_n`` alone from a random start state. The ``clk`` domain is then
   never reset, and the interface gives no outcome for it.
 * Resets shorter than 10 ns, and a release of ``rst_n`` within 0.1 ns of a
@@ -603,7 +666,7 @@ These are not covered, or only in part:
   expected failure for sources that go on in order, and no bench case pulses
   a second ``rst_n`` then. In release 1.3, model test
   ``test_short_next_frame`` was an expected failure for a next frame of one
-  or two segments; it passes in release 1.4.
+  or two segments, and it passes since release 1.4.
 * A gate enable's reset term where no port shows its loss: removing the
   reset from the accumulator's address gate, the sequencer's count gate,
   the band input's segment end gate, a tap former slot gate or the window
@@ -611,9 +674,16 @@ These are not covered, or only in part:
   (design review, row 19). Only the equivalence of the placed netlist with
   the RTL sees those terms.
 * In the unit testbenches, the port start outcomes "seek again" and "two
-  apart" (only the top-level ``resync`` run has them), seeks that start
+  apart" (only the top-level ``resync_all`` run has them), seeks that start
   elsewhere than at a frame's first beat, and unknown values (the unit
   benches run in two states, so their unknown-value checks cannot fire).
+* The eight short-frame cases on release 1.3's RTL, which run only from
+  release 1.4's commit (see "Short frames"), and the five hand-made changes
+  of that section on release 2.0's RTL. ``make equiv-rtl`` stands for them
+  on release 2.0.
+* A metal change on release 2.0's base layers. No change has its own
+  sign-off configuration with a ``[frozen]`` table yet, and ``make
+  eco-trial`` sets its trial aside after the stage's own report and timing.
 * Not applicable to this block: clock-path slew limits (the constraints set
   none), ports on a divided clock, a share of the IR-drop limit between
   levels (the block is flat), and proofs of a 64-bit sum (there are none).

@@ -1,80 +1,59 @@
-Release 1.4 metal change
-========================
+Metal change stage
+==================
 
-Release 1.4 is release 1.3's routed layout with a functional fix made in
-metal alone, on the spare cells that release 1.3 placed for that purpose
-(specification, sections "Spare cells" and "Release 1.4's metal change").
-The fix lets the input ports find one frame again after a reset of ``clk``
-alone for frames of any length (interface description, section "Resets").
-Release 1.3's RTL, constraints, flow scripts and settings, and the locked
-testbench and cases stay as they are, so ``make layout`` still rebuilds
-release 1.3's final database byte for byte. Everything that release 1.4
-changes is in this folder.
+The stage makes a fix in metal alone on the final database of release 2.0's
+base layers, with the spare cells that the layout places for that purpose
+(specification, sections "Spare cells" and "Metal-only changes"). It copies
+the final database that ``make layout`` builds in ``build/flow``, applies a
+change script of connection commands to the copy, routes the changed nets
+again, extracts the result and reports what changed. The base database is
+never written.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Content
-   * - ``rtl.patch``
-     - The RTL change to the band input and the port start
-   * - ``bench.patch``
-     - The testbench run ``resync_all``, which runs the ``resync`` run and
-       then the eight reset cases of release 1.4 (``+test=resync_short``)
-   * - ``change.tcl``
-     - The change as connection commands on release 1.3's final database
    * - ``layout.tcl``
      - The layout stage that applies a change script, routes the changed
        nets again and extracts the result
+   * - ``change_table.py``
+     - Prints the table of the spare cells used, their islands and
+       distances, and the wire added
+   * - ``trial_band_port.tcl``
+     - The trial change that ``make eco-trial`` runs
    * - ``eco.mk``
      - The make rules, included by the project's Makefile
-   * - ``synth_spares.py``
-     - Adds release 1.3's spare islands to a synthesized netlist
-   * - ``apply_change.py``
-     - Makes a change script's connection edits in a netlist
-   * - ``change_table.py``
-     - Prints the table of the spare cells used and the wire added
-   * - ``views/``
-     - Release 1.4's abstract and timing models, written by ``make
-       eco-handoff-views``
 
-Building it
------------
-
-``make eco`` builds release 1.3's layout where it is missing, checks that
-its ``final.def`` is release 1.3's (SHA-256 ``1f9feaca...``), writes the
-changed RTL and bench to ``build/eco/src``, synthesizes the changed RTL in
-``build/eco/synth``, and runs the layout stage, the GDS merge and the
-picture in ``build/eco/flow``.
+Running it
+----------
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Result
-   * - ``make eco``
-     - The changed sources, their synthesis, and ``final.odb``, ``final.def``,
-       ``final.v``, ``final.spef``, ``final.gds`` and ``layout.png`` of the
-       changed layout, with ``reports/eco_layout.rpt``
-   * - ``make eco-equiv``
-     - The equivalence check of the changed layout's netlist against the
-       changed RTL
-   * - ``make eco-handoff``, ``make eco-handoff-check``
-     - The hand-off views of the changed layout in ``build/eco/handoff`` and
-       their check
-   * - ``make eco-scan-sim``, ``make eco-fourstate``
-     - The scan shift through the changed netlist, and the four-state reset
-       runs of the changed RTL and its synthesized netlist
-   * - ``make eco-bench-release-1.3``
-     - The new reset cases on release 1.3's RTL, which must fail as the
-       short-frame fault predicts
-   * - ``make eco-signoff``
-     - Sign-off of release 1.4 with ``signoff/halyard_alf_eco.toml``, after
-       all of the above
+   * - ``make eco-layout ECO_CHANGE=eco/NAME.tcl``
+     - ``final.odb``, ``final.def``, ``final.v`` and ``final.spef`` of the
+       changed layout in ``build/eco/flow``, with ``reports/eco_layout.rpt``
+       and the worst setup and hold slacks at both corners in the log
+   * - ``make eco-table ECO_CHANGE=eco/NAME.tcl``
+     - The table of the spares used and the wire added, for the run record
+   * - ``make eco-trial``
+     - The trial change in a build of its own, ``build/eco_trial``, with its
+       layout stage and table
 
-``make signoff`` runs release 1.3's sign-off and then release 1.4's, and
-``make release`` the release bars on release 1.4. ``GRADE=842`` does the
-same at 842 ps.
+``ECO_CHANGE`` has no default, and ``ECO_BUILD`` moves the build folder.
+The stage does not check which layout it starts from. Before you start,
+compare the SHA-256 of ``build/flow/final.def`` with the one in the record of
+release 2.0's sign-off run.
+
+``make eco-trial`` puts a spare gate into the cones of the band port's
+``port_valid`` and ``ready_q`` registers, the control paths with the least
+slack for a leg to an island (specification, section "Reach bound"). It
+shows that the stage runs on release 2.0's base layers and what such a fix
+costs in wire and slack. The trial is set aside after its report and timing,
+and nothing is signed off from it.
 
 Change scripts
 --------------
@@ -97,21 +76,35 @@ stage at one that does not exist.
    * - ``eco_net_of INSTANCE PIN``
      - Returns the name of the pin's net
 
-A pin is cut before it is joined to another net. The stage stops with an
-error where a cell, filler or decap has moved, been resized, added or
-removed, and where the router leaves a violation. Its report lists the
-edits, each changed net with its pins and routed wire length before and
-after, and the other nets whose wiring changed.
+A pin is cut before it is joined to another net. The stage stops where the
+router leaves a violation. Its report lists the edits, each changed net with
+its pins and routed wire length before and after, and the other nets whose
+wiring changed.
 
-Equivalence
+The stage does not judge the base layers. Whether a cell, filler or decap
+was added, removed, moved or resized is judged by sign-off's ``frozen``
+check, against a ``[frozen]`` table that names the base layout's final DEF
+as its start, with ``keep = ["base_layers", "pins", "outline"]``.
+
+Releasing a change
+------------------
+
+A change that is to be released needs more than this stage. Its RTL and
+bench changes stand as patches in this folder that make applies to a copy,
+and the changed RTL is synthesized again. The changed layout's netlist is
+proven equal to the changed RTL, the GDS is merged and the hand-off views
+are written from the changed layout. The change has a sign-off
+configuration of its own, with the release's limits, the ``[frozen]``
+table above and its own targets.
+
+Release 1.4
 -----------
 
-``make eco-equiv`` proves the changed layout's netlist equal to the changed
-RTL in two steps, as ``make equiv`` does for release 1.3: first the changed
-RTL against release 1.3's synthesized netlist with its logic spares added
-and the same change made in it (``synth_spares.py``, ``apply_change.py``),
-which the synthesis stages still guide outside the changed cones, and then
-that netlist against the routed one. Sign-off's ``equiv`` compares the routed
-netlist with the changed RTL synthesized again, with release 1.3's spare
-islands added so that the unused spare flip-flops pair by name, and its
-``rtl`` check compares it with the changed RTL.
+Release 1.4 was the first change made with this stage: the port start and
+band input change of the specification's section "Port start", made on
+release 1.3's final database with six logic spares of islands 11 and 35 and
+a tie-low net of island 7, which rewired 18 nets. Its commit ``c40af20``
+holds the RTL and bench patches, the change script, the netlist scripts for
+its equivalence, its sign-off configuration and its views. Release 2.0 has
+the change in its RTL, and its spare islands stand in new places, so
+release 1.4's change script does not apply to release 2.0's base layers.
