@@ -67,8 +67,8 @@ set_case_analysis $test_value [get_ports scan_mode]
 # register nearest the mean of the routed tree, from the clock edge ahead of a BUFx4_ASAP7_75t_L driver on the pin,
 # and make handoff-check fails where they lie more than 5 ps from the routed layout's.
 set register_arrival {
-  SS {clk {213.1 178.2} cfg_clk {53.5 45.3}}
-  FF {clk {138.7 115.7} cfg_clk {35.3 30.3}}
+  SS {clk {211.5 179.3} cfg_clk {53.5 45.3}}
+  FF {clk {137.6 116.2} cfg_clk {35.3 30.3}}
 }
 lassign [dict get $register_arrival $timing_corner clk] clk_late clk_early
 lassign [dict get $register_arrival $timing_corner cfg_clk] cfg_clk_late cfg_clk_early

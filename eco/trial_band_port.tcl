@@ -4,10 +4,10 @@
 eco_make_net trial_port_valid_next
 eco_disconnect spare_40_and2_0 A spare_40_low_1
 eco_disconnect spare_40_and2_0 B spare_40_low_1
-eco_connect spare_40_and2_0 A net5544
+eco_connect spare_40_and2_0 A net7015
 eco_connect spare_40_and2_0 B spare_40_high
 eco_connect spare_40_and2_0 Y trial_port_valid_next
-eco_disconnect {u_front_end.u_band_input.port_valid$_SDFF_PP0_} D net5544
+eco_disconnect {u_front_end.u_band_input.port_valid$_SDFF_PP0_} D net7015
 eco_connect {u_front_end.u_band_input.port_valid$_SDFF_PP0_} D trial_port_valid_next
 
 # Put island 45's AND2 in front of ready_q's data pin, its second input tied high

@@ -170,7 +170,7 @@ set mac_stage_paths 50
 # 200 ps of slack at the period, so repair left them as placement and area recovery made them, with weak drivers on
 # long wires, and the routed accumulate and multiply stages ended 14 to 16% over the select stage. The aim lies a
 # little under the select stage's own routed delay, so that all three stages are pressed to it.
-set mac_stage_repair_aim 500
+set mac_stage_repair_aim 485
 
 # Clock tree
 # SLVT buffers shorten the insertion delay, and with it the 5% derates' skew, which halved the hold buffers that
