@@ -261,6 +261,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
+    parser.add_argument("--islands", type=int, help="islands that the layout must hold (default: spare_count)")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -280,6 +281,8 @@ def main():
     if spares:
         check_masters(report, layout, mix, islands)
         whole = whole_islands(report, mix, islands)
+        count = args.islands if args.islands is not None else int(settings["spare_count"])
+        report.check(len(islands) == count, f"the layout holds {count} islands", f"{len(islands)} found")
         unplaced = [name for name in spares if layout.components[name]["status"] not in ("PLACED", "FIXED")]
         report.check(not unplaced, "every spare is placed", f"{len(unplaced)} not: {' '.join(unplaced[:4])}" if unplaced else "")
         if unplaced:

@@ -159,9 +159,10 @@ def small_layout(settings, masters):
     return layout.text()
 
 
-def check(def_file):
+def check(def_file, islands=None):
+    extra = [] if islands is None else ["--islands", str(islands)]
     result = subprocess.run([sys.executable, str(ROOT / "scripts" / "check_spares.py"), "--def", str(def_file),
-                             "--settings", str(SETTINGS)], capture_output=True, text=True)
+                             "--settings", str(SETTINGS)] + extra, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -192,10 +193,10 @@ def main():
         results.append(ok)
         print(f"{'ok  ' if ok else 'MISS'} {name}: exit {code}" + ("" if ok else "\n" + output))
 
-    def damaged(name, text):
+    def damaged(name, text, islands=4):
         path = WORK / f"{name}.def"
         path.write_text(text)
-        return check(path)
+        return check(path, islands)
 
     # Build the small layout and check it whole
     print("Small layout with four islands")
@@ -205,6 +206,7 @@ def main():
 
     # Damage it one way at a time
     print("Damaged copies")
+    expect("five islands asked for", damaged("count", good, 5), False, "FAIL: the layout holds 5 islands", "4 found")
     expect("a NAND2 spare moved 50 um west", damaged("moved_spare", move_component(good, "spare_02_nand2_1", -50, 0)),
            False, "FAIL: every spare lies within", "spare_02_nand2_1")
     expect("the AO32 spare of island 03 deleted", damaged("deleted_spare", delete_component(good, "spare_03_ao32_0")),
