@@ -729,7 +729,7 @@ buffer near the middle of the registers. The 133 clock gates (section
 "Clock gating") are the kit's ICG cells, and each gate's branch gets a tree
 of its own, balanced against the free registers of its clock. The 48 clock
 gates of the spare cell islands (section "Spare cells") hang on the tree
-like the others. About 500 of the ``clk`` registers hang on the free tree
+like the others. About 380 of the ``clk`` registers hang on the free tree
 and the rest behind gates.
 
 The band port's input registers, its valid and ready registers and the six
@@ -757,8 +757,8 @@ at a cost of about 1,130 tree buffers where 712 serve (run r23).
      - At most 30 sinks within 60 um under one leaf buffer
      - The scan stitch groups registers by the same count, so that chain neighbours share a leaf
    * - Skew bound
-     - 30 ps, given to the tree builder
-     - Above the builder's own reserve for routing (31 to 32 ps in run r23, of which a bound of 25 ps or more leaves room), so that it does not split the gated branches' leaf clusters; the builder otherwise spends skew on timing
+     - 40 ps, given to the tree builder
+     - Above the 32 ps that the builder keeps back for routing. Under that reserve it splits the gated branches' leaf clusters at periods below about 830 ps (run r23). Bounds of 25, 30 and 40 ps gave the same tree on release 2.0's placement (run r35)
    * - Wire estimate while building
      - M5
      - The platform's single clock wire value is about M2's, far from the trunk layers
@@ -772,36 +772,28 @@ at a cost of about 1,130 tree buffers where 712 serve (run r23).
      - One ``BUFx12f_ASAP7_75t_SL`` beside the root buffer, on the root buffer's input net
      - The root buffer drives the whole tree and takes about 35 ps at SS, which the early branches cannot spare
    * - Early branches
-     - Eight, each a ``BUFx12f_ASAP7_75t_SL`` driver beside the root buffer fed from the early root through a chain of ``BUFx4f_ASAP7_75t_SL`` delay buffers, also beside the root buffer
+     - Eight, each a chain of ``BUFx6f_ASAP7_75t_SL`` delay buffers and a ``BUFx12f_ASAP7_75t_SL`` driver, fed from the early root and standing evenly on the line from the root buffer to the branch's loads
      - One branch for the band port's data registers, one for its valid and ready registers and one for each memory, so that each is delayed on its own into its window
    * - Band port data clock
-     - The 128 data registers in eight groups of 16 by place, each under one ``BUFx12f_ASAP7_75t_SL`` at its centre, all on one branch, 50 to 75 ps before the registers' mean arrival
+     - The 128 data registers in eight groups of 16 by place, each under one ``BUFx12f_ASAP7_75t_SL`` at its centre, all on one branch, 30 to 45 ps before the registers' mean arrival
      - See below
    * - Band port valid and ready clock
-     - Both registers directly on their branch, 40 to 65 ps before the mean
+     - Both registers directly on their branch, 10 to 25 ps before the mean
      - See below
    * - Memory clock
-     - One ``BUFx6f_ASAP7_75t_SL`` beside each memory's clock pin, on its branch, 40 to 70 ps before the mean
+     - One ``BUFx6f_ASAP7_75t_SL`` beside each memory's clock pin, on its branch, 55 to 85 ps before the mean
      - See below
 
-The clock tree stage sets each branch's chain as long as its window allows:
-it measures each branch's arrival without a chain and with one delay
-buffer, takes the longest chain that keeps the branch at or before its
-latest time, and corrects the count where the root net's changed loads
-move a branch out of its window. It stops if a branch cannot reach its
-window, or if a memory is clocked after the registers' mean. The data
-branch's earliest arrival is bounded by its wire of about 100 um from the
-root to the north edge, which at the clock tree stage puts the data
-registers about 65 to 77 ps ahead of the mean with no delay buffer. The
-windows therefore start 12 ps lower than the advances of releases 1.3 and
-1.4 (62 and 72 ps for the port, 70 ps for the memories).
-
-The memories need 50 ps of hold time on every input and have setup time to
-spare there, so an early clock saves hold buffers on their inputs and gives
-their read data more time. Their read data then reaches the registers
-earlier, which costs hold buffers on those paths, so the memories are not
-clocked earlier than the window. The buffer beside the pin keeps the long
-branch wire off the memory's 25 fF clock pin.
+The clock tree stage sets each branch's chain: it measures each branch's
+arrival without a chain and with one delay buffer, takes a first count from
+the step, and then moves each count by one until its branch arrives within
+its window, at SS on the placement's estimated wires. It stops if a branch
+cannot reach its window, or if a memory is clocked after the registers'
+mean. The chain's cells stand along the branch, so that its delay lies in
+cells rather than in one long wire and scales from SS to FF as the tree's
+does. With one driver beside the root buffer and the whole way to the north
+edge in its wire, the data registers' lead fell from 55 ps at SS to 25 ps at
+FF (design review, row 27).
 
 The band port's input registers are clocked ahead of the mean so that the
 inputs need fewer hold buffers. The input's earliest arrival is the
@@ -809,17 +801,27 @@ registers' mean clock, and at FF the derates put a port register that is
 clocked at the mean 29 ps after it, so each band input needs about 43 ps of
 hold buffers at FF without an early clock. Those buffers are 2.2 times as
 slow at SS, where they took 127 ps of the band port's 201 ps inside the
-block at 748 ps (run r17). The valid and ready registers take less lead,
+block at 748 ps (run r17). The lead is bounded by the clock check, which
+keeps every register on a port path within 5% of the period of the mean at
+every corner (37.4 ps at 748 ps), so the windows are set at the registers
+with room below that bound. The valid and ready registers take less lead,
 since their setup from ``band_valid`` is the port's tightest and their hold
-has room to spare. Every early register stays within the clock check's
-bound on port registers, 5% of the period (37.4 ps at 748 ps) from the
-mean at every corner.
+has room to spare. The ECO stage reports the largest lead of a port register
+on the finished layout.
 
-The wider skew bound costs hold buffers. With the early branches, the
-clock tree stage inserted 1,818 hold buffers on 2.0's placement, against
-661 in release 1.3 (run r35), most of them on the band input's buffer write
-registers and the core sums port. Their area and power are in the run
-record of release 2.0's sign-off.
+The memories need 50 ps of hold time on every input, so an early clock saves
+hold buffers on their inputs and gives their read data more time. What
+limits the lead is setup at the memory inputs, which keep over 100 ps at SS,
+while the read paths keep over 120 ps of hold at every corner (design
+review, rows 29 and 30). The buffer beside the pin keeps the long branch
+wire off the memory's 25 fF clock pin.
+
+The separate branches share no clock path with the tree after the ``clk``
+port, so paths between them and the tree take no reconvergence credit. On
+release 2.0's layout the flow inserted 2,252 hold buffers (1,478
+``BUFx2_ASAP7_75t_L`` and 774 ``BUFx4_ASAP7_75t_L``), against 2,340 in
+release 1.3, and the ``clk`` tree has 731 buffers against 1,198. The run
+record of release 2.0's sign-off gives the clock and hold buffers' power.
 
 .. list-table:: Clock gates
    :header-rows: 1
@@ -1068,7 +1070,7 @@ placement, after which its cells are fixed. Every cell of an island lies
 within 5 um of the island's median point, and the island's position is the
 centre of the bounding box of its cells.
 
-The flow places the islands after global placement, in three passes:
+The flow places the islands after global placement, in four passes:
 
 1. A grid of 21.6 um pitch over the core, at the points where an island
    clears the memories' halos and where the estimated wiring is at most
@@ -1085,23 +1087,33 @@ The flow places the islands after global placement, in three passes:
    of legalization and later repairs. A register in a busy bin or a narrow
    channel gets its island there only if no other place lies within that
    distance.
+4. Islands beside the control registers farthest from any island, one at a
+   time, until the layout holds 48 islands, the count of release 1.3.
 
 The control registers are those of the port start, the frame control and
 the ``clk`` half of the register bridge, and the state, count and pointer
 registers of the band input, core input, solver output, flush and
-accumulator clearing, 288 registers that the flow settings list by name
+accumulator clearing, 287 registers that the flow settings list by name
 pattern.
 
-The layout of this release has 48 islands: 33 on the grid, 8 at groups of
-control registers and 7 beside registers that were still out of reach. The
-spares are 1,152 cells and 140.0 um2, 2.1% of the placed cells and 1.4% of
-their area. A fix of a few dozen gates and a few flip-flops finds its cells
-in the two or three islands nearest the changed registers. The farthest
-control register lies 16.0 um from a whole island (run r25).
+The layout of this release has 48 islands: 33 on the grid, 9 at groups of
+control registers, 4 beside registers that were still out of reach and 2
+to make up the count. The spares are 1,152 cells and 140.0 um2, 2.1% of the
+54,783 placed cells and 1.4% of their area. A fix of a few dozen gates and a
+few flip-flops finds its cells in the two or three islands nearest the
+changed registers. The farthest control register lies 15.4 um from a whole
+island (run r36).
 
 The spare cell check (``make check-spares``) holds the final layout to this
 section. It prints the islands, the spares by kind and region, and the
-farthest control register from a whole island.
+farthest control register from a whole island, and fails unless the layout
+holds 48 whole islands. It judges the base layers as released. After a
+metal change it fails on each spare that the change uses, since that
+spare's inputs leave their tie nets and its output drives logic, and it
+names each one. Run on release 1.4's final DEF it failed exactly on the 13
+inputs and 6 outputs of its six used spares. A changed layout is judged by
+its own sign-off's ``frozen`` and ``equiv`` checks instead (section
+"Metal-only changes").
 
 Instances and nets are named by island number ``NN`` (two digits or more),
 kind from the table above, and index ``K`` from 0.
@@ -1202,11 +1214,18 @@ layout of run r19 have a route factor of 0.99 at the median and 1.02 at the
 through the finished layout.
 
 A few control paths have less slack. The band port's ``port_valid`` and
-``ready_q`` registers have 19 and 29 ps at SS from ``band_valid``, and the
-core input's request registers and the port start's core state about 89 ps
-(run r25). A fix on those paths has no room
-for a leg to an island and must keep its logic where it is, or be timed
-with what slack is left.
+``ready_q`` registers, whose data comes from ``band_valid`` through a few
+gates, had 19 and 29 ps at SS in release 1.3 (run r25), too little for a
+leg to an island. In release 2.0 the valid and ready registers are clocked
+later than the data registers (section "Clock tree"), and islands 40 and 45
+stand 9.1 and 1.5 um from them. A trial metal change on a copy of the final
+database (``make eco-trial``, ``eco/trial_band_port.tcl``) put each
+island's ``AND2x2`` between the register's next-state net and its data
+input, with the second input on the island's tie-high net, and routed it
+with the metal change stage: setup at SS on the extracted wires was +3.1 ps
+at ``port_valid`` and +16.3 ps at ``ready_q`` (run r36's record). A fix of
+one gate on those paths therefore meets timing. A fix of two gates or more
+in ``port_valid``'s cone must be timed first.
 
 .. list-table:: Cost of the spares, with 48 islands
    :header-rows: 1
@@ -1262,21 +1281,26 @@ You map a gate-level change onto the spares as follows:
 5. Route the changed nets with the router in its incremental mode, and
    extract the layout again.
 
-The ECO has its own sign-off configuration, with the same limits as the
-release and its own targets. Its ``[frozen]`` table names this release's
-final database as the start, with ``keep = ["base_layers"]``, so sign-off
-fails on any cell that was added, removed, moved or resized. Its ``equiv``
-check compares the changed layout with the resynthesized RTL. The timing,
-physical and power checks run as for the release.
+The change is applied by the metal change stage (``make eco-layout
+ECO_CHANGE=FILE``, ``eco/layout.tcl``), which runs a list of connection
+commands on a copy of the final database, routes the changed nets again,
+extracts the layout, and reports the edits, the changed nets and their wire,
+and setup at SS to every register data input on a changed net. It stops on
+a router violation. Whether cells kept their masters and places is judged by
+the sign-off, not by the stage. The change gets its own sign-off
+configuration, with the same limits as the release and its own targets. Its
+``[frozen]`` table names this release's final DEF as the start, with
+``keep = ["base_layers"]``, so sign-off fails on any cell that was added,
+removed, moved or resized. Its ``equiv`` check compares the changed layout
+with the resynthesized RTL. The timing, physical and power checks run as
+for the release. Release 1.4's change, at commit ``c40af20``, is an example
+of each file.
 
 You get this release's final database by rebuilding it from the release
 commit with ``make layout``, which repeats the layout byte for byte at the
-pinned thread count of eight. The final DEF of run r25, built in a clean
-clone, equalled that of the working build it was committed from, and its
-GDS differed only in the dates of its library and structure records. The
-repository keeps no database, since a rebuild takes a few minutes. Compare
-the SHA-256 of the rebuilt ``final.def`` with the one in run r25's record
-before you start.
+pinned thread count of eight. The repository keeps no database, since a
+rebuild takes a few minutes. Compare the SHA-256 of the rebuilt
+``final.def`` with the one in the release run's record before you start.
 
 Earlier releases
 ----------------
