@@ -408,8 +408,10 @@ are the faults that the review showed.
        port has taken 1 to 3 beats of the next frame's last segment. In
        ``resync_next_one``, ``resync_next_two``, ``resync_drain_short`` and
        ``resync_both_short`` the tags compare two apart.
-     - ``make eco-bench-release-1.3``, which runs the eight cases on release
-       1.3's RTL and passes only if those four fail and the other four pass.
+     - ``make eco-bench-release-1.3`` of release 1.4 (commit ``c40af20``),
+       which ran the eight cases on release 1.3's RTL and passed only if
+       those four failed and the other four passed. From release 2.0 the
+       eight cases run in every bench run of ``resync_all``.
    * - 25\. The interface gave only one reason for the band port waiting
        ahead of the core port, its run into the next frame, although the
        model also puts it one frame ahead when the reset finds its source

@@ -2,7 +2,8 @@
 """Power by group from sign-off power checks' instance tables, as an RST table, one column a run.
 
 Groups, by cell and instance name: memories (fakeram*), flip-flops (DFF*, SDF*), clock gates (ICG*), clock tree
-(the tree builder's clkbuf* and clkload* buffers and the memories' and band port's clock buffers), and other logic (the rest).
+(the tree builder's clkbuf* and clkload* buffers, the early branches' root, drivers and delay buffers, and the memories'
+and band port's clock buffers), hold buffers (hold*, which the repairs insert), and other logic (the rest).
 The assumed memory power of the sign-off configuration is not in the instance table; the row "power_mw" is the run's
 own figure, which includes it.
 """
@@ -14,7 +15,8 @@ import sys
 from collections import OrderedDict
 from pathlib import Path
 
-GROUPS = ["Memories (instances)", "Flip-flops", "Clock tree buffers", "Clock gates", "Spare cells", "Other logic"]
+GROUPS = ["Memories (instances)", "Flip-flops", "Clock tree buffers", "Clock gates", "Spare cells", "Hold buffers",
+          "Other logic"]
 
 
 def group(instance, cell):
@@ -26,8 +28,11 @@ def group(instance, cell):
         return "Flip-flops"
     if cell.startswith("ICG"):
         return "Clock gates"
-    if instance.startswith(("clkbuf", "clkload", "memory_clock_buffer", "early_clock_buffer")):
+    if instance.startswith(("clkbuf", "clkload", "memory_clock_buffer", "early_clock_buffer", "early_clock_root")) \
+            or "_clock_driver" in instance:
         return "Clock tree buffers"
+    if instance.startswith("hold"):
+        return "Hold buffers"
     return "Other logic"
 
 
