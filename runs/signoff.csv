@@ -4,19 +4,19 @@ halyard_alf,bench_band_run_ahead_beats,258
 halyard_alf,bench_cycles,63656
 halyard_alf,bench_steady_from_ns,6706
 halyard_alf,bench_steady_to_ns,35429.2
-halyard_alf,cell_area_um2,10019.8
+halyard_alf,cell_area_um2,9891.36
 halyard_alf,core_area_um2,31318.1
 halyard_alf,die_area_um2,32872.2
 halyard_alf,excepted_endpoints,1284
 halyard_alf,exceptions,8
-halyard_alf,hold_slack_ns,0.007868
+halyard_alf,hold_slack_ns,0.008368
 halyard_alf,max_delays_ns,5.748
 halyard_alf,period_ns,0.748
-halyard_alf,power_mw,77.3255
-halyard_alf,setup_slack_ns,0.018714
-halyard_alf,synth_cells,50391
-halyard_alf,timed_endpoints,65550
-halyard_alf,wire_length_um,448680
+halyard_alf,power_mw,75.297
+halyard_alf,setup_slack_ns,0.030528
+halyard_alf,synth_cells,50289
+halyard_alf,timed_endpoints,65554
+halyard_alf,wire_length_um,437446
 halyard_alf-842,bench_band_msamples_per_s,197.9
 halyard_alf-842,bench_band_run_ahead_beats,258
 halyard_alf-842,bench_cycles,63545
