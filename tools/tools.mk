@@ -24,3 +24,4 @@ EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null | head -1)
 EQUIV_RUN = $(EQUIV) --config
 EQUIV_CHECK = EQUIV=$(EQUIV) SYNTH=$(SYNTH) tclsh tools/equiv.tcl
 EQUIV_BUDGET := 1200
+EQUIV_RTL_CHECK = EQUIV=$(EQUIV) SYNTH=$(SYNTH) tclsh tools/equiv_rtl.tcl
