@@ -299,6 +299,28 @@ equiv: place $(EQUIV_NETLIST)
 	EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_HOLD="$(EQUIV_HOLD)" EQUIV_REMOVED_PORTS="$(EQUIV_REMOVED_PORTS)" \
 	EQUIV_BUDGET=$(EQUIV_BUDGET) FLOW_SETTINGS=$(SETTINGS) $(EQUIV_CHECK)
 
+# Equivalence of the RTL with release 1.4's changed RTL, whose modules that differ are kept in RELEASE_1_4_DIR
+# The modules that it shares with rtl/ are read from rtl/, so the check stops where one of them has changed since.
+RELEASE_1_4_DIR := tests/equiv_rtl/release_1_4
+RELEASE_1_4_SHARED := $(shell awk '!/^#/ { print $$2 }' $(RELEASE_1_4_DIR)/shared.sha256)
+RELEASE_1_4_RTL := $(sort $(wildcard $(RELEASE_1_4_DIR)/*.sv) $(RELEASE_1_4_SHARED))
+EQUIV_RTL_DIR ?= $(BUILD)/equiv_rtl
+EQUIV_RTL_SOURCES ?= $(RTL)
+EQUIV_RTL_THREADS := 4
+
+.PHONY: equiv-rtl equiv-rtl-fault
+
+equiv-rtl:
+	@sha256sum --check --quiet $(RELEASE_1_4_DIR)/shared.sha256 \
+	|| { echo "rtl/ differs from release 1.4 outside $(RELEASE_1_4_DIR): run tests/equiv_rtl/write_release_1_4.sh"; exit 1; }
+	@EQUIV_TOP=$(TOP) EQUIV_GOLDEN_SOURCES="$(RELEASE_1_4_RTL)" EQUIV_SOURCES="$(EQUIV_RTL_SOURCES)" \
+	EQUIV_PARAMETERS="$(PARAMETERS)" EQUIV_OUTPUT=$(EQUIV_RTL_DIR) EQUIV_THREADS=$(EQUIV_RTL_THREADS) \
+	EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_HOLD="$(EQUIV_HOLD)" EQUIV_BUDGET=$(EQUIV_BUDGET) FLOW_SETTINGS=$(SETTINGS) \
+	$(EQUIV_RTL_CHECK)
+
+equiv-rtl-fault:
+	tests/flow/equiv_rtl_fault.sh
+
 # Tests that CI runs, and the whole sign-off
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -307,7 +329,7 @@ SIGNOFF_JOBS := 8
 
 .PHONY: test test-model test-docs figures test-function early test-flow-checks test-flow-checks-routed test-spares equiv-fault signoff release
 
-test: test-model test-docs test-unit test-function test-gating test-gating-fault place checks early test-flow-checks test-spares equiv equiv-fault scan-sim fourstate
+test: test-model test-docs test-unit test-function test-gating test-gating-fault place checks early test-flow-checks test-spares equiv equiv-fault equiv-rtl scan-sim fourstate
 	@echo "make test: all steps passed"
 
 test-model:
