@@ -19,9 +19,16 @@ SETTINGS_NEEDED = [
     "macro_halo", "accumulator_channel", "solver_strip", "buffer_channel", "band_pin_gap", "clock_layers", "rail_width",
     "rail_pitch", "strap_m5", "strap_m6", "strap_m7", "strap_m8", "strap_m9", "scan_chains", "clock_wire_layer",
     "clock_buffers", "clock_root_buffer", "clock_cluster_size", "clock_cluster_diameter", "clock_max_skew", "clock_ndr",
-    "memory_clock_buffer", "memory_clock_advance", "memory_clock_window", "early_port_buffer", "early_port_advance",
-    "early_port_window", "early_port_cluster", "early_control_advance",
+    "memory_clock_pin", "memory_clock_buffer", "memory_clock_advance", "memory_clock_window", "early_port_buffer",
+    "early_port_advance", "early_port_window", "early_port_cluster", "early_control_advance", "early_root_buffer",
+    "early_branch_buffer", "early_delay_buffer", "early_delay_limit",
 ]
+DATA_BRANCH = "band_data_clock"
+CONTROL_BRANCH = "band_control_clock"
+MEMORY_BRANCH = "memory_branch_clock_"
+EARLY_ROOT = "early_clock_root"
+EARLY_LEAF = "early_clock_buffer_"
+MEMORY_LEAF = "memory_clock_buffer_"
 ACCUMULATOR_MEMORY = "fakeram7_256x256"
 BUFFER_MEMORY = "fakeram_256x64"
 LANE_PREFIX = "u_back_end.u_accumulator.g_lane"
@@ -349,19 +356,20 @@ def parse_tree(path):
 
 def parse_early_clock(path):
     text = read_text(path, "early clock report")
-    groups, removed = [], []
+    pattern = (r"Early clock: (\S+)_driver to (\d+) clock pins, (\d+) delay buffers, arrival (-?[\d.]+) ps, "
+               r"(-?[\d.]+) ps before the registers' mean \(window (-?[\d.]+) to (-?[\d.]+)\)")
+    branches = []
     for line in text.splitlines():
-        group = re.fullmatch(r"Early clock: (\d+) band port registers from (\S+) through (\S+), ([\d.]+) um from its driver",
-                             line.strip())
-        gone = re.fullmatch(r"Early clock: removed (\S+), which drove nothing", line.strip())
-        need(group or gone or not line.strip(), f"{path}: line '{line}' cannot be read")
-        if group:
-            groups.append({"registers": int(group.group(1)), "source": group.group(2), "buffer": group.group(3),
-                           "distance": float(group.group(4))})
-        elif gone:
-            removed.append(gone.group(1))
-    need(groups, f"{path}: no group of early clocked registers")
-    return groups, removed
+        if not line.strip():
+            continue
+        match = re.fullmatch(pattern, line.strip())
+        need(match, f"{path}: line '{line}' cannot be read")
+        name, pins, delays, arrival, lead, low, high = match.groups()
+        need(name not in {branch["name"] for branch in branches}, f"{path}: branch {name} is reported twice")
+        branches.append({"name": name, "driver": f"{name}_driver", "pins": int(pins), "delays": int(delays),
+                         "arrival": float(arrival), "lead": float(lead), "window": (float(low), float(high))})
+    need(branches, f"{path}: no early clock branch")
+    return branches
 
 
 def parse_branches(path):
@@ -643,6 +651,143 @@ def next_scan_stage(layout, net, index):
     return found.pop()
 
 
+def early_windows(settings):
+    port, control = int(settings["early_port_advance"]), int(settings["early_control_advance"])
+    memory = int(settings["memory_clock_advance"])
+    windows = {DATA_BRANCH: (port, port + int(settings["early_port_window"])),
+               CONTROL_BRANCH: (control, control + int(settings["early_port_window"]))}
+    return lambda name: windows.get(name, (memory, memory + int(settings["memory_clock_window"])))
+
+
+def check_early_report(branches, settings, memory_count, report):
+    names = [branch["name"] for branch in branches]
+    wanted = [DATA_BRANCH, CONTROL_BRANCH] + [f"{MEMORY_BRANCH}{index}" for index in range(memory_count)]
+    missing = [name for name in wanted if name not in names]
+    extra = [name for name in names if name not in wanted]
+    need(not missing and not extra, f"{report} does not report the branches of a layout with {memory_count} memories: "
+                                    f"missing {', '.join(missing) or 'none'}, unexpected {', '.join(extra) or 'none'}")
+    window_of = early_windows(settings)
+    for branch in branches:
+        low, high = window_of(branch["name"])
+        need(abs(branch["window"][0] - low) < 0.05 and abs(branch["window"][1] - high) < 0.05,
+             f"{report} gives {branch['name']} the window {branch['window'][0]} to {branch['window'][1]} ps, but the "
+             f"settings give {low} to {high}: the tree was built from other settings")
+        need(low - 0.05 <= branch["lead"] <= high + 0.05,
+             f"{report}: {branch['name']} leads the registers' mean by {branch['lead']} ps, outside its window")
+    means = [branch["arrival"] + branch["lead"] for branch in branches]
+    need(max(means) - min(means) <= 0.2,
+         f"{report}: arrival and lead add up to {min(means):.1f} to {max(means):.1f} ps, not to one mean arrival")
+    return statistics.mean(means)
+
+
+def early_clock_cells(layout, settings, branches, memory_names, report):
+    """Check every early branch cell by name, master and connection, and describe each branch's loads."""
+    def cell(name, master, what):
+        found = layout.masters.get(name)
+        need(found == master, f"{what} {name} of {report} is "
+                              f"{'missing' if found is None else 'a ' + found} in {layout.path}, not a {master}")
+        return layout.instance_pins[name]
+
+    def loads(net, driver):
+        return [(instance, pin) for instance, pin in layout.net_pins.get(net, []) if (instance, pin) != (driver, "Y")]
+
+    def clock_pins(net, driver, what):
+        found = loads(net, driver)
+        need(found and all(pin == "CLK" and not layout.masters.get(instance, "").startswith("fakeram")
+                           for instance, pin in found),
+             f"{what} net {net} in {layout.path} drives other than register clock pins")
+        return len(found)
+
+    # Check the early root on the root buffer's input
+    root = cell(EARLY_ROOT, settings["early_root_buffer"], "early root buffer")
+    need(any(layout.masters.get(instance) == settings["clock_root_buffer"] and pin == "A"
+             for instance, pin in layout.net_pins.get(root.get("A"), [])),
+         f"{EARLY_ROOT} is not fed from the input of a {settings['clock_root_buffer']} in {layout.path}")
+    root_net = root.get("Y")
+    expected = {EARLY_ROOT}
+    first_cells = set()
+    described = {}
+    clocked_memories = set()
+    counts = Counter(root=1)
+
+    for branch in branches:
+        name, driver = branch["name"], branch["driver"]
+
+        # Follow the chain from the early root to the driver
+        chain = [f"{driver}_delay_{index}" for index in range(branch["delays"])] + [driver]
+        net = root_net
+        for instance in chain:
+            master = settings["early_branch_buffer"] if instance == driver else settings["early_delay_buffer"]
+            connected = cell(instance, master, "branch driver" if instance == driver else "delay buffer")
+            need(net and connected.get("A") == net, f"{instance} is not fed from net {net} in {layout.path}")
+            net = connected.get("Y")
+        first_cells.add((chain[0], "A"))
+        expected.update(chain)
+        counts["drivers"] += 1
+        counts["delays"] += branch["delays"]
+
+        # Count the clock pins behind the branch net
+        found = loads(net, driver)
+        if name == DATA_BRANCH:
+            need(found and all(instance.startswith(EARLY_LEAF) and pin == "A" for instance, pin in found),
+                 f"{driver} drives other than {EARLY_LEAF}N buffers in {layout.path}")
+            pins = 0
+            for leaf, _ in found:
+                leaf_pins = cell(leaf, settings["early_port_buffer"], "band port leaf buffer")
+                count = clock_pins(leaf_pins.get("Y"), leaf, leaf)
+                need(count <= int(settings["early_port_cluster"]),
+                     f"{leaf} clocks {count} registers, more than the settings' {settings['early_port_cluster']}")
+                pins += count
+                expected.add(leaf)
+            counts["leaves"] += len(found)
+            described[name] = f"{count_of(len(found), 'leaf buffer')} ({settings['early_port_buffer']}), " \
+                              f"{count_of(pins, 'register')}"
+        elif name == CONTROL_BRANCH:
+            pins = clock_pins(net, driver, driver)
+            described[name] = count_of(pins, "register")
+        else:
+            buffer = f"{MEMORY_LEAF}{name[len(MEMORY_BRANCH):]}"
+            need(found == [(buffer, "A")], f"{driver} drives other than {buffer} in {layout.path}")
+            buffer_pins = cell(buffer, settings["memory_clock_buffer"], "memory clock buffer")
+            memories = loads(buffer_pins.get("Y"), buffer)
+            need(memories and all(layout.masters.get(instance, "").startswith("fakeram")
+                                  and pin == settings["memory_clock_pin"] for instance, pin in memories),
+                 f"{buffer} drives other than memory clock pins in {layout.path}")
+            pins = len(memories)
+            clocked_memories.update(instance for instance, _ in memories)
+            expected.add(buffer)
+            counts["memory"] += 1
+            described[name] = f"{literal(buffer)} ({settings['memory_clock_buffer']}), " + \
+                              ", ".join(literal(instance) for instance, _ in memories)
+        need(pins == branch["pins"], f"{report} gives {driver} {branch['pins']} clock pins, but it reaches {pins} in "
+                                     f"{layout.path}")
+
+    # Match the early root's loads and the named cells exactly
+    root_loads = set(loads(root_net, EARLY_ROOT))
+    need(root_loads == first_cells, f"net {root_net} of {EARLY_ROOT} feeds "
+                                    f"{', '.join(sorted(i for i, _ in root_loads - first_cells)) or 'no other cell'} "
+                                    f"beyond the branches and misses "
+                                    f"{', '.join(sorted(i for i, _ in first_cells - root_loads)) or 'none'}")
+    need(clocked_memories == set(memory_names), f"the memory branches clock {len(clocked_memories)} of "
+                                                f"{len(memory_names)} memories in {layout.path}")
+    pattern = re.compile(rf"{EARLY_ROOT}|({DATA_BRANCH}|{CONTROL_BRANCH}|{MEMORY_BRANCH}\d+)_driver(_delay_\d+)?|"
+                         rf"{EARLY_LEAF}\d+|{MEMORY_LEAF}\d+")
+    named = {name for name in layout.masters if pattern.fullmatch(name)}
+    need(named == expected, f"{layout.path} holds early clock cells that {report} does not account for "
+                            f"({', '.join(sorted(named - expected)) or 'none'}) or lacks "
+                            f"({', '.join(sorted(expected - named)) or 'none'})")
+    return described, counts
+
+
+def count_of(number, noun):
+    return f"{number} {noun}" + ("" if number == 1 else "s")
+
+
+def clock_buffers(layout):
+    return [name for name, pins in layout.instance_pins.items()
+            if REPEATER.match(layout.masters.get(name, "")) and layout.net_use.get(pins.get("Y")) == "CLOCK"]
+
+
 # Writing
 
 def table(title, header, rows, source):
@@ -884,20 +1029,23 @@ class Page:
         tree = parse_tree(tree_report)
         branches = parse_branches(branch_report)
         early_report = self.reports / "early_clock.rpt"
-        early_groups, early_removed = parse_early_clock(early_report)
+        early = parse_early_clock(early_report)
         latency = {corner: parse_latency(path) for corner, path in self.latency_reports.items()}
         skew = parse_skew(self.skew_report)
 
-        # Check the tree report, less the leaf buffers that the band port's early clock left driving nothing, and the
-        # early clock's own buffers against the layout
-        clock_buffers = sum(1 for name in layout.masters if name.startswith("clkbuf_"))
-        need(clock_buffers == tree["inserted"] - len(early_removed),
-             f"{tree_report} counts {tree['inserted']} clock buffers and {early_report} {len(early_removed)} removed, "
-             f"but {self.def_path} holds {clock_buffers}")
-        for group in early_groups:
-            need(layout.masters.get(group["buffer"]) == settings["early_port_buffer"],
-                 f"early clock buffer {group['buffer']} of {early_report} is not a {settings['early_port_buffer']} "
-                 f"in {self.def_path}")
+        # Check the early branches against the settings and the layout
+        mean_arrival = check_early_report(early, settings, len(self.memory_list), early_report)
+        loads, counts = early_clock_cells(layout, settings, early, [m["name"] for m in self.memory_list], early_report)
+
+        # Count the clock buffers, the tree's and the early branches', against the layout
+        tree_buffers = sum(1 for name in layout.masters if name.startswith("clkbuf_"))
+        need(tree_buffers == tree["inserted"],
+             f"{tree_report} counts {tree['inserted']} inserted buffers, but {self.def_path} holds {tree_buffers}")
+        early_total = sum(counts.values())
+        driving = len(clock_buffers(layout))
+        need(driving == tree["inserted"] + early_total,
+             f"{self.def_path} holds {driving} buffers driving clock nets, but {tree_report} inserted {tree['inserted']} "
+             f"and {early_report} accounts for {early_total}")
         allowed = set(settings["clock_buffers"]) | {settings["clock_root_buffer"]}
         need(set(tree["used"]) <= allowed, f"{tree_report} uses {', '.join(sorted(set(tree['used']) - allowed))}, "
                                            f"which {self.args.settings} does not name: the tree was built from other settings")
@@ -910,7 +1058,6 @@ class Page:
         rule_text = ", ".join(f"{layer} width {width:.3f} spacing {spacing:.3f}" for layer, (width, spacing)
                               in rule.items() if layer in ("M4", "M5", "M6", "M7"))
         used = ", ".join(f"{name} {count}" for name, count in sorted(tree["used"].items()))
-        advance = int(settings["memory_clock_advance"])
         rows = [
             ["Root buffer", settings["clock_root_buffer"], "settings"],
             ["Buffer cells", ", ".join(settings["clock_buffers"]), "settings"],
@@ -926,24 +1073,31 @@ class Page:
                                           f"{sum(1 for rule in layout.net_rule.values() if rule)}", "DEF"],
             ["Clock wire by layer", ", ".join(f"{layer} {length:,.0f} um ({length / wire_total * 100:.0f}%)"
                                               for layer, length in sorted(layout.clock_wire.items())), "DEF"],
-            ["Memory clock buffer", f"{settings['memory_clock_buffer']}, fed from a tree net that switches {advance} to "
-                                    f"{advance + int(settings['memory_clock_window'])} ps before the registers' mean "
-                                    "arrival", "settings"],
-            ["Band port clock", f"{len(early_groups)} {settings['early_port_buffer']} for "
-                                f"{sum(group['registers'] for group in early_groups)} registers, at most "
-                                f"{settings['early_port_cluster']} to a buffer, fed from a tree net that switches "
-                                f"{settings['early_port_advance']} to "
-                                f"{int(settings['early_port_advance']) + int(settings['early_port_window'])} ps before "
-                                f"the registers' mean arrival ({settings['early_control_advance']} to "
-                                f"{int(settings['early_control_advance']) + int(settings['early_port_window'])} ps for "
-                                f"the valid and ready registers), {min(g['distance'] for g in early_groups):.1f} to "
-                                f"{max(g['distance'] for g in early_groups):.1f} um from its driver; "
-                                f"{len(early_removed)} tree leaf buffers left driving nothing were removed",
-             "settings and early clock report"],
+            ["Early root buffer", f"{settings['early_root_buffer']}, beside the root buffer on its input", "settings"],
+            ["Early branch driver and delay buffer", f"{settings['early_branch_buffer']} and "
+                                                     f"{settings['early_delay_buffer']}, at most "
+                                                     f"{settings['early_delay_limit']} delay buffers in a chain's first "
+                                                     "estimate", "settings"],
+            ["Band port leaf buffer", f"{settings['early_port_buffer']}, at most {settings['early_port_cluster']} data "
+                                      "registers to a buffer", "settings"],
+            ["Memory clock buffer", f"{settings['memory_clock_buffer']}, one beside each memory's clock pin", "settings"],
+            ["Clock buffers", f"{driving}: {tree['inserted']} from the tree builder, and on the early branches "
+                              f"{counts['root']} root, {counts['drivers']} drivers, {counts['delays']} delay buffers, "
+                              f"{counts['leaves']} band port leaf buffers and {counts['memory']} memory buffers",
+             "tree report, early clock report and DEF"],
         ]
+        early_rows = [[literal(branch["driver"]), loads[branch["name"]], branch["delays"], f"{branch['arrival']:.1f}",
+                       f"{branch['lead']:.1f}", f"{branch['window'][0]:.1f} to {branch['window'][1]:.1f}"]
+                      for branch in early]
         out = [section("Clock tree"),
                self.table("Clock tree structure", ["Item", "Value", "From"], rows,
-                          f"``{self.args.settings}``, ``{tree_report}`` and ``{self.def_path}``")]
+                          f"``{self.args.settings}``, ``{tree_report}``, ``{early_report}`` and ``{self.def_path}``"),
+               self.table("Early clock branches at the clock tree stage, slow corner",
+                          ["Branch driver", "Loads", "Delay buffers", "Clock pin arrival (ps)",
+                           "Ahead of the registers' mean (ps)", "Window (ps)"], early_rows,
+                          f"``{early_report}``, wires estimated from placement, each branch's cells checked in "
+                          f"``{self.def_path}``; the registers' mean arrival is {mean_arrival:.1f} ps and the windows "
+                          f"are the advances and windows of ``{self.args.settings}``")]
 
         # Insertion delay and skew
         rows = []

@@ -43,16 +43,21 @@ set clock_buffers {BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_cluster_size 30
 set clock_cluster_diameter 60
-set clock_max_skew 10
+set clock_max_skew 40
 set clock_ndr half
+set memory_clock_pin clk
 set memory_clock_buffer BUFx6f_ASAP7_75t_SL
-set memory_clock_advance 70
+set memory_clock_advance 55
 set memory_clock_window 30
 set early_port_buffer BUFx12f_ASAP7_75t_SL
-set early_port_advance 65
-set early_control_advance 55
-set early_port_window 25
+set early_port_advance 30
+set early_control_advance 10
+set early_port_window 15
 set early_port_cluster 16
+set early_root_buffer BUFx12f_ASAP7_75t_SL
+set early_branch_buffer BUFx12f_ASAP7_75t_SL
+set early_delay_buffer BUFx6f_ASAP7_75t_SL
+set early_delay_limit 10
 set macro_masters {fakeram_256x64 fakeram7_256x256}
 """
 
@@ -97,6 +102,13 @@ PINS = [
 
 GATE = "u_mac_array.g_column\\[0\\].u_column.u_select_gate.u_icg"
 
+# Early branches: delay buffers, and arrival and lead in ps
+EARLY = [("band_data_clock", 2, 175.0, 35.0), ("band_control_clock", 1, 195.0, 15.0)]
+EARLY += [(f"memory_branch_clock_{index}", 0 if index == 0 else 1, 150.0, 60.0) for index in range(len(MEMORIES))]
+DATA_REGISTERS = [["u_front_end.u_band_input.port_data_q\\[0\\]", "u_front_end.u_band_input.port_data_q\\[1\\]"],
+                  ["u_front_end.u_band_input.port_data_q\\[2\\]"]]
+CONTROL_REGISTER = "u_front_end.u_band_input.port_valid_q"
+
 
 def sha256(path):
     return hashlib.sha256(Path(path).read_bytes()).hexdigest()
@@ -111,6 +123,42 @@ def straps(net, layer, width, first, pitch, count, vertical, low, high):
         else:
             shapes.append(f"      NEW {layer} {width} + SHAPE STRIPE ( {low} {position} ) ( {high} {position} )")
     return shapes
+
+
+def early_cells():
+    cells = [("early_clock_root", "BUFx12f_ASAP7_75t_SL")]
+    for name, delays, _, _ in EARLY:
+        cells.append((f"{name}_driver", "BUFx12f_ASAP7_75t_SL"))
+        cells += [(f"{name}_driver_delay_{index}", "BUFx6f_ASAP7_75t_SL") for index in range(delays)]
+    cells += [(f"early_clock_buffer_{index}", "BUFx12f_ASAP7_75t_SL") for index in range(len(DATA_REGISTERS))]
+    cells += [(f"memory_clock_buffer_{index}", "BUFx6f_ASAP7_75t_SL") for index in range(len(MEMORIES))]
+    cells += [(register, "DFFHQNx1_ASAP7_75t_SL") for group in DATA_REGISTERS for register in group]
+    cells.append((CONTROL_REGISTER, "DFFHQNx1_ASAP7_75t_SL"))
+    return cells
+
+
+def early_nets():
+    firsts = [f"{name}_driver_delay_0" if delays else f"{name}_driver" for name, delays, _, _ in EARLY]
+    nets = [("early_root_clock", "( early_clock_root Y ) " + " ".join(f"( {first} A )" for first in firsts))]
+    for name, delays, _, _ in EARLY:
+        driver = f"{name}_driver"
+        chain = ["early_clock_root"] + [f"{driver}_delay_{index}" for index in range(delays)]
+        for index in range(1, len(chain)):
+            nets.append((f"{driver}_delayed_{index - 1}", f"( {chain[index]} Y ) "
+                         f"( {chain[index + 1] if index + 1 < len(chain) else driver} A )"))
+        if name == "band_data_clock":
+            loads = [(f"early_clock_buffer_{index}", "A") for index in range(len(DATA_REGISTERS))]
+        elif name == "band_control_clock":
+            loads = [(CONTROL_REGISTER, "CLK")]
+        else:
+            loads = [(f"memory_clock_buffer_{name.rsplit('_', 1)[1]}", "A")]
+        nets.append((name, f"( {driver} Y ) " + " ".join(f"( {instance} {pin} )" for instance, pin in loads)))
+    for index, group in enumerate(DATA_REGISTERS):
+        nets.append((f"early_clock_{index}", f"( early_clock_buffer_{index} Y ) "
+                     + " ".join(f"( {register} CLK )" for register in group)))
+    for index, (memory, *_) in enumerate(MEMORIES):
+        nets.append((f"memory_clock_{index}", f"( memory_clock_buffer_{index} Y ) ( {memory} clk )"))
+    return nets
 
 
 def write_def(path):
@@ -149,12 +197,12 @@ def write_def(path):
               ("u_front_end.u_classifier.second_q", "SDFHx1_ASAP7_75t_L", 7000, 5000, "N"),
               ("u_bridge_cfg.held_write", "SDFHx1_ASAP7_75t_L", 8000, 5000, "N"),
               ("clkbuf_0_clk", "BUFx24_ASAP7_75t_SL", 9000, 5000, "N"),
-              ("early_clock_buffer_0", "BUFx12f_ASAP7_75t_SL", 9500, 5000, "N"),
               (GATE, "ICGx1_ASAP7_75t_L", 10000, 5000, "N"),
               ("FILLER_0_1", "FILLER_ASAP7_75t_L", 11000, 5000, "N"),
               ("u_back_end.u_accumulator.g_lane\\[0\\].u_lane.add_addend\\[0\\]", "SDFHx1_ASAP7_75t_L", 28500, 3000, "N"),
               ("u_back_end.u_accumulator.g_lane\\[0\\].u_lane.add_addend\\[1\\]", "SDFHx1_ASAP7_75t_L", 20000, 12000, "N"),
               ("u_back_end.u_accumulator.g_lane\\[1\\].u_lane.write_data\\[0\\]", "SDFHx1_ASAP7_75t_L", 29000, 4000, "N")]
+    cells += [(name, master, 12000, 6000, "N") for name, master in early_cells()]
     lines.append(f"COMPONENTS {len(cells)} ;")
     for name, master, x, y, orientation in cells:
         status = "FIXED" if master.startswith("fakeram") else "PLACED"
@@ -188,11 +236,12 @@ def write_def(path):
         ("scan_out[0]", "( PIN scan_out[0] ) ( u_front_end.u_classifier.second_q QN )", "SIGNAL", None),
         ("scan_in[1]", "( PIN scan_in[1] ) ( u_bridge_cfg.held_write SI )", "SIGNAL", None),
         ("scan_out[1]", "( PIN scan_out[1] ) ( u_bridge_cfg.held_write QN )", "SIGNAL", None),
-        ("clk", "( PIN clk ) ( clkbuf_0_clk A )", "CLOCK", None),
+        ("clk", "( PIN clk ) ( clkbuf_0_clk A ) ( early_clock_root A )", "CLOCK", None),
         ("clknet_0", "( clkbuf_0_clk Y ) ( u_front_end.u_classifier.first_q CLK ) ( u_front_end.u_classifier.second_q CLK )"
                      f" ( {GATE} CLK )", "CLOCK", "CTS_NDR_0"),
         ("cfg_clk", "( PIN cfg_clk ) ( u_bridge_cfg.held_write CLK )", "CLOCK", None),
     ]
+    nets += [(name, connections, "CLOCK", None) for name, connections in early_nets()]
     lines.append(f"NETS {len(nets)} ;")
     for name, connections, use, rule in nets:
         head = f"    - {name} {connections} + USE {use}" + (f" + NONDEFAULTRULE {rule}" if rule else "")
@@ -270,9 +319,17 @@ Buffers used:
   BUFx24_ASAP7_75t_SL: 1
 """
 
-EARLY_CLOCK = """\
-Early clock: 2 band port registers from clknet_0 through early_clock_buffer_0, 4.5 um from its driver
-"""
+WINDOWS = {"band_data_clock": (30.0, 45.0), "band_control_clock": (10.0, 25.0)}
+
+
+def early_clock_report():
+    lines = []
+    for name, delays, arrival, lead in EARLY:
+        pins = {"band_data_clock": sum(map(len, DATA_REGISTERS)), "band_control_clock": 1}.get(name, 1)
+        low, high = WINDOWS.get(name, (55.0, 85.0))
+        lines.append(f"Early clock: {name}_driver to {pins} clock pins, {delays} delay buffers, arrival {arrival:.1f} ps, "
+                     f"{lead:.1f} ps before the registers' mean (window {low:.1f} to {high:.1f})")
+    return "\n".join(lines) + "\n"
 
 
 def branches():
@@ -331,7 +388,7 @@ def inputs(tmp_path):
     (flow / "finish.sha256").write_text(f"{sha256(flow / 'route.def')}  build/flow/route.def\n")
     (reports / "cts_tree.rpt").write_text(TREE)
     (reports / "cts_branches.rpt").write_text(branches())
-    (reports / "early_clock.rpt").write_text(EARLY_CLOCK)
+    (reports / "early_clock.rpt").write_text(early_clock_report())
     (reports / "finish_latency_slow.rpt").write_text(LATENCY)
     (reports / "finish_latency_fast.rpt").write_text(LATENCY)
     (reports / "finish_skew.rpt").write_text(SKEW)
@@ -378,10 +435,26 @@ def test_writes_every_table(inputs):
                      "``u_front_end.u_classifier.second_q``", "Memory clock advance", "547.0 / 0.0",
                      "2500.0 / 0.0", "1 on M8, 2 on M9",
                      "     - 2\n     - 20.0 to 28.5\n     - 20.0 to 28.5\n     - 3.0 to 12.0\n     - 50.0\n     - 50.0",
-                     "     - 1\n     - 29.0 to 29.0\n     - 29.0 to 29.0\n     - 4.0 to 4.0\n     - 100.0\n     - 0.0"):
+                     "     - 1\n     - 29.0 to 29.0\n     - 29.0 to 29.0\n     - 4.0 to 4.0\n     - 100.0\n     - 0.0",
+                     "Clock buffers\n     - 26: 1 from the tree builder, and on the early branches 1 root, 8 drivers, "
+                     "8 delay buffers, 2 band port leaf buffers and 6 memory buffers",
+                     "``band_data_clock_driver``\n     - 2 leaf buffers (BUFx12f_ASAP7_75t_SL), 3 registers\n     - 2\n"
+                     "     - 175.0\n     - 35.0\n     - 30.0 to 45.0",
+                     "``band_control_clock_driver``\n     - 1 register\n     - 1\n     - 195.0\n     - 15.0\n"
+                     "     - 10.0 to 25.0",
+                     "``memory_branch_clock_0_driver``\n     - ``memory_clock_buffer_0`` (BUFx6f_ASAP7_75t_SL), "
+                     "``u_back_end.u_accumulator.g_lane[0].u_memory.u_ram``\n     - 0\n",
+                     "the registers' mean arrival is 210.0 ps"):
         assert expected in page, expected
     assert "(run r99)" in page
+    assert "Band port clock" not in page and "removed" not in page
     print("every table was written from the small layout")
+
+
+def replace_text(path, old, new):
+    text = path.read_text()
+    assert old in text
+    path.write_text(text.replace(old, new, 1))
 
 
 def append_line(path, text):
@@ -415,13 +488,53 @@ def damage_def(inputs, change):
 
 
 DAMAGE = {
-    "early clock report with a removed buffer that the layout still holds": (
+    "early clock line without its window": (
+        lambda i: replace_text(i["flow"] / "reports" / "early_clock.rpt", " (window 10.0 to 25.0)", ""),
+        "early_clock.rpt: line 'Early clock: band_control_clock_driver"),
+    "early clock report in the old form": (
         lambda i: append_line(i["flow"] / "reports" / "early_clock.rpt",
                               "Early clock: removed clkbuf_leaf_0_clk, which drove nothing"),
-        "removed, but"),
-    "early clock report without a group": (
-        lambda i: remove_line(i["flow"] / "reports" / "early_clock.rpt", "band port registers"),
-        "no group of early clocked registers"),
+        "line 'Early clock: removed clkbuf_leaf_0_clk, which drove nothing' cannot be read"),
+    "early clock report without a memory branch": (
+        lambda i: remove_line(i["flow"] / "reports" / "early_clock.rpt", "memory_branch_clock_5_driver"),
+        "missing memory_branch_clock_5, unexpected none"),
+    "early clock window of other settings": (
+        lambda i: replace_text(i["flow"] / "reports" / "early_clock.rpt", "(window 30.0 to 45.0)",
+                               "(window 65.0 to 90.0)"),
+        "the tree was built from other settings"),
+    "early clock lead outside its window": (
+        lambda i: replace_text(i["flow"] / "reports" / "early_clock.rpt", "arrival 195.0 ps, 15.0 ps",
+                               "arrival 205.0 ps, 5.0 ps"),
+        "band_control_clock leads the registers' mean by 5.0 ps, outside its window"),
+    "early clock report with more delay buffers than the layout": (
+        lambda i: replace_text(i["flow"] / "reports" / "early_clock.rpt", "2 delay buffers", "3 delay buffers"),
+        "delay buffer band_data_clock_driver_delay_2 of"),
+    "early clock report with fewer delay buffers than the layout": (
+        lambda i: replace_text(i["flow"] / "reports" / "early_clock.rpt", "2 delay buffers", "1 delay buffers"),
+        "band_data_clock_driver is not fed from net band_data_clock_driver_delayed_0"),
+    "early clock report with another register count": (
+        lambda i: replace_text(i["flow"] / "reports" / "early_clock.rpt", "to 3 clock pins", "to 4 clock pins"),
+        "gives band_data_clock_driver 4 clock pins, but it reaches 3"),
+    "DEF without a branch driver": (
+        lambda i: damage_def(i, lambda path: remove_line(path, "- memory_branch_clock_3_driver BUF")),
+        "branch driver memory_branch_clock_3_driver of"),
+    "DEF with a delay buffer of another cell": (
+        lambda i: damage_def(i, lambda path: replace_text(path, "band_control_clock_driver_delay_0 BUFx6f",
+                                                          "band_control_clock_driver_delay_0 BUFx4f")),
+        "is a BUFx4f_ASAP7_75t_SL in"),
+    "DEF with a memory left off its branch": (
+        lambda i: damage_def(i, lambda path: replace_text(path, f"( memory_clock_buffer_2 Y ) ( {MEMORIES[2][0]} clk )",
+                                                          "( memory_clock_buffer_2 Y )")),
+        "memory_clock_buffer_2 drives other than memory clock pins"),
+    "DEF with a clock buffer that no report counts": (
+        lambda i: damage_def(i, lambda path: replace_text(path, "second_q SI ) + USE SIGNAL",
+                                                          "second_q SI ) + USE CLOCK")),
+        "final.def holds 27 buffers driving clock nets, but"),
+    "tree report with more buffers than the layout": (
+        lambda i: (replace_text(i["flow"] / "reports" / "cts_tree.rpt", "Inserted: 1.", "Inserted: 2."),
+                   replace_text(i["flow"] / "reports" / "cts_tree.rpt", "BUFx24_ASAP7_75t_SL: 1",
+                                "BUFx24_ASAP7_75t_SL: 2")),
+        "cts_tree.rpt counts 2 inserted buffers, but"),
     "tree report without its sink count": (
         lambda i: remove_line(i["flow"] / "reports" / "cts_tree.rpt", "Sinks"), "cts_tree.rpt: buffer count"),
     "DEF without its supply straps": (
