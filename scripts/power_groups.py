@@ -10,6 +10,7 @@ own figure, which includes it.
 
 import argparse
 import csv
+import re
 import json
 import sys
 from collections import OrderedDict
@@ -29,7 +30,7 @@ def group(instance, cell):
     if cell.startswith("ICG"):
         return "Clock gates"
     if instance.startswith(("clkbuf", "clkload", "memory_clock_buffer", "early_clock_buffer", "early_clock_root")) \
-            or "_clock_driver" in instance:
+            or re.search(r"_clock(_[0-9]+)?_driver(_delay_[0-9]+)?$", instance):
         return "Clock tree buffers"
     if instance.startswith("hold"):
         return "Hold buffers"
