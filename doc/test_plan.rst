@@ -372,23 +372,30 @@ Release 2.0 against release 1.4
 -------------------------------
 
 Release 2.0 writes release 1.4's metal change into the RTL by hand, and
-removes the logic that the change left constant or unloaded: the port
-start's error register, its ``core_behind`` comparison and the OR of its bit
-into ``ERRORS.TAG_MISMATCH``. ``make equiv-rtl`` proves release 2.0's RTL
-equal to release 1.4's changed RTL with the equivalence tool, at every
-output of ``halyard_alf``, with both clocks and with ``scan_en`` and
-``scan_mode`` held at 0 as in ``make equiv``. The memories are boxes
-compared at their pins. Release 1.4's changed modules are kept in
-``tests/equiv_rtl/release_1_4`` as copies that a script writes from release
-1.4's commit and its RTL patch, so the proof reads no history and runs in a
-shallow clone. The other modules come from ``rtl/``. Release 1.4's RTL has
-one register more than release 2.0's, so the registers cannot pair one to
-one, and the tools' own page states the kind of proof that the tool gives
-and what it leaves out. Only a proof passes, and an undecided answer fails
-the check.
+drops the logic that the change left constant: the port start's tag error
+register, which release 1.4 held at 0, its test for a core tag one ahead,
+and that register's term in ``ERRORS.TAG_MISMATCH``. ``make equiv-rtl``
+proves the RTL equal to release 1.4's changed RTL, whose three differing
+modules ``tests/equiv_rtl`` keeps as generated copies, so the proof reads
+no history and runs in a shallow clone. Because release 1.4 has one
+register more, the proof pairs registers freely and runs in both
+directions. Every power-up state of the RTL acts as some power-up state of
+release 1.4, and every power-up state of release 1.4 acts as some power-up
+state of the RTL once each clock has ticked once. Both hold at all 308
+output bits and the 834 input pins of the six memories. The first tick is
+left out because the dropped register can power up at 1 and set
+``ERRORS.TAG_MISMATCH``. Neither a proof register by register nor a proof
+from the reset in both directions could be completed. The proof holds
+``scan_en`` and ``scan_mode`` at 0, does not look for glitches or crossings
+between the clocks, treats the memories as boxes compared at their pins,
+and covers the default ``COLUMNS``. It takes under 3 minutes and runs in
+``make test``. Only a proof passes, and an undecided answer fails the
+check.
 
-``make equiv-rtl-fault`` runs the same proof on a copy of ``rtl/`` with one
-term changed, and passes only if the proof refuses it.
+``make equiv-rtl-fault`` must see the proof fail on two damaged copies of
+the RTL: the band port's ready without its stop term, and the port start's
+tag comparison off by one. It takes about 12 minutes and is not run by
+``make test``.
 
 Requirements
 ------------
