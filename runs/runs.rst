@@ -319,6 +319,24 @@ Runs
      - not run
      - 0
      - 10,019.8
+   * - r35
+     - working tree after ``c00e2f9``
+     - clock tree trials of release 2.0 on its placement, and two layouts judged by slack, clocks and power: port register skew 61.2 ps FAIL on the first, PASS on the second
+     - +21.4 (second layout)
+     - 0
+     - +9.0 (second layout)
+     - 0
+     - not run
+     - not recorded
+   * - r36
+     - ``ce52946``
+     - whole sign-off of release 2.0, SIGNOFF PASS halyard_alf, recorded
+     - +30.5
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 9,891.4
 
 WNS, TNS and hold at placement are at SS with ideal clocks and estimated
 wires, before hold repair. On the final layout they come from the extracted wires,

@@ -117,6 +117,7 @@ module alf_front_end_tb;
   int  framing_seen;
   int  seam_seen;
   int  starved;
+  int  stopped_for;
   logic inside_block;
   logic holding;
   logic check_last_after_resume;
@@ -136,12 +137,14 @@ module alf_front_end_tb;
       inside_block <= 1'b0;
       holding <= 1'b0;
       starved <= 0;
+      stopped_for <= 0;
       check_last_after_resume <= 1'b0;
     end else begin
       framing_seen <= framing_seen + int'(err_band_framing);
       seam_seen <= seam_seen + int'(err_band_seam);
       frame_resume <= 1'b0;
       since_take <= since_take + 1;
+      stopped_for <= (holding && !band_ready) ? stopped_for + 1 : 0;
 
       // Pace the ready as the multiply array does
       if (smp_ready) begin
@@ -223,19 +226,25 @@ module alf_front_end_tb;
       end
 
       // Resume after the drain
+      // Before the last frame, which has one segment, the drain waits until the band port stops in that segment or
+      // takes the whole frame, and the port must stop after at most three of its beats.
       if (holding) begin
         if (hold_wait > 0) begin
           hold_wait <= hold_wait - 1;
-        end else if (frame_index != frame_total - 1 || beat_index == beat_total) begin
+        end else if (frame_index != frame_total - 1 || beat_index == beat_total || stopped_for > 64) begin
           if (beat_index - int'(counts[6 + frame_index - 1]) > 258) begin
             fail($sformatf("%0d beats of the next frame taken during the drain",
+                           beat_index - int'(counts[6 + frame_index - 1])));
+          end
+          if (frame_index == frame_total - 1 && beat_index - int'(counts[6 + frame_index - 1]) > 3) begin
+            fail($sformatf("%0d beats of the next frame's last segment taken during the drain",
                            beat_index - int'(counts[6 + frame_index - 1])));
           end
           $display("front end: frame resumed with %0d beats of the next frame taken",
                    beat_index - int'(counts[6 + frame_index - 1]));
           holding <= 1'b0;
           frame_resume <= 1'b1;
-          check_last_after_resume <= (frame_index == frame_total - 1);
+          check_last_after_resume <= (frame_index == frame_total - 1) && (beat_index == beat_total);
           if (frame_index < frame_total) begin
             apply_geometry(frame_index);
           end
