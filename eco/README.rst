@@ -36,7 +36,9 @@ Running it
    * - ``make eco-layout ECO_CHANGE=eco/NAME.tcl``
      - ``final.odb``, ``final.def``, ``final.v`` and ``final.spef`` of the
        changed layout in ``build/eco/flow``, with ``reports/eco_layout.rpt``
-       and the worst setup and hold slacks at both corners in the log
+       and the worst setup and hold slacks at both corners in the log, and
+       setup at SS to every register data input on a changed net in
+       ``reports/eco_paths.rpt``
    * - ``make eco-table ECO_CHANGE=eco/NAME.tcl``
      - The table of the spares used and the wire added, for the run record
    * - ``make eco-trial``
@@ -52,8 +54,11 @@ release 2.0's sign-off run.
 ``port_valid`` and ``ready_q`` registers, the control paths with the least
 slack for a leg to an island (specification, section "Reach bound"). It
 shows that the stage runs on release 2.0's base layers and what such a fix
-costs in wire and slack. The trial is set aside after its report and timing,
-and nothing is signed off from it.
+costs in wire and slack. On release 2.0's layout it routed 8 nets with
+20.3 um of added wire and left +3.1 ps of setup at SS at ``port_valid`` and
++16.3 ps at ``ready_q`` (run r36). The trial is set aside after its report
+and timing, and nothing is signed off from it. Its net names are those of
+release 2.0's final database.
 
 Change scripts
 --------------
