@@ -67,7 +67,10 @@ Checks
      - ``make test-gating``, ``make test-gating-fault``
      - Every bench run with release 1.0's RTL beside the gated RTL, every
        output compared each cycle where the interface defines it, and the
-       test seen to fail on two damaged gate enables
+       test seen to fail on two damaged gate enables. The reference takes
+       release 2.0's resynchronization change as a patch written against
+       release 1.0's RTL (``tests/gating/release_1_0_resync.patch``), since
+       ``resync_all`` runs cases that release 1.0's ports handle otherwise
    * - Clock gates' open share and power prediction
      - ``make gate-activity``, ``make power-prediction``
      - Not a check: each gate's open share on the workload run, and the

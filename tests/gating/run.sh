@@ -34,6 +34,11 @@ for file in $files; do
   git -C "$root" show "$release:$file" > "$reference/$(basename "$file")" \
     || { echo "GATING TEST FAIL: cannot read $file of $release"; exit 1; }
 done
+# Give the reference release 2.0's resynchronization change, the one change of function since release 1.0
+patch -s -d "$reference" -p2 < "$root/tests/gating/release_1_0_resync.patch" \
+  || { echo "GATING TEST FAIL: the resynchronization change does not apply to the RTL of $release"; exit 1; }
+echo "release $release: resynchronization change of release 2.0 applied"
+
 modules=$(sed -n -E 's/^\s*module\s+(\w+).*/\1/p' "$reference"/*.sv | sort -u)
 if [ -z "$modules" ]; then
   echo "GATING TEST FAIL: no modules in the RTL of $release"
