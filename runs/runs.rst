@@ -337,6 +337,15 @@ Runs
      - 0
      - 0
      - 9,891.4
+   * - r37
+     - ``0b903b3``
+     - release run of release 2.0 in a clean clone, SIGNOFF PASS halyard_alf with the release bars, final DEF equal to r36's
+     - +30.5
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 9,891.4
 
 WNS, TNS and hold at placement are at SS with ideal clocks and estimated
 wires, before hold repair. On the final layout they come from the extracted wires,
