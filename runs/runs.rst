@@ -346,6 +346,24 @@ Runs
      - 0
      - 0
      - 9,891.4
+   * - r38 (842 ps)
+     - ``db153fe`` (layout of r36)
+     - whole sign-off of release 2.0's 842 ps grade, SIGNOFF PASS halyard_alf-842, recorded
+     - +124.5 (at 842 ps)
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 9,891.4
+   * - r39
+     - release 2.0's GDS (r36, r37)
+     - DRC check with seeds 2 to 19: PASS each, 248 of 340 windows with r36's draw; stopping rule not reached
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 9,891.4
 
 WNS, TNS and hold at placement are at SS with ideal clocks and estimated
 wires, before hold repair. On the final layout they come from the extracted wires,

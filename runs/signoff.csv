@@ -22,52 +22,16 @@ halyard_alf-842,bench_band_run_ahead_beats,258
 halyard_alf-842,bench_cycles,63545
 halyard_alf-842,bench_steady_from_ns,7478.2
 halyard_alf-842,bench_steady_to_ns,39811
-halyard_alf-842,cell_area_um2,10019.8
+halyard_alf-842,cell_area_um2,9891.36
 halyard_alf-842,core_area_um2,31318.1
 halyard_alf-842,die_area_um2,32872.2
 halyard_alf-842,excepted_endpoints,1284
 halyard_alf-842,exceptions,8
-halyard_alf-842,hold_slack_ns,0.007868
+halyard_alf-842,hold_slack_ns,0.008368
 halyard_alf-842,max_delays_ns,5.842
 halyard_alf-842,period_ns,0.842
-halyard_alf-842,power_mw,71.9632
-halyard_alf-842,setup_slack_ns,0.112714
-halyard_alf-842,synth_cells,50391
-halyard_alf-842,timed_endpoints,65550
-halyard_alf-842,wire_length_um,448680
-halyard_alf_eco,bench_band_msamples_per_s,222.8
-halyard_alf_eco,bench_band_run_ahead_beats,258
-halyard_alf_eco,bench_cycles,63656
-halyard_alf_eco,bench_steady_from_ns,6706
-halyard_alf_eco,bench_steady_to_ns,35429.2
-halyard_alf_eco,cell_area_um2,10019.8
-halyard_alf_eco,core_area_um2,31318.1
-halyard_alf_eco,die_area_um2,32872.2
-halyard_alf_eco,excepted_endpoints,1284
-halyard_alf_eco,exceptions,8
-halyard_alf_eco,hold_slack_ns,0.007868
-halyard_alf_eco,max_delays_ns,5.748
-halyard_alf_eco,period_ns,0.748
-halyard_alf_eco,power_mw,77.3258
-halyard_alf_eco,setup_slack_ns,0.018714
-halyard_alf_eco,synth_cells,48901
-halyard_alf_eco,timed_endpoints,65548
-halyard_alf_eco,wire_length_um,448759
-halyard_alf_eco-842,bench_band_msamples_per_s,197.9
-halyard_alf_eco-842,bench_band_run_ahead_beats,258
-halyard_alf_eco-842,bench_cycles,63545
-halyard_alf_eco-842,bench_steady_from_ns,7478.2
-halyard_alf_eco-842,bench_steady_to_ns,39811
-halyard_alf_eco-842,cell_area_um2,10019.8
-halyard_alf_eco-842,core_area_um2,31318.1
-halyard_alf_eco-842,die_area_um2,32872.2
-halyard_alf_eco-842,excepted_endpoints,1284
-halyard_alf_eco-842,exceptions,8
-halyard_alf_eco-842,hold_slack_ns,0.007868
-halyard_alf_eco-842,max_delays_ns,5.842
-halyard_alf_eco-842,period_ns,0.842
-halyard_alf_eco-842,power_mw,71.9634
-halyard_alf_eco-842,setup_slack_ns,0.112714
-halyard_alf_eco-842,synth_cells,48901
-halyard_alf_eco-842,timed_endpoints,65548
-halyard_alf_eco-842,wire_length_um,448759
+halyard_alf-842,power_mw,70.1542
+halyard_alf-842,setup_slack_ns,0.124528
+halyard_alf-842,synth_cells,50289
+halyard_alf-842,timed_endpoints,65554
+halyard_alf-842,wire_length_um,437446
