@@ -110,8 +110,8 @@ register arrivals are those of the new tree. The scan chains follow the new
 clock tree and the design has one flip-flop fewer, so their order and
 lengths can differ from release 1.3's (table "Scan chains").
 
-The figures below move with the layout. Take release 2.0's from the page
-"Physical figures" of its sign-off run.
+The figures below move with the layout. The page "Physical figures" gives
+the rest of release 2.0's, from run r36.
 
 .. list-table::
    :header-rows: 1
@@ -121,19 +121,19 @@ The figures below move with the layout. Take release 2.0's from the page
      - Release 2.0
    * - Mean ``clk`` arrival at SS, TT and FF
      - 216.1, 166.7 and 140.8 ps
-     - See the run record of release 2.0's sign-off
+     - 195.4, 150.5 and 126.9 ps (run r36)
    * - Band port registers clocked ahead of the mean, at SS
      - Up to 36.5 ps
-     - See the run record of release 2.0's sign-off
+     - Up to 31.4 ps (run r36)
    * - Port register skew, at most 37.4 ps at 748 ps
      - 36.5 ps
-     - See the run record of release 2.0's sign-off
+     - 31.4 ps at SS, 25.2 ps at TT, 22.9 ps at FF (run r36)
    * - Worst port end hold at FF, at least 7 ps
      - +8.1 ps (band input)
-     - See the run record of release 2.0's sign-off
+     - +10.7 ps (band input, run r36)
    * - Static IR drop on VDD, share of the 21 mV limit
      - 61%
-     - See the run record of release 2.0's sign-off
+     - 57% (11.9 mV, run r36)
 
 Release 2.0 has the function of release 1.4. Against release 1.3 two things
 change at the ports, both in the interface description:
