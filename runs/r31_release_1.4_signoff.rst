@@ -23,7 +23,7 @@ sign-off command included.
             note: the deck ran on 68 of the die's 340 windows; --seed draws others
     PASS  equiv        6 of 6 items passed, 1983 s
     PASS  mutants      2 of 2 items passed, 2313 s
-            note: survivor 100 (control): ../../var/cache/halyard_alf/build/eco/src/rtl/halyard_alf.sv:329: u_back_end.u_accumulator.g_lane[0].u_lane.reset stuck at 0 in 'reset | clearing', in the logic o
+            note: survivor 100 (control): build/eco/src/rtl/halyard_alf.sv:329: u_back_end.u_accumulator.g_lane[0].u_lane.reset stuck at 0 in 'reset | clearing', in the logic o
     PASS  gatesim      24 of 24 items passed, 2363 s
     PASS  goals        5 of 5 items passed, 0 s
     N/A   record       18 figures were written to runs/signoff.csv, not compared
