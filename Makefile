@@ -11,7 +11,21 @@ RTL ?= $(sort $(wildcard rtl/*.sv))
 PARAMETERS ?=
 SDC := constraints/halyard_alf.sdc
 SETTINGS := flow/settings.tcl
-BUILD ?= build
+
+# Layout: release 2.0's outline, or with OUTLINE=compact the compact derivative's, which keeps its build, sign-off
+# configuration and hand-off views apart. Its settings file changes those of flow/settings.tcl that follow from the
+# outline, and flow/settings.tcl reads it when FLOW_OUTLINE names it.
+OUTLINE ?=
+ifneq ($(filter-out compact,$(OUTLINE)),)
+$(error OUTLINE is empty for release 2.0's layout or compact for the derivative's, not $(OUTLINE))
+endif
+export FLOW_OUTLINE := $(OUTLINE)
+OUTLINE_SETTINGS := $(if $(OUTLINE),flow/outline_$(OUTLINE).tcl)
+OUTLINE_SUFFIX := $(if $(OUTLINE),_$(OUTLINE))
+SETTINGS_FILES := $(SETTINGS) $(OUTLINE_SETTINGS)
+# The derivative takes release 2.0's pin order from its abstract
+OUTLINE_INPUTS := $(if $(OUTLINE),views/$(TOP).lef)
+BUILD ?= build$(if $(OUTLINE),/$(OUTLINE))
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -44,7 +58,7 @@ all: place
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/synth.sha256: FORCE
-	$(call stamp,$(RTL) $(SDC) $(SETTINGS) tools/synth.tcl,$(strip $(PARAMETERS) $(SYNTH_VERSION) $(CLK_PERIOD_PS)))
+	$(call stamp,$(RTL) $(SDC) $(SETTINGS_FILES) tools/synth.tcl,$(strip $(PARAMETERS) $(SYNTH_VERSION) $(CLK_PERIOD_PS)))
 
 $(NETLIST): $(SYNTH_DIR)/synth.sha256
 	@echo "Synthesis of $(TOP) $(PARAMETERS)"
@@ -56,10 +70,10 @@ $(NETLIST): $(SYNTH_DIR)/synth.sha256
 
 # Layout stages, each from the one before
 STAGES := floorplan scan_swap pdn place spares clone scan_stitch legalize cts route finish eco
-FLOW_COMMON := flow/setup.tcl $(SETTINGS) $(SDC) $(PNR_HOOKS)
+FLOW_COMMON := flow/setup.tcl $(SETTINGS_FILES) $(SDC) $(PNR_HOOKS)
 
 $(FLOW_DIR)/floorplan.sha256: $(NETLIST) FORCE
-	$(call stamp,flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST),$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
+	$(call stamp,flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST) $(OUTLINE_INPUTS),$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/scan_swap.sha256: $(FLOW_DIR)/floorplan.def FORCE
 	$(call stamp,flow/scan_swap.tcl $(FLOW_COMMON) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
@@ -115,7 +129,7 @@ define layout_stage
 	@start=$$(date +%s); \
 	FLOW_TOP=$(TOP) FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) FLOW_INPUT=$(STAGE_INPUT) FLOW_SDC=$(SDC) \
 	FLOW_HOOKS=$(PNR_HOOKS) $(PNR_RUN) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log \
-	| grep -E "^(Stage|Floorplan|Memor|Scan|Cloning|Constraints|Supplies|Global placement|Spares|Slack|Routing|Antennas|Finish|ECO|Final|Gating|Error|\[ERROR)" \
+	| grep -E "^(Stage|Floorplan|Pins|Memor|Scan|Cloning|Constraints|Supplies|Global placement|Spares|Slack|Routing|Antennas|Finish|ECO|Final|Gating|Error|\[ERROR)" \
 	|| { echo "Layout stage $(1) failed, see $(FLOW_DIR)/logs/$(1).log"; exit 1; }; \
 	seconds=$$(( $$(date +%s) - start )); \
 	echo "$(1) $$seconds" >> $(FLOW_DIR)/reports/stage_seconds.rpt; \
@@ -143,7 +157,7 @@ $(ROUTED_STAGES): $(FLOW_DIR)/routed_stages.sha256
 kit_files = $(shell FLOW_HOME=$(FLOW_HOME) tclsh <<< 'source $(SETTINGS); puts [concat $(1)]')
 
 $(FLOW_DIR)/gds.sha256: $(FLOW_DIR)/final.def FORCE
-	$(call stamp,flow/gds.py $(SETTINGS) $<,$(shell $(PYTHON) -c "import klayout.db; print(klayout.db.__version__)"))
+	$(call stamp,flow/gds.py $(SETTINGS_FILES) $<,$(shell $(PYTHON) -c "import klayout.db; print(klayout.db.__version__)"))
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sha256
 	@echo "GDS merge"
@@ -159,7 +173,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sha256
 
 # Draw the final layout
 $(FLOW_DIR)/picture.sha256: $(FLOW_DIR)/final.def FORCE
-	$(call stamp,flow/picture.tcl $(SETTINGS) $<,$(shell $(VIEWER) -version 2>/dev/null | head -1))
+	$(call stamp,flow/picture.tcl $(SETTINGS_FILES) $<,$(shell $(VIEWER) -version 2>/dev/null | head -1))
 
 $(FLOW_DIR)/layout.png: $(FLOW_DIR)/picture.sha256
 	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_DIR)/final.def FLOW_PICTURE=$@ \
@@ -183,18 +197,18 @@ layout: $(FLOW_DIR)/final.gds $(FLOW_DIR)/layout.png
 checks: check-floorplan check-placement
 
 check-floorplan: $(FLOW_DIR)/legalize.def
-	$(PYTHON) scripts/check_floorplan.py --def $< --netlist $(NETLIST) --settings $(SETTINGS)
+	$(PYTHON) scripts/check_floorplan.py --def $< --netlist $(NETLIST) --settings $(SETTINGS_FILES) --outline $(or $(OUTLINE),release)
 
 check-placement: $(FLOW_DIR)/legalize.def
-	$(PYTHON) scripts/check_placement_rules.py --def $< --stages $(FLOW_DIR)/reports/mac_stages.rpt --settings $(SETTINGS)
+	$(PYTHON) scripts/check_placement_rules.py --def $< --stages $(FLOW_DIR)/reports/mac_stages.rpt --settings $(SETTINGS_FILES)
 
 # The same rules on the routed layout, with the stages timed on its extracted wires
 checks-routed: $(ROUTED_STAGES)
-	$(PYTHON) scripts/check_placement_rules.py --def $(FLOW_DIR)/final.def --stages $< --settings $(SETTINGS)
+	$(PYTHON) scripts/check_placement_rules.py --def $(FLOW_DIR)/final.def --stages $< --settings $(SETTINGS_FILES)
 
 # Spare cell islands of the final layout
 check-spares: $(FLOW_DIR)/final.def
-	$(PYTHON) scripts/check_spares.py --def $< --settings $(SETTINGS)
+	$(PYTHON) scripts/check_spares.py --def $< --settings $(SETTINGS_FILES)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(BUILD)/handoff
@@ -323,7 +337,7 @@ equiv-rtl-fault:
 
 # Tests that CI runs, and the whole sign-off
 SIGNOFF := signoff
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(TOP)$(OUTLINE_SUFFIX).toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_JOBS := 8
 

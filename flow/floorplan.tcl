@@ -94,6 +94,104 @@ foreach inst $macros {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Place every signal pin in the order that an earlier layout's abstract gives along each edge
+# A derivative in another outline keeps the earlier layout's pin order, so that a top can take either. South, west and
+# east pins keep their share of the edge's length, and the north pins keep their distance from the middle of the
+# die, since the band pins' gap between the input buffer pairs is centred on it and equally wide in both outlines.
+# Each pin goes to the nearest track of its layer, and at least two tracks beyond its neighbour.
+proc lef_pins {path} {
+  set pins {}
+  set width 0
+  set height 0
+  set name ""
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      SIZE { set width [lindex $words 1]; set height [lindex $words 3] }
+      PIN { set name [lindex $words 1] }
+      END { if {[lindex $words 1] eq $name} { set name "" } }
+      LAYER { if {$name ne "" && ![dict exists $pins $name]} { set layer [lindex $words 1] } }
+      RECT {
+        if {$name ne "" && ![dict exists $pins $name]} {
+          lassign [lrange $words 1 4] x1 y1 x2 y2
+          dict set pins $name [list $layer [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}] \
+            [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+        }
+      }
+    }
+  }
+  close $file
+  if {$width <= 0 || $height <= 0 || [dict size $pins] == 0} {
+    error "$path gives no size or no pins"
+  }
+  return [list $width $height $pins]
+}
+
+proc track_of {layer direction} {
+  global block
+  set grid [$block findTrackGrid [[$block getTech] findLayer $layer]]
+  if {$direction eq "x"} {
+    return [list [um [lindex [$grid getGridX] 0]] [expr {[um [lindex [$grid getGridX] 1]] - [um [lindex [$grid getGridX] 0]]}]]
+  }
+  return [list [um [lindex [$grid getGridY] 0]] [expr {[um [lindex [$grid getGridY] 1]] - [um [lindex [$grid getGridY] 0]]}]]
+}
+
+proc place_pins_in_order {path} {
+  global block die_width die_height
+  lassign [lef_pins $path] old_width old_height pins
+  set signal {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      set name [$bterm getName]
+      if {![dict exists $pins $name]} {
+        error "$name has no pin in $path"
+      }
+      lappend signal $name
+    }
+  }
+  if {[llength $signal] != [dict size [dict filter $pins script {name value} {expr {[lindex $value 0] ne "M8" && [lindex $value 0] ne "M9"}}]]} {
+    error "$path has signal pins that the netlist lacks"
+  }
+  set edges [dict create north {} south {} west {} east {}]
+  foreach name $signal {
+    lassign [dict get $pins $name] layer x y w h
+    set distances [dict create west $x east [expr {$old_width - $x}] south $y north [expr {$old_height - $y}]]
+    set edge [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+    dict lappend edges $edge [list $name $layer $x $y $w $h]
+  }
+  set placed 0
+  foreach edge {north south west east} {
+    set along [expr {$edge in {north south} ? 2 : 3}]
+    set last ""
+    foreach pin [lsort -real -index $along [dict get $edges $edge]] {
+      lassign $pin name layer x y w h
+      set axis [expr {$edge in {north south} ? "x" : "y"}]
+      lassign [track_of $layer $axis] offset pitch
+      switch -- $edge {
+        north { set position [expr {$x - $old_width / 2.0 + $die_width / 2.0}] }
+        south { set position [expr {$x * $die_width / $old_width}] }
+        default { set position [expr {$y * $die_height / $old_height}] }
+      }
+      set track [expr {round(($position - $offset) / $pitch)}]
+      if {$last ne "" && $track < $last + 2} {
+        set track [expr {$last + 2}]
+      }
+      set last $track
+      set position [expr {$offset + $track * $pitch}]
+      switch -- $edge {
+        north { set location [list $position [expr {$die_height - $h / 2.0}]] }
+        south { set location [list $position [expr {$h / 2.0}]] }
+        west { set location [list [expr {$w / 2.0}] $position] }
+        east { set location [list [expr {$die_width - $w / 2.0}] $position] }
+      }
+      place_pin -pin_name $name -layer $layer -location $location -pin_size [list $w $h]
+      incr placed
+    }
+  }
+  puts "Pins: $placed signal pins placed in the order of $path"
+}
+
 # Group the pins by port prefix
 set sides [dict create north {} west {} east {} bridge {} clocks {} scan {}]
 foreach bterm [$block getBTerms] {
@@ -116,13 +214,17 @@ foreach bterm [$block getBTerms] {
 # Band pins between the buffer pairs, register port in the south-west, clocks mid-south, scan in the south-east
 set band_left [expr {[lindex $pair_edges 1] + $macro_halo}]
 set band_right [expr {[lindex $pair_edges 2] - $macro_halo}]
-set_io_pin_constraint -pin_names [dict get $sides north] -region top:$band_left-$band_right
-set_io_pin_constraint -pin_names [dict get $sides west] -region left:*
-set_io_pin_constraint -pin_names [dict get $sides east] -region right:*
-set_io_pin_constraint -pin_names [dict get $sides bridge] -region bottom:0-[expr {0.4 * $die_width}]
-set_io_pin_constraint -pin_names [dict get $sides clocks] -region bottom:[expr {0.4 * $die_width}]-[expr {0.6 * $die_width}]
-set_io_pin_constraint -pin_names [dict get $sides scan] -region bottom:[expr {0.6 * $die_width}]-$die_width
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {![info exists pin_order_view]} {
+  set_io_pin_constraint -pin_names [dict get $sides north] -region top:$band_left-$band_right
+  set_io_pin_constraint -pin_names [dict get $sides west] -region left:*
+  set_io_pin_constraint -pin_names [dict get $sides east] -region right:*
+  set_io_pin_constraint -pin_names [dict get $sides bridge] -region bottom:0-[expr {0.4 * $die_width}]
+  set_io_pin_constraint -pin_names [dict get $sides clocks] -region bottom:[expr {0.4 * $die_width}]-[expr {0.6 * $die_width}]
+  set_io_pin_constraint -pin_names [dict get $sides scan] -region bottom:[expr {0.6 * $die_width}]-$die_width
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+  place_pins_in_order $pin_order_view
+}
 
 # Report the outline
 set report [open $report_dir/floorplan.rpt w]

@@ -7,7 +7,7 @@ HANDOFF_CORNERS := SS FF
 HANDOFF_THREADS := 2
 INTEGRATION_SDC := constraints/halyard_alf_integration.sdc
 HANDOFF_SIGNOFF_CONFIG := signoff/$(TOP).common.toml
-VIEWS_DIR := views
+VIEWS_DIR := views$(if $(OUTLINE),/$(OUTLINE))
 EXTRACTOR ?= openroad
 EXTRACTOR_RUN = $(EXTRACTOR) -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
 STA ?= sta
@@ -53,7 +53,7 @@ $(HANDOFF_KIT)/%.lib:
 # Extract the routed wires as sign-off does
 # The kit has one set of extraction rules, so the fast corner's parasitics are a copy of the slow corner's.
 $(HANDOFF_DIR)/extract.sha256: $(FLOW_DIR)/final.def FORCE
-	$(call stamp,flow/handoff_extract.tcl $(SETTINGS) $<,$(shell $(EXTRACTOR) -version 2>/dev/null | head -1))
+	$(call stamp,flow/handoff_extract.tcl $(SETTINGS_FILES) $<,$(shell $(EXTRACTOR) -version 2>/dev/null | head -1))
 
 $(HANDOFF_DIR)/$(TOP)_SS.spef: $(HANDOFF_DIR)/extract.sha256
 	@mkdir -p $(HANDOFF_LOGS)
@@ -68,7 +68,7 @@ $(HANDOFF_DIR)/$(TOP)_FF.spef: $(HANDOFF_DIR)/$(TOP)_SS.spef
 
 # Write the abstract
 $(HANDOFF_DIR)/abstract.sha256: $(FLOW_DIR)/final.def FORCE
-	$(call stamp,flow/handoff_lef.tcl $(SETTINGS) $<,$(PNR_VERSION))
+	$(call stamp,flow/handoff_lef.tcl $(SETTINGS_FILES) $<,$(PNR_VERSION))
 
 $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/abstract.sha256
 	@mkdir -p $(HANDOFF_LOGS)
@@ -79,10 +79,10 @@ $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/abstract.sha256
 # Write each timing model in a session of its own, one corner and one mode
 # A session with both corners gives the fast model the slow clock-to-output delays, which hides hold misses at the top.
 $(HANDOFF_DIR)/model_%.sha256: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_KIT_LIBRARIES) FORCE
-	$(call stamp,flow/handoff.tcl $(SETTINGS) $(INTEGRATION_SDC) $(FLOW_DIR)/final.def $< $(HANDOFF_KIT_LIBRARIES),$(PNR_VERSION) func)
+	$(call stamp,flow/handoff.tcl $(SETTINGS_FILES) $(INTEGRATION_SDC) $(FLOW_DIR)/final.def $< $(HANDOFF_KIT_LIBRARIES),$(PNR_VERSION) func)
 
 $(HANDOFF_DIR)/model_shift_%.sha256: $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_KIT_LIBRARIES) FORCE
-	$(call stamp,flow/handoff.tcl $(SETTINGS) $(INTEGRATION_SDC) $(FLOW_DIR)/final.def $< $(HANDOFF_KIT_LIBRARIES),$(PNR_VERSION) shift)
+	$(call stamp,flow/handoff.tcl $(SETTINGS_FILES) $(INTEGRATION_SDC) $(FLOW_DIR)/final.def $< $(HANDOFF_KIT_LIBRARIES),$(PNR_VERSION) shift)
 
 .SECONDARY: $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/model_%.sha256) $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/model_shift_%.sha256)
 
@@ -123,7 +123,7 @@ check_corner = $(word 1,$(subst _, ,$(1)))
 check_mode = $(word 2,$(subst _, ,$(1)))
 check_model = $(HANDOFF_CHECK_VIEWS)/$(TOP)_$(if $(filter shift,$(call check_mode,$(1))),shift_)$(call check_corner,$(1)).lib
 
-$(HANDOFF_CHECK_DIR)/flat_%.tsv: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEFS) $(HANDOFF_KIT_LIBRARIES) $(SDC) $(SETTINGS) \
+$(HANDOFF_CHECK_DIR)/flat_%.tsv: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEFS) $(HANDOFF_KIT_LIBRARIES) $(SDC) $(SETTINGS_FILES) \
   tests/handoff/flat.tcl tests/handoff/port_groups.tcl
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
@@ -135,7 +135,7 @@ $(HANDOFF_CHECK_DIR)/flat_%.tsv: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEFS) $(HAND
 	echo "Flat timing $* took $$(( $$(date +%s) - start )) s"
 
 $(HANDOFF_CHECK_DIR)/model_%.tsv: $(HANDOFF_CHECK_MODELS) $(INTEGRATION_SDC) \
-  $(SETTINGS) $(HANDOFF_SIGNOFF_CONFIG) tests/handoff/model.tcl tests/handoff/port_groups.tcl tests/handoff/halyard_alf_wrapper.v FORCE
+  $(SETTINGS_FILES) $(HANDOFF_SIGNOFF_CONFIG) tests/handoff/model.tcl tests/handoff/port_groups.tcl tests/handoff/halyard_alf_wrapper.v FORCE
 	@mkdir -p $(@D)
 	@CHECK_CORNER=$(call check_corner,$*) CHECK_MODE=$(call check_mode,$*) CHECK_SDC=$(INTEGRATION_SDC) \
 	CHECK_MODEL=$(call check_model,$*) CHECK_OUTPUT=$@ \

@@ -245,3 +245,8 @@ set eco_port_buffer BUFx6f_ASAP7_75t_SL
 # GDS merge, with the platform's layer map
 set gds_technology $platform_dir/KLayout/asap7.lyt
 set cell_gds [lmap vt $vt_tags { string cat $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds }]
+
+# The compact derivative's outline and the settings that follow from it, read when the build names that outline
+if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) ne ""} {
+  source [file join [file dirname [info script]] outline_$::env(FLOW_OUTLINE).tcl]
+}

@@ -7,11 +7,13 @@ import re
 
 from layout_db import PHYSICAL, REPEATER, Def, Report, kit_lefs, netlist_cells, read_lef_masters, read_settings
 
-TARGET_UTILISATION = 0.53
 TARGET_ASPECT = 1.2
-# Outline fixed at RTL freeze (specification, Floorplan)
-CORE_UM = (193.968, 161.46)
-DIE_UM = (198.288, 165.78)
+# Outlines of the specification: release 2.0's, fixed at RTL freeze (section "Outline"), and the compact
+# derivative's (section "Compact derivative"), each with its utilisation, core and die in um
+OUTLINES = {
+    "release": {"utilisation": 0.53, "core": (193.968, 161.46), "die": (198.288, 165.78)},
+    "compact": {"utilisation": 0.60, "core": (182.304, 151.74), "die": (186.624, 156.06)},
+}
 SCAN_CHAINS = 16
 TOP_SIGNAL_LAYER = 7
 SUPPLY_PIN_LAYERS = {"M8", "M9"}
@@ -29,8 +31,9 @@ def side_of(pin, die):
     return min(distances, key=distances.get)
 
 
-def check_settings(report, settings):
-    report.check(float(settings["utilisation"]) == TARGET_UTILISATION, "flow utilisation setting is 53%", settings["utilisation"])
+def check_settings(report, settings, outline):
+    target = outline["utilisation"]
+    report.check(float(settings["utilisation"]) == target, f"flow utilisation setting is {100 * target:.0f}%", settings["utilisation"])
     report.check(float(settings["aspect_ratio"]) == TARGET_ASPECT, "flow aspect ratio setting is 1.2", settings["aspect_ratio"])
     report.check(int(settings["scan_chains"]) == SCAN_CHAINS, "flow builds 16 scan chains", settings["scan_chains"])
     low, high = settings["signal_layers"].split("-")
@@ -41,17 +44,18 @@ def check_settings(report, settings):
                  " ".join(settings["supply_pin_layers"]))
 
 
-def check_outline(report, layout, masters, netlist):
+def check_outline(report, layout, masters, netlist, outline):
     left, bottom, right, top = layout.core()
+    target, core_um, die_um = outline["utilisation"], outline["core"], outline["die"]
     width, height = right - left, top - bottom
     area = width * height
     aspect = width / height
-    report.check(abs(width - CORE_UM[0]) < 0.001 and abs(height - CORE_UM[1]) < 0.001,
-                 "core is the outline fixed at RTL freeze, 193.968 x 161.46 um", f"{width:.3f} x {height:.3f} um")
+    report.check(abs(width - core_um[0]) < 0.001 and abs(height - core_um[1]) < 0.001,
+                 f"core is the specification's outline, {core_um[0]:g} x {core_um[1]:g} um", f"{width:.3f} x {height:.3f} um")
     die_width = layout.die[2] - layout.die[0]
     die_height = layout.die[3] - layout.die[1]
-    report.check(abs(die_width - DIE_UM[0]) < 0.001 and abs(die_height - DIE_UM[1]) < 0.001,
-                 "die is the outline fixed at RTL freeze, 198.288 x 165.78 um", f"{die_width:.3f} x {die_height:.3f} um")
+    report.check(abs(die_width - die_um[0]) < 0.001 and abs(die_height - die_um[1]) < 0.001,
+                 f"die is the specification's outline, {die_um[0]:g} x {die_um[1]:g} um", f"{die_width:.3f} x {die_height:.3f} um")
     report.check(abs(aspect - TARGET_ASPECT) <= 0.01 * TARGET_ASPECT, "core is 1.2:1, wider east to west",
                  f"{width:.2f} x {height:.2f} um, {aspect:.3f}")
     macro_area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"]
@@ -61,12 +65,14 @@ def check_outline(report, layout, masters, netlist):
                           for master in netlist_cells(netlist).values()
                           if master in masters and not masters[master]["class"].startswith("BLOCK"))
         utilisation = (synthesized + macro_area) / area
-        report.check(abs(utilisation - TARGET_UTILISATION) <= 0.02, "fixed outline holds the synthesized cells and memories at 53% +-2 points",
+        report.check(abs(utilisation - target) <= 0.02,
+                     f"outline holds the synthesized cells and memories at {100 * target:.0f}% +-2 points",
                      f"{100 * utilisation:.1f}%")
     placed = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"] for c in layout.components.values()
                  if not re.match(r"^(FILLER|DECAP)", c["master"]))
-    report.check(TARGET_UTILISATION - 0.01 <= placed / area <= TARGET_UTILISATION + 0.10,
-                 "placed cells, taps and memories fill 52% to 63% of the core", f"{100 * placed / area:.1f}%")
+    report.check(target - 0.01 <= placed / area <= target + 0.10,
+                 f"placed cells, taps and memories fill {100 * target - 1:.0f}% to {100 * target + 10:.0f}% of the core",
+                 f"{100 * placed / area:.1f}%")
 
 
 def check_memories(report, layout, masters, settings):
@@ -226,19 +232,21 @@ def check_chains(report, layout, masters, settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
-    parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
+    parser.add_argument("--settings", required=True, nargs="+", help="the flow's settings.tcl and the outline's settings file, if any")
     parser.add_argument("--netlist", help="synthesized netlist, for the outline's utilisation")
+    parser.add_argument("--outline", choices=sorted(OUTLINES), default="release", help="the specification's outline")
     args = parser.parse_args()
+    outline = OUTLINES[args.outline]
 
     settings = read_settings(args.settings)
     report = Report(f"Floorplan check of {args.def_file}")
-    check_settings(report, settings)
+    check_settings(report, settings, outline)
     masters = read_lef_masters(kit_lefs(settings))
     layout = Def(args.def_file)
     unknown = sorted({c["master"] for c in layout.components.values()} - masters.keys())
     if unknown:
         raise SystemExit(f"FAIL: the DEF uses cells that no LEF defines: {unknown[:5]}")
-    check_outline(report, layout, masters, args.netlist)
+    check_outline(report, layout, masters, args.netlist, outline)
     buffers, boxes = check_memories(report, layout, masters, settings)
     check_pins(report, layout, buffers, boxes)
     check_chains(report, layout, masters, settings)

@@ -107,7 +107,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed or final DEF")
     parser.add_argument("--stages", required=True, help="timing report of the worst paths of each stage")
-    parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
+    parser.add_argument("--settings", required=True, nargs="+", help="the flow's settings.tcl and the outline's settings file, if any")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)

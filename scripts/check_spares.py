@@ -260,7 +260,7 @@ def check_reach(report, layout, masters, patterns, places, reach):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
-    parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
+    parser.add_argument("--settings", required=True, nargs="+", help="the flow's settings.tcl and the outline's settings file, if any")
     parser.add_argument("--islands", type=int, help="islands that the layout must hold (default: spare_count)")
     args = parser.parse_args()
 

@@ -8,13 +8,17 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 
 
-def read_settings(path):
-    """The plain 'set name value' lines of a Tcl settings file, values as text or lists."""
+def read_settings(paths):
+    """The plain 'set name value' lines of Tcl settings files, values as text or lists.
+
+    A later file's value replaces an earlier one's, as an outline's settings file replaces those of the flow's.
+    """
     values = {}
-    text = Path(path).read_text()
-    for match in re.finditer(r"^set (\w+) (\{[^}]*\}|\S+)\s*$", text, re.M):
-        value = match.group(2)
-        values[match.group(1)] = value[1:-1].split() if value.startswith("{") else value
+    for path in [paths] if isinstance(paths, (str, Path)) else paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^set (\w+) (\{[^}]*\}|\S+)\s*$", text, re.M):
+            value = match.group(2)
+            values[match.group(1)] = value[1:-1].split() if value.startswith("{") else value
     return values
 
 

@@ -839,10 +839,12 @@ class Page:
         check_provenance(self.flow, self.run, self.def_hash, stage_reports)
         progress("the flow reports and the sign-off run belong to the layout in final.def")
 
-        read_text(args.settings, "flow settings")
+        for path in args.settings:
+            read_text(path, "flow settings")
         self.settings = read_settings(args.settings)
+        self.settings_names = "`` and ``".join(args.settings)
         missing = [name for name in SETTINGS_NEEDED if name not in self.settings]
-        need(not missing, f"{args.settings} lacks {', '.join(missing)}")
+        need(not missing, f"{' and '.join(args.settings)} lack {', '.join(missing)}")
 
         progress(f"reading {self.def_path}")
         self.layout = Layout(self.def_path)
@@ -933,7 +935,7 @@ class Page:
         ]
         out.append(self.table("Channel widths", ["Channel", "Measured (um)", "Settings (um)", "Between"], rows,
                               f"memory positions and placement blockages of ``{self.def_path}``, "
-                              f"and ``{self.args.settings}``"))
+                              f"and ``{self.settings_names}``"))
         out.append(self.lane_placement(accumulators))
         return out
 
@@ -992,7 +994,7 @@ class Page:
         out = [section("Power grid"),
                self.table("Supply straps and rails", ["Layer", "Net", "Kind", "Direction", "Count", "Width (um)",
                                                       "Pitch per net (um)"], rows,
-                          f"special nets of ``{self.def_path}``, each width and pitch equal to ``{self.args.settings}``")]
+                          f"special nets of ``{self.def_path}``, each width and pitch equal to ``{self.settings_names}``")]
         supply_mv = run_figure(run, "ir_drop_mv") / run_figure(run, "ir_drop_pct") * 100
         rows = []
         maps = {}
@@ -1048,7 +1050,7 @@ class Page:
              f"and {early_report} accounts for {early_total}")
         allowed = set(settings["clock_buffers"]) | {settings["clock_root_buffer"]}
         need(set(tree["used"]) <= allowed, f"{tree_report} uses {', '.join(sorted(set(tree['used']) - allowed))}, "
-                                           f"which {self.args.settings} does not name: the tree was built from other settings")
+                                           f"which {self.settings_names} does not name: the tree was built from other settings")
         need(layout.rules, f"{self.def_path} has no non-default rule")
         wire_total = sum(layout.clock_wire.values())
         need(wire_total > 0, f"no routed clock wire found in {self.def_path}")
@@ -1091,13 +1093,13 @@ class Page:
                       for branch in early]
         out = [section("Clock tree"),
                self.table("Clock tree structure", ["Item", "Value", "From"], rows,
-                          f"``{self.args.settings}``, ``{tree_report}``, ``{early_report}`` and ``{self.def_path}``"),
+                          f"``{self.settings_names}``, ``{tree_report}``, ``{early_report}`` and ``{self.def_path}``"),
                self.table("Early clock branches at the clock tree stage, slow corner",
                           ["Branch driver", "Loads", "Delay buffers", "Clock pin arrival (ps)",
                            "Ahead of the registers' mean (ps)", "Window (ps)"], early_rows,
                           f"``{early_report}``, wires estimated from placement, each branch's cells checked in "
                           f"``{self.def_path}``; the registers' mean arrival is {mean_arrival:.1f} ps and the windows "
-                          f"are the advances and windows of ``{self.args.settings}``")]
+                          f"are the advances and windows of ``{self.settings_names}``")]
 
         # Insertion delay and skew
         rows = []
@@ -1237,7 +1239,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the physical figures page from a build and a sign-off run.")
     parser.add_argument("--flow", required=True, help="the build's flow folder, holding final.def and reports/")
     parser.add_argument("--signoff", required=True, help="the sign-off run folder, holding report.json")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", nargs="+", default=["flow/settings.tcl"])
     parser.add_argument("--lef", nargs="+", required=True, help="LEF views of the memories")
     parser.add_argument("--run", required=True, help="run name, such as r10")
     parser.add_argument("--clock-reports", default="finish",
