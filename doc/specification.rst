@@ -1302,6 +1302,173 @@ pinned thread count of eight. The repository keeps no database, since a
 rebuild takes a few minutes. Compare the SHA-256 of the rebuilt
 ``final.def`` with the one in the release run's record before you start.
 
+Compact derivative
+------------------
+
+The compact derivative is release 2.0's block in a smaller outline, for a
+chip with less room for it. It keeps release 2.0's RTL, ports, pin edges and
+pin order, memories, clock structure, spare cells and both speed grades
+(748 and 842 ps), and it has a layout of its own; release 2.0's layout is
+unchanged. ``make ... OUTLINE=compact`` builds and signs it off, and
+``flow/outline_compact.tcl`` holds the settings that it changes. Its views
+are in ``views/compact``. This section gives its plan; the layout attempts
+and their results are in the run records that the README names.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is computed as in section "Outline", at 60% utilisation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Value
+   * - Synthesized cell and memory area (run r02, section "Outline")
+     - 8,204 + 8,395 um2
+   * - Core area at 60%, (8,204 + 8,395) / 0.60
+     - 27,665 um2
+   * - Core height, the square root of 27,665 / 1.2 = 151.83 um, in whole row pairs
+     - 151.74 um (281 pairs)
+   * - Core width, 1.2 x 151.74 = 182.09 um, to the nearest whole 0.432 um step (421.5, rounded up)
+     - 182.304 um (422 steps)
+   * - Core
+     - 182.304 x 151.74 um, 27,662.8 um2, 60.0%, 1.201:1
+   * - Die, with the same 2.16 um margin
+     - 186.624 x 156.06 um, 29,124.5 um2, 11.4% less than release 2.0's 32,872.2 um2
+
+Release 2.0's synthesized netlist fills the core to 59.0% (7,916 um2 of
+cells); timing repair, hold buffers, the clock tree and the spare cells add
+about 2,000 um2, so the layout is expected at about 66% as routed (58.8% in
+release 2.0). The placement rows, cut round the memories' halos, hold
+17,553 um2 against 21,208 um2 in release 2.0: the routed cells would fill
+56% of them, against 47%.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data flow is release 2.0's, so the floorplan keeps its arrangement and
+places every memory by the same rules from the new core edges: the two
+accumulator memories at the south edge, facing each other across the lanes'
+16 um channel, with the 13 um solver strip east of them; the four input
+buffer memories on the north edge as two facing pairs with 10 um channels,
+centred on the middle of the core with the 40 um band pin gap between the
+pairs. Orientations are release 2.0's. The multiply array, with its operand
+registers in the middle, the window former, classifier and the flush unit
+stay unfenced, as in release 2.0, and the placer puts them in the west part
+of the core, south of the western input buffer pair.
+
+.. list-table:: Memory places of the derivative, die coordinates
+   :header-rows: 1
+
+   * - Memory
+     - Lower left (um)
+     - Orientation
+     - Release 2.0 (um)
+   * - ``g_half[0].u_original``
+     - 29.808, 111.888
+     - MY
+     - 35.424, 121.584
+   * - ``g_half[0].u_reconstructed``
+     - 56.160, 111.888
+     - R0
+     - 61.776, 121.584
+   * - ``g_half[1].u_original``
+     - 113.184, 111.888
+     - MY
+     - 118.800, 121.584
+   * - ``g_half[1].u_reconstructed``
+     - 139.536, 111.888
+     - R0
+     - 145.152, 121.584
+   * - ``g_lane[0].u_memory``
+     - 88.128, 2.160
+     - MY
+     - 99.792, 2.160
+   * - ``g_lane[1].u_memory``
+     - 137.808, 2.160
+     - R0
+     - 149.472, 2.160
+
+The pins keep release 2.0's edges and, on every edge, release 2.0's order,
+pin by pin, as its abstract gives them: the floorplan reads the order from
+``views/halyard_alf.lef``. The band pins keep their distance from the
+middle of the die, since the gap between the buffer pairs is centred on it
+and as wide as in release 2.0; the pins of the other edges keep their share
+of the edge's length, so that the register port stays in the west 40% of
+the south edge, ``clk`` and ``rst_n`` in its middle fifth and the scan pins
+in its east 40%. Each pin goes to the nearest track of its layer, at least
+two tracks from its neighbour.
+
+The power grid keeps every strap's layer, width, pitch and offset (section
+"Power grid"); the M8 and M9 pin straps still cover the whole die. The
+clock tree keeps its settings: the root buffer near the middle of the
+registers, the skew bound of 40 ps, the early branches for the band port's
+data, its valid and ready registers and the six memories, each with its
+window (section "Clock tree"). The spare cells keep release 1.3's mix and
+count of 48 islands and the 23 um reach bound; the grid of islands at
+21.6 um covers a smaller area, so fewer islands stand on it and the
+fourth pass places the rest beside the control registers farthest from an
+island. The multiply array keeps its stage repair aim (485 ps) and its
+operand, phase and stall loads of at most 16.
+
+The placement density stays at 0.62: it bounds the cells' local density,
+which sets the local routing demand, and release 2.0 routed cleanly at it.
+The smaller outline takes up the empty room that release 2.0's placement
+left in its north-west and north-east corners.
+
+.. list-table:: What the derivative changes from release 2.0, and why
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Derivative
+     - Why
+   * - Core, die
+     - 193.968 x 161.46 um, 198.288 x 165.78 um
+     - 182.304 x 151.74 um, 186.624 x 156.06 um
+     - 60% utilisation, as the chip asks
+   * - Placement rows (after the memories' halos)
+     - 21,208 um2
+     - 17,553 um2
+     - The outline; the memories and halos keep their area
+   * - Memory places
+     - As section "Memories and channels"
+     - Same rules from the new edges: 5.6 to 11.7 um further west, the input buffers 9.7 um lower
+     - The core's east and north edges move
+   * - Rows between the eastern input buffer pair and the accumulator memories
+     - 31.4 um
+     - 21.7 um
+     - The core is 9.7 um less tall; the memories keep their heights
+   * - West part of the core, west of the western accumulator's halo
+     - 97.6 um wide
+     - 85.9 um wide
+     - The core is 11.7 um narrower
+   * - Pin places
+     - Chosen by the pin placer from the logic
+     - Release 2.0's order on every edge, scaled to the edge
+     - A top can take either layout with the same pin order
+   * - Edges: west and east, south
+     - 165.78 um, 198.288 um
+     - 156.06 um, 186.624 um
+     - The outline
+   * - Pin straps on M8 and M9
+     - 7 and 9 a net
+     - 7 and 8 a net
+     - Same pitch over a smaller die
+   * - Spare islands on the grid
+     - 33 of 48
+     - Fewer, the rest by the fourth pass
+     - Same pitch over a smaller area
+
+Expected effects, which the review and the first layout check: the static
+IR drop rises with the power density, by about 1/0.886 if the power is
+unchanged (1.70% in run r36, so about 1.9%, against 3%); the band, core and
+solver ports' wires shorten; the clock tree's insertion delay shortens a
+little; the routing demand over the memories and in the accumulator
+channel is release 2.0's, while that of the rows between the eastern input
+buffer pair and the accumulators rises, since they are 30% lower.
+
 Earlier releases
 ----------------
 
