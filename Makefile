@@ -197,14 +197,17 @@ layout: $(FLOW_DIR)/final.gds $(FLOW_DIR)/layout.png
 checks: check-floorplan check-placement
 
 check-floorplan: $(FLOW_DIR)/legalize.def
-	$(PYTHON) scripts/check_floorplan.py --def $< --netlist $(NETLIST) --settings $(SETTINGS_FILES) --outline $(or $(OUTLINE),release)
+	$(PYTHON) scripts/check_floorplan.py --def $< --netlist $(NETLIST) --settings $(SETTINGS_FILES) --outline $(or $(OUTLINE),release) \
+	  --pin-order views/$(TOP).lef
 
 check-placement: $(FLOW_DIR)/legalize.def
-	$(PYTHON) scripts/check_placement_rules.py --def $< --stages $(FLOW_DIR)/reports/mac_stages.rpt --settings $(SETTINGS_FILES)
+	$(PYTHON) scripts/check_placement_rules.py --def $< --stages $(FLOW_DIR)/reports/mac_stages.rpt --settings $(SETTINGS_FILES) \
+	  --outline $(or $(OUTLINE),release)
 
 # The same rules on the routed layout, with the stages timed on its extracted wires
 checks-routed: $(ROUTED_STAGES)
-	$(PYTHON) scripts/check_placement_rules.py --def $(FLOW_DIR)/final.def --stages $< --settings $(SETTINGS_FILES)
+	$(PYTHON) scripts/check_placement_rules.py --def $(FLOW_DIR)/final.def --stages $< --settings $(SETTINGS_FILES) \
+	  --outline $(or $(OUTLINE),release)
 
 # Spare cell islands of the final layout
 check-spares: $(FLOW_DIR)/final.def

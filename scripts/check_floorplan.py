@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import re
+from pathlib import Path
 
 from layout_db import PHYSICAL, REPEATER, Def, Report, kit_lefs, netlist_cells, read_lef_masters, read_settings
 
@@ -146,6 +147,55 @@ def check_pins(report, layout, buffers, boxes):
     report.check(not wired, "no signal wire above M7", ", ".join(wired))
 
 
+def lef_pin_places(path):
+    """Size and first pin rectangle centres of an abstract, in um."""
+    size, pins, name = None, {}, None
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "SIZE":
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            name = words[1]
+        elif words[0] == "END" and len(words) > 1 and words[1] == name:
+            name = None
+        elif words[0] == "RECT" and name and name not in pins:
+            x1, y1, x2, y2 = map(float, words[1:5])
+            pins[name] = ((x1 + x2) / 2, (y1 + y2) / 2)
+    if size is None or not pins:
+        raise SystemExit(f"FAIL: {path} gives no size or no pins")
+    return size, pins
+
+
+def edge_orders(places, size):
+    """Signal pin names of each edge, in order along it."""
+    orders = {}
+    for name, (x, y) in places.items():
+        side = side_of({"x": x, "y": y}, (0.0, 0.0, size[0], size[1]))
+        orders.setdefault(side, []).append(name)
+    for side, names in orders.items():
+        axis = 0 if side in ("north", "south") else 1
+        names.sort(key=lambda name: places[name][axis])
+    return orders
+
+
+def check_pin_order(report, layout, path):
+    size, pins = lef_pin_places(path)
+    wanted = edge_orders({name: place for name, place in pins.items() if name in layout.pins
+                          and not layout.pins[name]["special"]}, size)
+    left, bottom, right, top = layout.die
+    placed = edge_orders({name: (pin["x"] - left, pin["y"] - bottom) for name, pin in layout.pins.items()
+                          if not pin["special"]}, (right - left, top - bottom))
+    differ = []
+    for side in sorted(set(wanted) | set(placed)):
+        ours, theirs = placed.get(side, []), wanted.get(side, [])
+        if ours != theirs:
+            first = next((i for i, (a, b) in enumerate(zip(ours, theirs)) if a != b), min(len(ours), len(theirs)))
+            differ.append(f"{side}: {len(ours)} pins against {len(theirs)}, first difference at place {first + 1}")
+    report.check(not differ, f"signal pins keep the order of {path} on every edge", "; ".join(differ))
+
+
 def clock_of(layout, masters, connections, drivers, net, seen=None):
     """The clock port that a net comes from, through gates and buffers."""
     seen = seen or set()
@@ -235,6 +285,7 @@ def main():
     parser.add_argument("--settings", required=True, nargs="+", help="the flow's settings.tcl and the outline's settings file, if any")
     parser.add_argument("--netlist", help="synthesized netlist, for the outline's utilisation")
     parser.add_argument("--outline", choices=sorted(OUTLINES), default="release", help="the specification's outline")
+    parser.add_argument("--pin-order", help="an abstract whose pin order every edge keeps")
     args = parser.parse_args()
     outline = OUTLINES[args.outline]
 
@@ -249,6 +300,8 @@ def main():
     check_outline(report, layout, masters, args.netlist, outline)
     buffers, boxes = check_memories(report, layout, masters, settings)
     check_pins(report, layout, buffers, boxes)
+    if args.pin_order:
+        check_pin_order(report, layout, args.pin_order)
     check_chains(report, layout, masters, settings)
     report.finish()
 

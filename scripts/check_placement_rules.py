@@ -11,7 +11,9 @@ from layout_db import PHYSICAL, REPEATER, Def, Report, kit_lefs, read_lef_master
 STAGE_SPREAD = 0.10
 MAX_LOADS = 16
 SLVT_SHARE = 0.32
-UTILISATION_CEILING = 0.63
+# Placed cells, taps and memories at most 10 points over the outline's utilisation, that of release 2.0's outline
+# or of the compact derivative's
+UTILISATION_CEILINGS = {"release": 0.63, "compact": 0.70}
 
 
 def path_delay(text):
@@ -91,7 +93,7 @@ def check_fanout(report, layout, masters, patterns):
     report.check(not over, "no operand, phase or stall register drives over 16 loads", "; ".join(over[:4]) or f"at most {worst}")
 
 
-def check_cells(report, layout, masters):
+def check_cells(report, layout, masters, ceiling):
     cells = [c["master"] for c in layout.components.values()
              if not masters[c["master"]]["class"].startswith("BLOCK") and not PHYSICAL.match(c["master"])]
     slvt = sum(1 for master in cells if master.endswith("_SL"))
@@ -100,7 +102,7 @@ def check_cells(report, layout, masters):
     placed = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"] for c in layout.components.values()
                  if not re.match(r"^(FILLER|DECAP)", c["master"]))
     utilisation = placed / ((right - left) * (top - bottom))
-    report.check(utilisation <= UTILISATION_CEILING, "placed utilisation stays under 63%", f"{100 * utilisation:.1f}%")
+    report.check(utilisation <= ceiling, f"placed utilisation stays under {100 * ceiling:.0f}%", f"{100 * utilisation:.1f}%")
 
 
 def main():
@@ -108,6 +110,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or final DEF")
     parser.add_argument("--stages", required=True, help="timing report of the worst paths of each stage")
     parser.add_argument("--settings", required=True, nargs="+", help="the flow's settings.tcl and the outline's settings file, if any")
+    parser.add_argument("--outline", choices=sorted(UTILISATION_CEILINGS), default="release", help="the specification's outline")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -116,7 +119,7 @@ def main():
     masters = read_lef_masters(kit_lefs(settings))
     layout = Def(args.def_file)
     check_fanout(report, layout, masters, settings["clone_patterns"])
-    check_cells(report, layout, masters)
+    check_cells(report, layout, masters, UTILISATION_CEILINGS[args.outline])
     report.finish()
 
 

@@ -11,7 +11,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 BUILD = Path(os.environ.get("FLOW_DIR", ROOT / "build" / "flow"))
 WORK = ROOT / "build" / "tests" / "flow"
-SETTINGS = ROOT / "flow" / "settings.tcl"
+OUTLINE = os.environ.get("FLOW_OUTLINE", "")
+SETTINGS = [ROOT / "flow" / "settings.tcl"] + ([ROOT / "flow" / f"outline_{OUTLINE}.tcl"] if OUTLINE else [])
+PIN_ORDER = ROOT / "views" / "halyard_alf.lef"
 
 sys.path.insert(0, str(ROOT / "scripts"))
 from check_placement_rules import path_delay  # noqa: E402
@@ -24,11 +26,13 @@ def run(script, *arguments):
 
 
 def floorplan(def_file):
-    return run("check_floorplan.py", "--def", def_file, "--settings", SETTINGS)
+    return run("check_floorplan.py", "--def", def_file, "--settings", *SETTINGS, "--outline", OUTLINE or "release",
+               "--pin-order", PIN_ORDER)
 
 
 def placement(def_file, stages):
-    return run("check_placement_rules.py", "--def", def_file, "--stages", stages, "--settings", SETTINGS)
+    return run("check_placement_rules.py", "--def", def_file, "--stages", stages, "--settings", *SETTINGS,
+               "--outline", OUTLINE or "release")
 
 
 def set_stage_delays(text, delays):
@@ -121,7 +125,14 @@ def main():
     wider = WORK / "wider_die.def"
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     wider.write_text(text.replace(die.group(0), f"DIEAREA ( {die.group(1)} {die.group(2)} ) ( {int(die.group(3)) + 432} {die.group(4)} )", 1))
-    expect("die made 0.432 um wider", floorplan(wider), False, "FAIL: die is the outline fixed at RTL freeze")
+    expect("die made 0.432 um wider", floorplan(wider), False, "FAIL: die is the specification's outline")
+    swapped = WORK / "swapped_pins.def"
+    places = {name: re.search(rf"(?m)^    - {re.escape(name)} \+ NET .*\n(?:.*\n)*?.*(?:PLACED|FIXED) (\( -?\d+ -?\d+ \))", text)
+              for name in ("band_data[0]", "band_data[1]")}
+    first, second = (places[name] for name in ("band_data[0]", "band_data[1]"))
+    swapped.write_text(text[:first.start(1)] + second.group(1) + text[first.end(1):second.start(1)] + first.group(1)
+                       + text[second.end(1):])
+    expect("two band pins swapped", floorplan(swapped), False, "FAIL: signal pins keep the order of")
 
     # Each placement rule fails on its own damaged input
     print("Placement rules")
