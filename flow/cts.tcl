@@ -260,7 +260,29 @@ foreach {driver pins latest window} $branches {
   puts $line
   puts $early_report $line
 }
+
+# Stop where a band port register leads the registers' mean by more than the clock check's port register skew allows
+# The branches' windows bound their mean arrivals, and a branch's earliest register leads its mean by a few ps.
+set earliest {}
+set earliest_lead -inf
+foreach {driver pins latest window} [lrange $branches 0 7] {
+  foreach pin $pins {
+    set name [[$pin getInst] getName]
+    set lead [expr {$mean_arrival - [get_property [get_pins $name/[[$pin getMTerm] getName]] arrival_max_rise]}]
+    if {$lead > $earliest_lead} {
+      set earliest $name
+      set earliest_lead $lead
+    }
+  }
+}
+set line [format "Early clock: port register %s leads the registers' mean by %.1f ps (limit %.1f)" $earliest \
+  $earliest_lead $early_port_lead_limit]
+puts $line
+puts $early_report $line
 close $early_report
+if {$earliest_lead > $early_port_lead_limit} {
+  error "the band port's early clock leads by more than the port register skew allows"
+}
 
 detailed_placement
 

@@ -75,7 +75,12 @@ set buffer_height [um [[[lindex $buffers 0] getMaster] getHeight]]
 set pair_width [expr {2 * $buffer_width + $buffer_channel}]
 set buffer_y [on_grid [expr {$core_top - $buffer_height}] 0.048]
 set pair_x [on_grid [expr {($core_left + $core_right) / 2 - $pair_width - $band_pin_gap / 2}] 0.432]
+set pair_index 0
 foreach {west east} $buffers {
+  if {$pair_index == 1 && $input_buffer_east_pair eq "edge"} {
+    set pair_x [on_grid [expr {$core_right - $pair_width}] 0.432]
+  }
+  incr pair_index
   place_memory $west $pair_x $buffer_y MY
   place_memory $east [on_grid [expr {$pair_x + $buffer_width + $buffer_channel}] 0.432] $buffer_y R0
   lappend pair_edges $pair_x [expr {$pair_x + $pair_width}]

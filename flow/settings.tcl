@@ -53,6 +53,7 @@ set accumulator_channel 16.0
 set solver_strip 13.0
 set buffer_channel 10.0
 set band_pin_gap 40.0
+set input_buffer_east_pair centred
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
@@ -131,6 +132,10 @@ set spare_control_group 24
 set spare_control_near 10.0
 set spare_congestion_limit 2.5
 set spare_congestion_bin 10.8
+
+# Registers that get an island within the near distance, for a metal fix on paths with little setup slack to spare
+set spare_near_registers {}
+set spare_near_distance 10.0
 set spare_control_registers {
   *u_port_start.* *u_frame_control.* *u_bridge_clk.*
   *u_band_input.seam_count* *u_band_input.descriptor_* *u_band_input.seek_* *u_band_input.write_address*
@@ -196,6 +201,7 @@ set early_port_advance 30
 set early_control_registers {*u_band_input.port_valid* *u_band_input.ready_q*}
 set early_control_advance 10
 set early_port_window 15
+set early_port_lead_limit 36
 set early_port_cluster 16
 
 # Early branches from beside the root buffer, each a chain of delay buffers and a driver along the way to its loads

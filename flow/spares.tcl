@@ -145,9 +145,12 @@ set grid_islands [llength $centres]
 
 # Find the nearest point to a place where an island fits, searching rings of site rows outwards
 # A register in a busy channel gets its island inside the channel only if no quiet place lies within reach.
-proc nearest_fit {x y} {
+proc nearest_fit {x y {radius ""}} {
   global row_height spare_cover
-  set steps [expr {int([ord::microns_to_dbu $spare_cover] / $row_height)}]
+  if {$radius eq ""} {
+    set radius $spare_cover
+  }
+  set steps [expr {int([ord::microns_to_dbu $radius] / $row_height)}]
   foreach busy {0 1} {
     for {set step 0} {$step <= $steps} {incr step} {
       for {set dx -$step} {$dx <= $step} {incr dx} {
@@ -196,6 +199,30 @@ foreach group [split_by_place $control $spare_control_group] {
 
   lassign [nearest_fit $x $y] px py rows
   lappend centres [list $px $py control $rows]
+}
+
+# Add an island beside each named register with no island near it
+set near [ord::microns_to_dbu $spare_near_distance]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set named 0
+  foreach pattern $spare_near_registers {
+    if {[string match $pattern $name]} {
+      set named 1
+    }
+  }
+  if {!$named || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  lassign [inst_centre $inst] x y
+  set distance inf
+  foreach centre $centres {
+    set distance [expr {min($distance, abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y))}]
+  }
+  if {$distance > $near} {
+    lassign [nearest_fit $x $y $spare_near_distance] px py rows
+    lappend centres [list $px $py near $rows]
+  }
 }
 
 # Add an island beside each control register that is still out of reach
@@ -328,8 +355,10 @@ hold_spares logic
 global_connect
 check_supplies $block
 set origins [lmap centre $centres { lindex $centre 2 }]
-puts [format "Spares: %d islands (%d on the grid, %d at groups of control registers, %d within reach of the rest, %d to make up the count), %d cells" \
-  $index $grid_islands [llength [lsearch -all $origins control]] [llength [lsearch -all $origins reach]] \
+set near_islands [llength [lsearch -all $origins near]]
+puts [format "Spares: %d islands (%d on the grid, %d at groups of control registers,%s %d within reach of the rest, %d to make up the count), %d cells" \
+  $index $grid_islands [llength [lsearch -all $origins control]] \
+  [expr {$near_islands ? " $near_islands near named registers," : ""}] [llength [lsearch -all $origins reach]] \
   [llength [lsearch -all $origins count]] [llength $spares]]
 
 write_stage spares

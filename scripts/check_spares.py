@@ -257,6 +257,28 @@ def check_reach(report, layout, masters, patterns, places, reach):
                  f"{beyond} beyond, worst {worst[0]:.1f} um, {worst[1]}")
 
 
+def check_near(report, layout, masters, patterns, places, bound):
+    if not patterns:
+        print("    no register is named for an island near it")
+        return
+    named = [name for name, component in layout.components.items()
+             if "CLK" in masters[component["master"]]["pins"] and not component["master"].startswith("ICG")
+             and any(fnmatch.fnmatchcase(plain(name), pattern) for pattern in patterns)]
+    if not named or not places:
+        report.check(False, f"every register of spare_near_registers lies within {bound} um of a whole island's centre",
+                     "no register matches" if not named else "no whole island")
+        return
+    far = []
+    for name in sorted(named):
+        x, y = centre(layout, masters, name)
+        distance, number = min((abs(x - px) + abs(y - py), number) for number, (px, py) in places.items())
+        print(f"    {plain(name)} at {distance:.1f} um from island {number}")
+        if distance > bound:
+            far.append(f"{plain(name)} {distance:.1f} um")
+    report.check(not far, f"every register of spare_near_registers lies within {bound} um of a whole island's centre",
+                 "; ".join(far))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
@@ -294,8 +316,12 @@ def main():
         # Check the ties, clocks and scan enables
         check_connections(report, layout, masters, islands, settings["scan_enable_port"])
 
-    # Measure the reach from each control register
+    # Measure the reach from each control register, and from the registers that want an island near them
+    # The flow places those islands within the near distance, and legalization and repair may move cells by up to the
+    # 4 um that the reach bound also allows.
     check_reach(report, layout, masters, patterns, places, reach)
+    check_near(report, layout, masters, settings.get("spare_near_registers", []), places,
+               float(settings.get("spare_near_distance", 0)) + 4.0)
     report.finish()
 
 

@@ -159,10 +159,10 @@ def small_layout(settings, masters):
     return layout.text()
 
 
-def check(def_file, islands=None):
+def check(def_file, islands=None, settings=()):
     extra = [] if islands is None else ["--islands", str(islands)]
     result = subprocess.run([sys.executable, str(ROOT / "scripts" / "check_spares.py"), "--def", str(def_file),
-                             "--settings", str(SETTINGS)] + extra, capture_output=True, text=True)
+                             "--settings", str(SETTINGS), *map(str, settings)] + extra, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -227,6 +227,13 @@ def main():
            "FAIL: every control register lies within")
     expect("the only register of a pattern deleted", damaged("no_register", delete_component(good, register)), False,
            "FAIL: every pattern of spare_control_registers matches a register", "*u_flush.count_q*")
+    near = WORK / "near.tcl"
+    near.write_text("set spare_near_registers {*u_flush.count_q*}\nset spare_near_distance 100.0\n")
+    expect("a register named for a near island", check(WORK / "whole.def", 4, [near]), True,
+           "PASS: every register of spare_near_registers lies within 104.0 um")
+    near.write_text("set spare_near_registers {*u_flush.count_q*}\nset spare_near_distance 1.0\n")
+    expect("a register named for a near island moved to the core's centre", check(WORK / "far_register.def", 4, [near]),
+           False, "FAIL: every register of spare_near_registers lies within 5.0 um")
     bare = good
     for name in re.findall(r"(?m)^    - (spare_\S+) ", good):
         bare = delete_component(bare, name)
