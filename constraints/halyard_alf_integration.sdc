@@ -16,6 +16,15 @@ if {$timing_corner ni {SS FF}} {
   error "unknown corner '$timing_corner', expected SS or FF"
 }
 
+# Layout from the caller's global variable: release 2.0's, or the compact derivative's
+set layout release
+if {[info exists ::halyard_alf_layout]} {
+  set layout $::halyard_alf_layout
+}
+if {$layout ni {release compact}} {
+  error "unknown layout '$layout', expected release or compact"
+}
+
 # Speed grade from the caller's global variable, the clk period in ps, 748 by default
 # The one layout serves both grades, with the same register arrivals and absolute port budgets.
 set grade_period 748
@@ -67,11 +76,17 @@ set_case_analysis $test_value [get_ports scan_mode]
 # register nearest the mean of the routed tree, from the clock edge ahead of a BUFx4_ASAP7_75t_L driver on the pin,
 # and make handoff-check fails where they lie more than 5 ps from the routed layout's.
 set register_arrival {
-  SS {clk {211.5 179.3} cfg_clk {53.5 45.3}}
-  FF {clk {137.6 116.2} cfg_clk {35.3 30.3}}
+  release {
+    SS {clk {211.5 179.3} cfg_clk {53.5 45.3}}
+    FF {clk {137.6 116.2} cfg_clk {35.3 30.3}}
+  }
+  compact {
+    SS {clk {220.2 183.5} cfg_clk {54.0 45.8}}
+    FF {clk {143.9 120.7} cfg_clk {35.7 30.7}}
+  }
 }
-lassign [dict get $register_arrival $timing_corner clk] clk_late clk_early
-lassign [dict get $register_arrival $timing_corner cfg_clk] cfg_clk_late cfg_clk_early
+lassign [dict get $register_arrival $layout $timing_corner clk] clk_late clk_early
+lassign [dict get $register_arrival $layout $timing_corner cfg_clk] cfg_clk_late cfg_clk_early
 
 # Budgets, in ps
 # Shift mode gives every port the south edge's 2.5 ns, since the tester drives them all at 100 MHz.

@@ -20,6 +20,9 @@ read_db $::env(HANDOFF_INPUT)
 read_spef $::env(HANDOFF_SPEF)
 set halyard_alf_mode $mode
 set halyard_alf_corner $corner
+if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) ne ""} {
+  set halyard_alf_layout $::env(FLOW_OUTLINE)
+}
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 puts [format "Model %s %s: worst setup slack %.2f ps, worst hold slack %.2f ps" $corner $mode \

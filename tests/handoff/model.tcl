@@ -20,6 +20,9 @@ link_design halyard_alf_wrapper
 # Read the integration constraints with sign-off's drivers and loads
 set halyard_alf_mode $mode
 set halyard_alf_corner $corner
+if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) ne ""} {
+  set halyard_alf_layout $::env(FLOW_OUTLINE)
+}
 source $::env(CHECK_SDC)
 set_driving_cell -lib_cell $::env(CHECK_DRIVER) -pin Y [all_inputs]
 set_load $::env(CHECK_LOAD) [all_outputs]
