@@ -513,3 +513,99 @@ clock pin slew and ``shift`` mode showed no fault of their own.
      - Low
      - The specification's section "Clock tree" corrected.
      - Reading of the section.
+
+Compact derivative
+------------------
+
+The compact derivative's plan (specification, "Compact derivative") was
+reviewed before its first layout, from the requirements, the
+specification's floorplan, power grid, clock tree, spare cell and port
+budget sections, the plan and release 2.0's physical figures. Every figure
+of the review is a projection from release 2.0's routed layout and reports
+(run r36) onto the derivative's floorplan stage, which held the memories,
+pins, power grid and rows but no cells. Pin order and spacing, the outline's
+steps, the memory places, pin reach, static IR drop (12 to 13.5 mV
+estimated), band port hold at FF, the SLVT share, throughput, operand loads
+and the spare count showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34\. The smaller core removes rows that release 2.0 had filled, not
+       its empty corners. Of the 3,655 um2 of rows removed, 2,183 come out
+       of the west part and 951 out of the rows between the eastern input
+       buffer pair and the accumulators, which held 1,584 um2 of cells at
+       placement in release 2.0 and would stand at 0.75 against the
+       placement density of 0.62. The north-east corner keeps 1,141 um2 of
+       rows that held 74 um2.
+     - High
+     - The eastern input buffer pair stands against the core's east edge,
+       so that the north-east corner's rows join the band pin gap above
+       the accumulators. The band pins keep their places.
+     - Region densities and global route overflow of run r42: with the
+       plan's floorplan (attempt A) the rows north of the accumulators
+       stood at 0.62 and three gcells overflowed after repair; with the
+       pair at the edge (attempt B) 0.54 and none.
+   * - 35\. Horizontal wires north of the accumulators have M2, M4 and M6
+       only, and M6 alone over the memories. The same wires in 21.7 um
+       instead of 31.4 um would take up to 74% of the M4 and M6 tracks in
+       the worst bins, against the router's 75%.
+     - Medium
+     - The floorplan of row 34.
+     - Global route overflow by layer and the demand map by region in run
+       r42 (M4 mean 73% in attempt A, 58% in attempt B, of the guides'
+       estimated capacity).
+   * - 36\. The band data branch's window, 30 to 45 ps ahead, admits leads
+       over the port register skew limit of 37.4 ps at 748 ps and 42.1 ps
+       at 842 ps. Release 2.0 landed 1.1 ps above the window's floor, and
+       a delay buffer step is up to 14 ps.
+     - High
+     - The derivative's window is 20 to 34 ps. The clock tree stage of
+       both layouts stops where a band port register leads the registers'
+       mean by more than 36 ps. Release 2.0's window stays, since its
+       layout is signed off as it stands.
+     - ``early_clock.rpt`` of run r42 (attempt B: branch 32.0 ps, earliest
+       register 34.1 ps) and sign-off's ``clocks`` check in runs r43 and
+       r44.
+   * - 37\. The stage repair aim of 485 ps allows the multiply and
+       accumulate stages to end 10.8% over a select stage of 437.8 ps, as
+       routed in release 2.0, against the 10% balance rule.
+     - Medium
+     - The derivative's aim is 468 ps, 1.07 times release 2.0's routed
+       select stage. Release 2.0 keeps 485 ps (its routed spread is 3.9%).
+     - The stage balance of ``make checks`` and ``make checks-routed`` and
+       sign-off's ``placement`` check in run r43.
+   * - 38\. The derivative's outline conflicts with the outline fixed at
+       RTL freeze: the die area goal and the floorplan check's 53% would
+       fail it.
+     - Medium
+     - The derivative has limits of its own, with its die area goal, and
+       the floorplan and placement checks take the outline
+       (``--outline compact``: 60%, at most 70% placed).
+     - Sign-off's ``goals`` check in run r43, and the floorplan check of
+       ``make checks OUTLINE=compact``.
+   * - 39\. The one-gate metal fix on ``port_valid`` was shown on release
+       2.0's island 10.2 um from it. The derivative's islands are placed
+       again, the reach pass promises only 19 um, and two legs of 19 um
+       would add about 19 ps.
+     - Medium
+     - The spare cell stage places an island within 10 um of each
+       register that ``spare_near_registers`` names; the derivative names
+       ``port_valid`` and ``ready_q``, and ``make check-spares`` checks them
+       at 14 um.
+     - ``make check-spares OUTLINE=compact`` and the band port trial of
+       ``make eco-trial OUTLINE=compact`` in run r43.
+   * - 40\. Text faults: the plan's 7,916 um2 before placement leaves out
+       the scan swap's 1,160 um2; the specification said that the IR check
+       takes each memory at 3 or 8 mW, where it adds those figures to the
+       memory's own power on the workload (6.73 and 11.76 mW a memory in
+       run r36).
+     - Low
+     - The specification's sections "Compact derivative" and "Memories"
+       corrected.
+     - Reading of the sections.

@@ -515,8 +515,10 @@ left edge on M4. Their LEF views obstruct M1 to M4 only, so signals cross
 them on M5 to M7. They have only a typical timing view, which is derated by
 10%, so every figure on a path through them is an estimate. The project's
 simulation models write the new word, where the kit's model ORs it into the
-old one. For the IR drop analysis each ``fakeram_256x64`` is taken to draw
-3 mW and each ``fakeram7_256x256`` 8 mW.
+old one. The IR drop analysis adds 3 mW to each ``fakeram_256x64`` and
+8 mW to each ``fakeram7_256x256`` on top of the memory's own power on the
+workload run, so that the memories draw 6.73 and 11.76 mW in run r36, more
+than the requirements assume.
 
 Floorplan
 ---------
@@ -1338,25 +1340,39 @@ The outline is computed as in section "Outline", at 60% utilisation.
      - 186.624 x 156.06 um, 29,124.5 um2, 11.4% less than release 2.0's 32,872.2 um2
 
 Release 2.0's synthesized netlist fills the core to 59.0% (7,916 um2 of
-cells); timing repair, hold buffers, the clock tree and the spare cells add
-about 2,000 um2, so the layout is expected at about 66% as routed (58.8% in
-release 2.0). The placement rows, cut round the memories' halos, hold
-17,553 um2 against 21,208 um2 in release 2.0: the routed cells would fill
-56% of them, against 47%.
+cells). The scan swap adds about 1,160 um2 before placement, and timing
+repair, hold buffers, the clock tree and the spare cells about 800 um2
+more, so the layout is expected at about 66% as routed (58.8% in release
+2.0). The placement rows, cut round the memories' halos, hold 17,553 um2
+against 21,208 um2 in release 2.0, so the routed cells fill 56% of them,
+against 47%. The floorplan and placement checks take the derivative's
+outline: 60% of synthesized cells and memories within 2 points, and at
+most 70% placed.
 
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The data flow is release 2.0's, so the floorplan keeps its arrangement and
-places every memory by the same rules from the new core edges: the two
-accumulator memories at the south edge, facing each other across the lanes'
-16 um channel, with the 13 um solver strip east of them; the four input
-buffer memories on the north edge as two facing pairs with 10 um channels,
-centred on the middle of the core with the 40 um band pin gap between the
-pairs. Orientations are release 2.0's. The multiply array, with its operand
+The data flow is release 2.0's, so the floorplan keeps its arrangement:
+the two accumulator memories at the south edge, facing each other across
+the lanes' 16 um channel, with the 13 um solver strip east of them, and the
+four input buffer memories on the north edge as two facing pairs with 10 um
+channels. The western pair stands where release 2.0's rules put it, 20 um
+west of the middle of the core, and the eastern pair against the core's
+east edge, so that the band pin gap between the pairs is 68 um wide.
+Orientations are release 2.0's. The multiply array, with its operand
 registers in the middle, the window former, classifier and the flush unit
 stay unfenced, as in release 2.0, and the placer puts them in the west part
 of the core, south of the western input buffer pair.
+
+The smaller core takes 9.7 um off the rows between the eastern input buffer
+pair and the accumulators, which release 2.0 had filled to its placement
+density. With the eastern pair in release 2.0's place (the first layout of
+run r42) these rows stood at the placement density of 0.62 and the global
+route left three gcells over capacity at that pair's pin edge. With the
+pair against the east edge the empty north-east corner of release 2.0 joins
+the rows above the accumulators, which then stand at 0.54, and the global
+route has no overflow (run r42). The band input's path to the eastern pair
+is 28 um longer, and its writes keep over 100 ps of setup at SS.
 
 .. list-table:: Memory places of the derivative, die coordinates
    :header-rows: 1
@@ -1374,11 +1390,11 @@ of the core, south of the western input buffer pair.
      - R0
      - 61.776, 121.584
    * - ``g_half[1].u_original``
-     - 113.184, 111.888
+     - 140.832, 111.888
      - MY
      - 118.800, 121.584
    * - ``g_half[1].u_reconstructed``
-     - 139.536, 111.888
+     - 167.184, 111.888
      - R0
      - 145.152, 121.584
    * - ``g_lane[0].u_memory``
@@ -1393,8 +1409,8 @@ of the core, south of the western input buffer pair.
 The pins keep release 2.0's edges and, on every edge, release 2.0's order,
 pin by pin, as its abstract gives them: the floorplan reads the order from
 ``views/halyard_alf.lef``. The band pins keep their distance from the
-middle of the die, since the gap between the buffer pairs is centred on it
-and as wide as in release 2.0; the pins of the other edges keep their share
+middle of the die, where they lie between the buffer pairs in both
+layouts, and the pins of the other edges keep their share
 of the edge's length, so that the register port stays in the west 40% of
 the south edge, ``clk`` and ``rst_n`` in its middle fifth and the scan pins
 in its east 40%. Each pin goes to the nearest track of its layer, at least
@@ -1402,15 +1418,24 @@ two tracks from its neighbour.
 
 The power grid keeps every strap's layer, width, pitch and offset (section
 "Power grid"); the M8 and M9 pin straps still cover the whole die. The
-clock tree keeps its settings: the root buffer near the middle of the
-registers, the skew bound of 40 ps, the early branches for the band port's
-data, its valid and ready registers and the six memories, each with its
-window (section "Clock tree"). The spare cells keep release 1.3's mix and
-count of 48 islands and the 23 um reach bound; the grid of islands at
+clock tree keeps its structure: the root buffer near the middle of the
+registers, the skew bound of 40 ps, and the early branches for the band
+port's data, its valid and ready registers and the six memories (section
+"Clock tree"). The band data registers' window is 20 to 34 ps ahead of the
+registers' mean, where release 2.0 has 30 to 45 ps, so that the branch
+cannot land over the port register skew limit of 37.4 ps; the valid and
+ready registers' window is 10 to 24 ps and the memories' 55 to 85 ps. In
+both layouts the clock tree stage stops where a band port register leads
+the mean by more than 36 ps. The spare cells keep release 1.3's mix and
+count of 48 islands and the 23 um reach bound. The grid of islands at
 21.6 um covers a smaller area, so fewer islands stand on it and the
 fourth pass places the rest beside the control registers farthest from an
-island. The multiply array keeps its stage repair aim (485 ps) and its
-operand, phase and stall loads of at most 16.
+island. An island also stands within 10 um of ``port_valid`` and of
+``ready_q``, so that a one-gate metal fix on their paths keeps its setup
+(section "Metal-only changes"). The multiply array keeps its operand,
+phase and stall loads of at most 16, and its stage repair aim is 468 ps,
+1.07 times release 2.0's routed select stage (437.8 ps), so that a stage
+that repair leaves at the aim stays within 10% of the fastest.
 
 The placement density stays at 0.62: it bounds the cells' local density,
 which sets the local routing demand, and release 2.0 routed cleanly at it.
@@ -1434,8 +1459,24 @@ left in its north-west and north-east corners.
      - The outline; the memories and halos keep their area
    * - Memory places
      - As section "Memories and channels"
-     - Same rules from the new edges: 5.6 to 11.7 um further west, the input buffers 9.7 um lower
-     - The core's east and north edges move
+     - Accumulators and western pair by the same rules from the new edges (5.6 to 11.7 um further west), the eastern pair against the east edge (22.0 um further east); input buffers 9.7 um lower
+     - The core's east and north edges move, and the rows above the accumulators need the north-east corner's room (design review row 34)
+   * - Band pin gap between the input buffer pairs
+     - 40.3 um
+     - 68.0 um
+     - The eastern pair stands against the east edge
+   * - Band data registers' early clock window
+     - 30 to 45 ps ahead
+     - 20 to 34 ps ahead
+     - The window must end under the port register skew limit (design review row 36)
+   * - Stage repair aim
+     - 485 ps
+     - 468 ps
+     - Keeps a stage left at the aim within 10% of the select stage (design review row 37)
+   * - Islands near ``port_valid`` and ``ready_q``
+     - None required (release 2.0's stand 10.3 and 0.5 um away, centre to centre)
+     - Within 10 um
+     - A one-gate metal fix on their paths (design review row 39)
    * - Rows between the eastern input buffer pair and the accumulator memories
      - 31.4 um
      - 21.7 um
@@ -1461,13 +1502,11 @@ left in its north-west and north-east corners.
      - Fewer, the rest by the fourth pass
      - Same pitch over a smaller area
 
-Expected effects, which the review and the first layout check: the static
-IR drop rises with the power density, by about 1/0.886 if the power is
-unchanged (1.70% in run r36, so about 1.9%, against 3%); the band, core and
-solver ports' wires shorten; the clock tree's insertion delay shortens a
-little; the routing demand over the memories and in the accumulator
-channel is release 2.0's, while that of the rows between the eastern input
-buffer pair and the accumulators rises, since they are 30% lower.
+The static IR drop rises with the power density, by about 1/0.886 if the
+power is unchanged (1.70% in run r36, so about 1.9%, against 3%). The
+band, core and solver ports' wires shorten, and the clock tree's insertion
+delay shortens a little. The run records of the derivative (runs r42 and
+r43) give what the layouts measured.
 
 Earlier releases
 ----------------
