@@ -51,7 +51,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(basename $(@F)) changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route gds layout checks check-floorplan check-placement checks-routed check-spares clean FORCE
+.PHONY: all synth floorplan place cts route gds layout checks check-floorplan check-placement checks-routed check-spares congestion clean FORCE
 all: place
 
 # Synthesis
@@ -208,6 +208,11 @@ check-placement: $(FLOW_DIR)/legalize.def
 checks-routed: $(ROUTED_STAGES)
 	$(PYTHON) scripts/check_placement_rules.py --def $(FLOW_DIR)/final.def --stages $< --settings $(SETTINGS_FILES) \
 	  --outline $(or $(OUTLINE),release)
+
+# Cell density and global route demand by region, from the clock tree stage's placement and the router's guides
+congestion: $(FLOW_DIR)/route.def
+	$(PYTHON) scripts/congestion_map.py --def $(FLOW_DIR)/cts.def --guides $(FLOW_DIR)/route.guide \
+	  --settings $(SETTINGS_FILES) --picture $(FLOW_DIR)/demand.png | tee $(FLOW_DIR)/reports/regions.rpt
 
 # Spare cell islands of the final layout
 check-spares: $(FLOW_DIR)/final.def

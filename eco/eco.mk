@@ -31,5 +31,7 @@ eco-table: $(ECO_FLOW_DIR)/final.def
 	$(PYTHON) eco/change_table.py --change $(ECO_CHANGE) --def $< --report $(ECO_FLOW_DIR)/reports/eco_layout.rpt
 
 # Trial change on the band port's valid and ready registers, in a build of its own, set aside after its timing
+# Its net and island names are those of the layout that OUTLINE names.
 eco-trial:
-	@$(MAKE) --no-print-directory ECO_BUILD=$(BUILD)/eco_trial ECO_CHANGE=eco/trial_band_port.tcl eco-layout eco-table
+	@$(MAKE) --no-print-directory ECO_BUILD=$(BUILD)/eco_trial ECO_CHANGE=eco/trial_band_port$(OUTLINE_SUFFIX).tcl \
+	  eco-layout eco-table

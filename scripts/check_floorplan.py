@@ -78,7 +78,6 @@ def check_outline(report, layout, masters, netlist, outline):
 
 def check_memories(report, layout, masters, settings):
     left, bottom, right, top = layout.core()
-    middle = (left + right) / 2
     halo = float(settings["macro_halo"])
     boxes = {name: layout.box(name, masters) for name, c in layout.components.items()
              if masters[c["master"]]["class"].startswith("BLOCK")}
@@ -90,8 +89,11 @@ def check_memories(report, layout, masters, settings):
         orients = (layout.components[west]["orient"], layout.components[east]["orient"])
         report.check(orients == ("FN", "N"), "accumulator memories face each other, western MY and eastern R0",
                      f"{west} {orients[0]}, {east} {orients[1]}")
-        report.check(boxes[west][0] >= middle - halo, "accumulator memories lie in the east half",
-                     f"western edge {boxes[west][0]:.1f} um, middle {middle:.1f} um")
+        strip = right - boxes[east][2]
+        report.check(abs(strip - float(settings["solver_strip"])) <= 0.5 and boxes[west][1] <= bottom + 0.01
+                     and boxes[east][1] <= bottom + 0.01,
+                     "accumulator memories stand at the south edge, the solver strip's width from the east edge",
+                     f"solver strip {strip:.2f} um, south edges {boxes[west][1]:.2f} and {boxes[east][1]:.2f} um")
         channel = boxes[east][0] - boxes[west][2]
         report.check(abs(channel - float(settings["accumulator_channel"])) <= 0.5, "lanes' channel between them has its width",
                      f"{channel:.2f} um")

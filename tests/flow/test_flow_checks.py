@@ -35,6 +35,10 @@ def placement(def_file, stages):
                "--outline", OUTLINE or "release")
 
 
+def demand_map(def_file, guides):
+    return run("congestion_map.py", "--def", def_file, "--guides", guides, "--settings", *SETTINGS)
+
+
 def set_stage_delays(text, delays):
     """The stage report with each named stage's paths stretched alike, so that its longest path takes the given delay."""
     out = []
@@ -134,6 +138,14 @@ def main():
                        + text[second.end(1):])
     expect("two band pins swapped", floorplan(swapped), False, "FAIL: signal pins keep the order of")
 
+    # The region and demand map reads a guide file, and fails on a line that it cannot read
+    print("Region and demand map")
+    guides = WORK / "small.guide"
+    guides.write_text("net_a\n(\n1000 1000 5560 1570 M2\n5000 1000 5570 9000 M3\n)\nnet_b\n(\n2000 2000 2570 2570 M4\n)\n")
+    expect("a small guide file", demand_map(placed, guides), True, "north of the accumulators")
+    guides.write_text("net_a\n(\n1000 1000 5560 M2\n)\n")
+    expect("a guide with a coordinate missing", demand_map(placed, guides), False, "FAIL: ")
+
     # Each placement rule fails on its own damaged input
     print("Placement rules")
     even = WORK / "balanced_stages.rpt"
@@ -164,7 +176,7 @@ def main():
     rows = re.findall(r"(?m)^ROW .*\n", text)
     lowest = sorted(rows, key=lambda row: int(row.split()[4]))[: len(rows) * 3 // 4]
     crowded.write_text(text.replace("".join(rows), "".join(lowest)))
-    expect("core cut by a quarter", placement(crowded, even), False, "FAIL: placed utilisation stays under 63%")
+    expect("core cut by a quarter", placement(crowded, even), False, "FAIL: placed utilisation stays under")
 
     # The same rules on the final layout, with stages timed on propagated clocks and extracted wires
     if args.routed:
