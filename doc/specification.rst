@@ -1372,7 +1372,8 @@ route left three gcells over capacity at that pair's pin edge. With the
 pair against the east edge the empty north-east corner of release 2.0 joins
 the rows above the accumulators, which then stand at 0.54, and the global
 route has no overflow (run r42). The band input's path to the eastern pair
-is 28 um longer, and its writes keep over 100 ps of setup at SS.
+is 28 um longer, and the pair's inputs keep at least 176 ps of setup at SS
+on the final layout's extracted wires (run r43's layout).
 
 .. list-table:: Memory places of the derivative, die coordinates
    :header-rows: 1

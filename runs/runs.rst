@@ -364,6 +364,33 @@ Runs
      - not run
      - 0
      - 9,891.4
+   * - r40
+     - ``d98dd1c`` (release 2.0's RTL)
+     - hold-off proof, ``make formal-hold-off``: 3 of 3 cases as expected, 877 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - r42 A (compact)
+     - working tree after ``e6cd319``
+     - compact derivative, plan's floorplan: final layout; set aside (overflow after repair, MAC stages 16.2% apart at legal placement)
+     - +36.0 (flow)
+     - 0
+     - +9.2 (flow)
+     - 3 gcells (M4 2, M6 1)
+     - 0 router violations
+     - 9,907.5
+   * - r42 B (compact)
+     - ``80def9c``
+     - compact derivative, eastern input buffer pair at the east edge: final layout
+     - +23.9 (flow)
+     - 0
+     - +9.2 (flow)
+     - 0
+     - 0 router violations
+     - 9,908.9
 
 WNS, TNS and hold at placement are at SS with ideal clocks and estimated
 wires, before hold repair. On the final layout they come from the extracted wires,
