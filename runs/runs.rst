@@ -365,7 +365,7 @@ Runs
      - 0
      - 9,891.4
    * - r40
-     - ``d98dd1c`` (release 2.0's RTL)
+     - ``211cb43`` (release 2.0's RTL)
      - hold-off proof, ``make formal-hold-off``: 3 of 3 cases as expected, 877 s
      - not run
      - not run
