@@ -524,8 +524,16 @@ Timing and layout targets
        count, scan shift run
    * - SLVT at most 32% of cells
      - Layout rule check
-   * - Utilization 53% in a 1.2:1 outline fixed at RTL freeze
-     - Floorplan check, sign-off goal on the die area
+   * - Utilization 53% in a 1.2:1 outline fixed at RTL freeze, and 60% in
+       the compact derivative's
+     - Floorplan check with the outline named (``--outline``), sign-off
+       goal on the die area of each configuration
+   * - The compact derivative keeps release 2.0's pin order on every edge
+     - Floorplan check against release 2.0's abstract (``--pin-order``),
+       and its test on two swapped band pins
+   * - Islands near the compact derivative's ``port_valid`` and ``ready_q``
+     - Spare cell check of the near registers, and its test on a register
+       moved away; band port trial (``make eco-trial OUTLINE=compact``)
    * - Signal routing on M1 to M7, supplies on M8 and M9
      - Sign-off ``routing`` limits, floorplan check of the layer settings
    * - Static IR drop within 3% a rail, with 3 mW and 8 mW a memory
