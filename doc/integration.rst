@@ -158,6 +158,118 @@ A metal-only fix made for release 1.4 does not carry over, since it used
 spare cells of release 1.3's base layers. Release 2.0's islands stand in new
 places (specification, section "Spare cells").
 
+Compact derivative
+------------------
+
+The compact derivative is release 2.0's block in a smaller outline, for a
+design with less room for it: 186.624 x 156.06 um (29,124.5 um2) against
+198.288 x 165.78 um (32,872.2 um2). It has release 2.0's RTL, ports,
+function, register map, clocks, resets, modes, port budgets and both speed
+grades, and a layout of its own. Its pins lie on the same edges in the same
+order, pin by pin, so a top that has routed to release 2.0 keeps its
+topology, but every pin's place is new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Against release 2.0
+   * - Die, core
+     - 186.624 x 156.06 um, core 182.304 x 151.74 um, same 2.16 um margin
+   * - Pin edges, layers and order along each edge
+     - Unchanged
+   * - Pin places
+     - North (band port): each pin 5.832 um further west, the same distance from the die's middle. South, west and east: each pin at the same share of its edge's length, on the nearest track
+   * - Supply pins
+     - The same straps, layers, widths, pitches and offsets over the smaller die: 7 M8 and 8 M9 straps of VDD, 7 and 9 of VSS
+   * - Memory places
+     - New; the eastern input buffer pair stands against the east edge (specification, "Compact derivative")
+   * - Port budgets, clocks, modes and resets
+     - Unchanged
+   * - GDS, abstract, routed netlist, SPEF and timing models
+     - Its own, in ``views/compact`` and ``build/compact/handoff``
+   * - Clock arrival at the block's registers
+     - Its own, see below
+   * - Spare cell islands
+     - 48 islands of release 1.3's mix, placed again
+
+.. list-table:: Signal pins of the derivative by port, spans along the edge (um)
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Release 2.0
+     - Derivative
+   * - North
+     - ``band_data``, ``band_valid``, ``band_ready``
+     - 80.940 to 101.772
+     - 75.084 to 95.964
+   * - West
+     - ``core_data``, ``core_valid``, ``core_ready``
+     - 0.780 to 72.300
+     - 0.732 to 68.124
+   * - East
+     - ``sol_data``, ``sol_valid``, ``sol_ready``
+     - 8.460 to 106.956
+     - 7.980 to 100.668
+   * - South
+     - ``csr_*``, ``cfg_clk``, ``cfg_rst_n``
+     - 0.780 to 79.308
+     - 0.732 to 74.652
+   * - South
+     - ``clk``, ``rst_n``
+     - 79.404 to 79.500
+     - 74.748 to 74.844
+   * - South
+     - ``scan_*``
+     - 119.052 to 197.484
+     - 112.044 to 185.868
+
+The register port's last pin, ``csr_wdata``, stands at 74.652 um, 0.002 um
+past 40% of the south edge, since it goes to its nearest track; release
+2.0's stood 0.006 um inside it.
+
+Telling the views apart
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both layouts name their cell ``halyard_alf``, so read the views of one
+folder only: ``views/`` for release 2.0 and ``views/compact/`` for the
+derivative. You can tell them by the abstract's ``SIZE`` (186.624 BY 156.06
+for the derivative) and by the models' ``area`` (29124.5414 against
+32872.1846). Build the derivative's GDS, routed netlist and SPEF with
+``make handoff OUTLINE=compact``. Before you read
+``constraints/halyard_alf_integration.sdc`` for the derivative, set the
+global variable ``halyard_alf_layout`` to ``compact``, so that the budgets
+count from the derivative's register arrival. Without it the file takes
+release 2.0's arrivals, which lie 8.7 ps earlier at SS and 6.3 ps earlier
+at FF, and every port budget would be off by that much.
+
+.. list-table:: Register arrival of the derivative's clocks
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` late, early (ps)
+     - ``cfg_clk`` late, early (ps)
+   * - SS
+     - 220.2, 183.5 (release 2.0: 211.5, 179.3)
+     - 54.0, 45.8 (release 2.0: 53.5, 45.3)
+   * - FF
+     - 143.9, 120.7 (release 2.0: 137.6, 116.2)
+     - 35.7, 30.7 (release 2.0: 35.3, 30.3)
+
+What you must time again
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Take every view of the derivative and time the block again in your design,
+as for a new release: the placement, clock tree and routing are all its
+own, so every port's timing and the clock arrival have changed. Balance
+your clock tree to the derivative's arrival, route to its pin places,
+connect its supply straps, and place the memories' own layouts at the
+derivative's memory places when you merge the GDS. The scan chains are
+stitched on the derivative's placement, so their order and lengths can
+differ from release 2.0's. A metal-only fix of release 2.0 does not carry
+over, since the derivative's islands stand in other places.
+
 Placing the block
 -----------------
 

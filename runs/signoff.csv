@@ -35,3 +35,21 @@ halyard_alf-842,setup_slack_ns,0.124528
 halyard_alf-842,synth_cells,50289
 halyard_alf-842,timed_endpoints,65554
 halyard_alf-842,wire_length_um,437446
+halyard_alf_compact,bench_band_msamples_per_s,222.8
+halyard_alf_compact,bench_band_run_ahead_beats,258
+halyard_alf_compact,bench_cycles,63656
+halyard_alf_compact,bench_steady_from_ns,6706
+halyard_alf_compact,bench_steady_to_ns,35429.2
+halyard_alf_compact,cell_area_um2,9908.92
+halyard_alf_compact,core_area_um2,27662.8
+halyard_alf_compact,die_area_um2,29124.5
+halyard_alf_compact,excepted_endpoints,1284
+halyard_alf_compact,exceptions,8
+halyard_alf_compact,hold_slack_ns,0.007918
+halyard_alf_compact,max_delays_ns,5.748
+halyard_alf_compact,period_ns,0.748
+halyard_alf_compact,power_mw,75.3231
+halyard_alf_compact,setup_slack_ns,0.025972
+halyard_alf_compact,synth_cells,50259
+halyard_alf_compact,timed_endpoints,65554
+halyard_alf_compact,wire_length_um,447582
