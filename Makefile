@@ -364,7 +364,8 @@ test-docs:
 FIGURES_RUN ?= $(error name the sign-off run, for example FIGURES_RUN=r10)
 figures:
 	$(PYTHON) scripts/physical_figures.py --flow $(FLOW_DIR) --signoff $(SIGNOFF_OUT)/full \
-	  --lef $(call kit_files,$$macro_lefs) --run $(FIGURES_RUN) --output doc/physical_figures.rst
+	  --lef $(call kit_files,$$macro_lefs) --settings $(SETTINGS_FILES) --run $(FIGURES_RUN) \
+	  --title "Physical figures$(if $(OUTLINE), of the $(OUTLINE) derivative)" --output doc/physical_figures$(OUTLINE_SUFFIX).rst
 
 test-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
