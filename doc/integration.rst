@@ -257,6 +257,28 @@ at FF, and every port budget would be off by that much.
      - 143.9, 120.7 (release 2.0: 137.6, 116.2)
      - 35.7, 30.7 (release 2.0: 35.3, 30.3)
 
+The figures below move with the layout. The page "Physical figures of the
+compact derivative" gives the rest, from run r43.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (run r36)
+     - Compact derivative (run r43)
+   * - Mean ``clk`` arrival at SS, TT and FF
+     - 195.4, 150.5 and 126.9 ps
+     - 201.9, 155.6 and 132.3 ps
+   * - Port register skew, at most 37.4 ps at 748 ps
+     - 31.4 ps at SS, 25.2 ps at TT, 22.9 ps at FF
+     - 30.9 ps at SS, 25.4 ps at TT, 23.0 ps at FF
+   * - Worst port end hold at FF, at least 7 ps
+     - +10.7 ps (band input)
+     - +9.8 ps (register port input)
+   * - Static IR drop, share of the 21 mV limit
+     - 57% (VDD, 11.9 mV)
+     - 55% (VDD, 11.5 mV), 54% (VSS, 11.4 mV)
+
 What you must time again
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
