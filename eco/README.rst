@@ -20,8 +20,9 @@ never written.
    * - ``change_table.py``
      - Prints the table of the spare cells used, their islands and
        distances, and the wire added
-   * - ``trial_band_port.tcl``
-     - The trial change that ``make eco-trial`` runs
+   * - ``trial_band_port.tcl``, ``trial_band_port_compact.tcl``
+     - The trial changes that ``make eco-trial`` runs on release 2.0's
+       layout and on the compact derivative's (``OUTLINE=compact``)
    * - ``eco.mk``
      - The make rules, included by the project's Makefile
 
@@ -58,7 +59,11 @@ costs in wire and slack. On release 2.0's layout it routed 8 nets with
 20.3 um of added wire and left +3.1 ps of setup at SS at ``port_valid`` and
 +16.3 ps at ``ready_q`` (run r36). The trial is set aside after its report
 and timing, and nothing is signed off from it. Its net names are those of
-release 2.0's final database.
+release 2.0's final database. On the compact derivative's layout the same
+change, with its own nets and islands 35 and 36, routed 8 nets with 3.9 um
+of added wire and left +21.1 ps at ``port_valid`` and +1.0 ps at
+``ready_q`` (run r43). Every target of the stage takes ``OUTLINE=compact``
+for the derivative's final database in ``build/compact``.
 
 Change scripts
 --------------
