@@ -1356,7 +1356,10 @@ The data flow is release 2.0's, so the floorplan keeps its arrangement:
 the two accumulator memories at the south edge, facing each other across
 the lanes' 16 um channel, with the 13 um solver strip east of them, and the
 four input buffer memories on the north edge as two facing pairs with 10 um
-channels. The western pair stands where release 2.0's rules put it, 20 um
+channels. The channel, strip and halo widths, and their reasons, are
+release 2.0's (table in section "Memories and channels"), since the lanes'
+pin access, the solver port's registers and the pairs' write and read
+registers are the same. The western pair stands where release 2.0's rules put it, 20 um
 west of the middle of the core, and the eastern pair against the core's
 east edge, so that the band pin gap between the pairs is 68 um wide.
 Orientations are release 2.0's. The multiply array, with its operand
