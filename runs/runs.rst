@@ -373,6 +373,15 @@ Runs
      - not run
      - not run
      - not run
+   * - r41
+     - release 2.0's GDS (r36, r45)
+     - DRC check with seeds 20 to 36: PASS each, 270 of 340 windows with r36's draw and r39's; stopping rule not reached
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 9,891.4
    * - r42 A (compact)
      - working tree after ``e6cd319``
      - compact derivative, plan's floorplan: final layout; set aside (overflow after repair, MAC stages 16.2% apart at legal placement)
@@ -390,6 +399,60 @@ Runs
      - +9.2 (flow)
      - 0
      - 0 router violations
+     - 9,908.9
+   * - r43 (compact)
+     - ``c980263``
+     - whole sign-off of the compact derivative, SIGNOFF PASS halyard_alf_compact, recorded
+     - +26.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 9,908.9
+   * - r44 (compact)
+     - the compact derivative's GDS (r43, r46)
+     - DRC check with seeds 2 to 16: PASS each, 217 of 304 windows with r43's draw; stopping rule not reached
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - 9,908.9
+   * - r45
+     - ``053db06``
+     - release run of release 2.1 for release 2.0's layout in a clean clone, SIGNOFF PASS halyard_alf with the release bars, final DEF equal to r36's
+     - +30.5
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 9,891.4
+   * - r46 (compact)
+     - ``053db06``
+     - release run of release 2.1 for the compact derivative in the same clone, SIGNOFF PASS halyard_alf_compact with the release bars, final DEF equal to r43's
+     - +26.0
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 9,908.9
+   * - r47 (842 ps)
+     - ``053db06`` (layout of r45)
+     - whole sign-off of release 2.0's 842 ps grade, SIGNOFF PASS halyard_alf-842
+     - +124.5 (at 842 ps)
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 9,891.4
+   * - r48 (compact, 842 ps)
+     - ``053db06`` (layout of r46)
+     - whole sign-off of the compact derivative's 842 ps grade, SIGNOFF PASS halyard_alf_compact-842, recorded
+     - +120.0 (at 842 ps)
+     - 0
+     - +7.9
+     - 0
+     - 0
      - 9,908.9
 
 WNS, TNS and hold at placement are at SS with ideal clocks and estimated

@@ -53,3 +53,21 @@ halyard_alf_compact,setup_slack_ns,0.025972
 halyard_alf_compact,synth_cells,50259
 halyard_alf_compact,timed_endpoints,65554
 halyard_alf_compact,wire_length_um,447582
+halyard_alf_compact-842,bench_band_msamples_per_s,197.9
+halyard_alf_compact-842,bench_band_run_ahead_beats,258
+halyard_alf_compact-842,bench_cycles,63545
+halyard_alf_compact-842,bench_steady_from_ns,7478.2
+halyard_alf_compact-842,bench_steady_to_ns,39811
+halyard_alf_compact-842,cell_area_um2,9908.92
+halyard_alf_compact-842,core_area_um2,27662.8
+halyard_alf_compact-842,die_area_um2,29124.5
+halyard_alf_compact-842,excepted_endpoints,1284
+halyard_alf_compact-842,exceptions,8
+halyard_alf_compact-842,hold_slack_ns,0.007918
+halyard_alf_compact-842,max_delays_ns,5.842
+halyard_alf_compact-842,period_ns,0.842
+halyard_alf_compact-842,power_mw,70.1792
+halyard_alf_compact-842,setup_slack_ns,0.119972
+halyard_alf_compact-842,synth_cells,50259
+halyard_alf_compact-842,timed_endpoints,65554
+halyard_alf_compact-842,wire_length_um,447582
