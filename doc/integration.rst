@@ -436,10 +436,14 @@ the latest time after that edge at which the data may arrive at the pin, and
 for an output the time that the data may take from the pin to your register.
 The minimum delay outside is 0, so the block's inputs may change at the clock
 edge as it reaches the block's registers, and its outputs change no earlier
-than that edge. Every input is taken into a register at its port except
-``sol_ready``, which loads the solver output register directly, and every
-output comes from a register, the handshake outputs through an AND with a
-reset pin.
+than that edge. Every input is taken into a register at its port, with these
+exceptions. ``sol_ready`` loads the solver output register directly.
+``band_valid`` also reaches the band port's ready register through the logic
+that stops the port at a frame end while it seeks. ``core_valid`` and
+``core_data`` bit 60 (``FRAME_LAST``) also reach the core port's ready and
+hold registers and the logic that starts the port after ``rst_n``, because
+the core port recognizes its ``FRAME_LAST`` beat at the pins. Every output
+comes from a register, the handshake outputs through an AND with a reset pin.
 
 ``constraints/halyard_alf_integration.sdc`` states the same budgets against
 the block's pins, with the block's register arrival added, for timing the
@@ -522,13 +526,14 @@ After a reset of ``clk`` alone, in traffic, run the same sequence without
 ``NO_SEEK``. The frame in progress is lost, and each port then seeks a frame
 boundary that it can prove, and the two ports agree on a frame by its tag.
 The seam router and the cores can go on sending in order. If ``rst_n`` falls
-again before you have read ``STATUS`` with ``BAND_SEEKING`` and
-``CORE_SEEKING`` both 0, both sources must start again at the first beat of
-one frame (interface description, section "Resets"). The solver must
-count a frame only once its ``FRAME_LAST`` beat is taken (interface
-description, section "Solver port at a reset"). After a ``cfg_rst_n`` alone,
-repeat the register access that it caught, since a write in flight may or
-may not have taken effect. The ports and the statistics go on undisturbed.
+again after you have issued the start write and before you have read
+``STATUS`` with ``BAND_SEEKING`` and ``CORE_SEEKING`` both 0, both sources
+must start again at the first beat of one frame (interface description,
+section "Resets"). The solver must count a frame only once its ``FRAME_LAST``
+beat is taken (interface description, section "Solver port at a reset").
+After a ``cfg_rst_n`` alone, repeat the register access that it caught, since
+a write in flight may or may not have taken effect. The ports and the
+statistics go on undisturbed.
 
 Scan and test
 -------------

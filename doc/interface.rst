@@ -291,7 +291,8 @@ Solver beat
 
 Word 18 carries accumulators 90 and 91 in slots 0 and 1, and zeros in slots 2
 to 4. A frame drains as 475 beats, class 0 to 24 and within each class word 0
-to 18.
+to 18. With ``sol_ready`` high, a beat is offered in every cycle but the one
+after word 18 of each class from 0 to 23, so the 475 beats take 499 cycles.
 
 Malformed beats
 ~~~~~~~~~~~~~~~
@@ -303,7 +304,7 @@ Malformed beats
      - What the block does
      - Error bit
    * - Band beat with ``SEG_FIRST`` set while a segment is part-way in
-     - The partial segment is discarded and the beat starts a new segment
+     - The partial segment is discarded and counts for nothing, its ``SEAM_FIRST`` and ``FRAME_LAST`` included, and the beat starts a new segment
      - ``BAND_FRAMING``
    * - Band beat without ``SEG_FIRST`` where a segment must start
      - The beat is taken and discarded
@@ -324,22 +325,31 @@ Frames
 A frame ends when the blocks of the segment flagged ``FRAME_LAST`` have all
 been added and the core beat flagged ``FRAME_LAST`` has been added. The block
 then drains the 475 words to the solver port and clears each word behind its
-read. Each input port is held from its own end-of-frame marker until the
-drain ends: after the core port's ``FRAME_LAST`` beat ``core_ready`` stays low,
-and no block of a segment after the band's ``FRAME_LAST`` segment starts. The
+read. When the frame's last block and its ``FRAME_LAST`` core beat both add
+to the accumulators, the drain's first beat is offered at the fifth rising
+edge of ``clk`` after the edge that writes the frame's last addition, unless
+words of the previous drain still wait for the solver. The drain ends when
+its last word enters the solver port's buffer, so up to four words can still
+wait for the solver then. With ``sol_ready`` high, the last beat is offered
+at the next edge.
+
+Each input port is held from its own end-of-frame marker until the drain
+ends: after the core port's ``FRAME_LAST`` beat ``core_ready`` stays low, and
+no block of a segment after the band's ``FRAME_LAST`` segment starts. The
 band port may meanwhile fill the free half of the input buffer, so it can
-take up to one segment of the next frame and two beats more, which wait in
-its skid buffer. It never takes the end of the next frame, though. While a
-frame whose band end marker has been taken waits for its drain, the band port
-stops in the next frame's last segment after at most three of its beats, and
-takes the rest once the drain ends. Only a next frame of one segment meets
-this stop, since the input buffer holds back the second segment of a longer
-frame until the drain ends anyway. Such a frame then completes up to 253
-cycles later than with release 1.3, which took its segment whole and two beats
-of the frame after it. A segment's seam, and whether it is enabled, are judged by
-the geometry of the frame that the segment belongs to, when its blocks start. When the drain ends, the pending
-geometry is loaded into the active set, ``FRAME_COUNT`` is incremented, and
-both ports resume.
+take up to one segment of the next frame and two beats more, not counting
+beats discarded as malformed. The two beats wait in its skid buffer. It never
+takes the end of the next frame, though. While a frame whose band end marker
+has been taken waits for its drain, the band port stops in the next frame's
+last segment after at most three of its beats, and takes the rest once the
+drain ends. Only a next frame of one segment meets this stop, since the input
+buffer holds back the second segment of a longer frame until the drain ends
+anyway. Such a frame then completes up to 253 cycles later than with release
+1.3, which took its segment whole and two beats of the frame after it. A
+segment's seam, and whether it is enabled, are judged by the geometry of the
+frame that the segment belongs to, when its blocks start. When the drain
+ends, the pending geometry is loaded into the active set, ``FRAME_COUNT`` is
+incremented, and both ports resume.
 
 Starting the ports
 ~~~~~~~~~~~~~~~~~~
@@ -357,6 +367,11 @@ agree on a frame by its tag. The host's sequence after every ``rst_n`` is:
    in the same write.
 #. Read ``STATUS``. If ``STARTED`` is 0, a reset came after step 1: start
    again at step 1.
+
+The first frame drained after the start write uses the geometry written in
+step 2, whichever frame the ports find, so where the geometry changes from
+frame to frame, keep one geometry from a reset of ``clk`` alone until that
+drain.
 
 A start write is ignored while ``ERRORS.RESET`` is 1, and once the ports are
 started, so a start write that a reset catches, and that completes after the
@@ -416,6 +431,11 @@ decide:
      - The core port seeks again, through one more frame. The band port
        waits. No error bit is set.
 
+The comparison is made at the edge after the later of the two beats is first
+offered to its waiting port. A port that runs or seeks again raises its ready
+at the next edge, so ready is first sampled high at the third edge after that
+offer.
+
 With both sources going on in order after one reset, the band port waits at
 most two frames ahead of the core port and at most one frame behind it, so
 each tag difference names one case. The band port is ahead when the reset
@@ -474,8 +494,9 @@ Registers
 ~~~~~~~~~
 
 ``csr_addr`` is a register index. An index not listed reads 0 and ignores
-writes. Every register resets to 0 on ``rst_n``, except ``ERRORS.RESET``,
-which is set.
+writes. Bits outside the listed fields read 0 and ignore writes, and
+``CONTROL`` reads 0. Every register resets to 0 on ``rst_n``, except
+``ERRORS.RESET``, which is set.
 
 .. list-table::
    :header-rows: 1
@@ -521,14 +542,51 @@ which is set.
      - RW
      - bits 12:0 position ``P``, bit 16 orientation (0 vertical, 1 horizontal), bit 31 enable
 
-``BUSY`` is set from the first band or core beat of a frame until its drain
-ends, and while clearing. ``BAND_DONE`` and ``CORE_DONE`` show that the
-frame's end marker has been taken on that port. ``STARTED`` is set by a start
-write that was acted on. ``BAND_SEEKING`` and ``CORE_SEEKING`` are set while
-that port is seeking or waiting (see "Starting the ports"). ``ERRORS`` bits
-0 to 3 are set by the cases in "Malformed beats", ``RESET`` by ``rst_n``.
-They stay set and are cleared by writing 1. A write that clears a bit in the
-same cycle as a new error leaves it set.
+``BUSY`` is set from the first band or core beat of a frame, a beat discarded
+as malformed included, until its drain ends, and while clearing.
+``BAND_DONE`` and ``CORE_DONE`` show that the frame's end marker has been
+taken on that port. ``STARTED`` is set by a start write that was acted on.
+``BAND_SEEKING`` and ``CORE_SEEKING`` are set while that port is seeking or
+waiting (see "Starting the ports"). ``ERRORS`` bits 0 to 3 are set by the
+cases in "Malformed beats", ``RESET`` by ``rst_n``. They stay set and are
+cleared by writing 1. A write that clears a bit in the same cycle as a new
+error leaves it set.
+
+The table gives the rising edge of ``clk`` at which each bit changes, counted
+from the edge of the event named. A read performed at the edge at which a bit
+changes returns its old value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - When it changes
+   * - ``BUSY``
+     - Set at the edge after the one that takes the frame's first band or core beat. Cleared at the edge after the drain ends, unless the band port then holds beats of the next frame.
+   * - ``DRAINING``
+     - Set when the drain starts, three edges before its first beat is offered unless words of the previous drain still wait. Cleared at the edge at which the drain ends (see "Frames").
+   * - ``CLEARING``
+     - Set from ``rst_n`` until the clearing ends (see "Resets"). No access is performed meanwhile, so a read returns 0.
+   * - ``BAND_DONE``
+     - Set at the second edge after the one that takes the last beat of the ``FRAME_LAST`` segment. Cleared at the edge after the drain ends.
+   * - ``CORE_DONE``
+     - Set at the edge that takes the ``FRAME_LAST`` core beat. Cleared at the edge after the drain ends.
+   * - ``STARTED``
+     - Set at the edge at which the start write is performed.
+   * - ``BAND_SEEKING``, ``CORE_SEEKING``
+     - Set at the edge at which a start write without ``NO_SEEK`` is performed. Cleared together at the edge at which a comparison finds the tags equal (see "Starting the ports").
+   * - ``FRAME_COUNT``
+     - Incremented at the edge after the drain ends, which with ``sol_ready`` high is the edge at which the drain's last beat is offered.
+   * - ``BAND_FRAMING``
+     - Set at the second edge after the one that takes the beat, or later where the beat waits in the skid buffer. A beat that waits there during a frame's hold sets it when the framing takes it, after the drain ends.
+   * - ``BAND_SEAM``
+     - Set at the second edge after the segment's blocks start, at the earliest the fifth edge after the one that takes its last beat.
+   * - ``CORE_INDEX``
+     - Set at the second edge after the one that takes the beat, or later where the beat waits behind earlier core sums.
+   * - ``TAG_MISMATCH``
+     - Set at the edge after ``DRAINING`` is set.
+   * - ``RESET``
+     - Set while ``rst_n`` holds the ``clk`` domain in reset.
 
 Only the tag comparison at the start of a drain sets ``TAG_MISMATCH``. In
 release 1.3 the port start's comparison of "Starting the ports" set it too,
@@ -542,15 +600,19 @@ ports are stopped, both judged in the ``clk`` cycle of the write.
 ``PICTURE``, ``CTU`` and ``SEAM0`` to ``SEAM5`` are the pending geometry, and
 a read returns the pending value. The block works from an active copy, which
 is loaded from the pending set when a drain ends, and when ``APPLY`` is
-written while ``BUSY`` is 0. A write of ``APPLY`` while ``BUSY`` is 1 is
-ignored. So the host writes the next frame's geometry at any time during a
-frame, and every block of a frame uses one complete set. Before the start
-write after ``rst_n`` the host writes the geometry and then ``APPLY``.
+written while the block is idle. A write of ``APPLY`` is ignored while
+``BUSY`` is 1, and also if the first beat of a frame was taken at the edge
+before the one at which the write is performed, which ``BUSY`` does not show
+yet (see "Where requests meet"). So the host writes the next frame's geometry
+at any time during a frame, and every block of a frame uses one complete set.
+Before the start write after ``rst_n`` the host writes the geometry and then
+``APPLY``.
 
-A seam position must be a multiple of 4, at least 16, and at most the picture
-dimension across the seam less 16. Enabled seams of one orientation must lie
-at least 24 samples apart, or blocks between them are counted twice. The picture width and height are
-multiples of 4, at least 32.
+An enabled seam's position must be a multiple of 4, at least 16, and at most
+the picture dimension across the seam less 16. A disabled seam's position and
+orientation are ignored. Enabled seams of one orientation must lie at least
+24 samples apart, or blocks between them are counted twice. The picture width
+and height are multiples of 4, at least 32.
 
 Where requests meet
 -------------------
@@ -563,7 +625,7 @@ Where requests meet
    * - A block flush and a core sum on one accumulator word
      - Both are added. The flush is served first when both wait for a lane, and a request waits while its word is in flight in its lane. The order of the two additions does not change the sum.
    * - Core sums while a block flush is being added
-     - Flush words take a lane before core sums. A core sum waits at most the ten flush words of its lane.
+     - Flush words take a lane before core sums. A core sum waits at most the ten flush words of its lane, so while its port runs and no frame waits for its drain, ``core_ready`` stays low for at most 22 cycles at a time.
    * - A core beat during the drain
      - Only a beat of the next frame can arrive, and ``core_ready`` is low from the previous ``FRAME_LAST`` beat until the drain ends, so it waits.
    * - Band segments during the drain
@@ -573,7 +635,7 @@ Where requests meet
    * - A geometry write during traffic
      - Goes to the pending set and changes nothing until the drain ends, or until ``APPLY`` while idle.
    * - ``APPLY`` in the cycle in which the first beat of a frame is taken
-     - ``BUSY`` is sampled in the ``clk`` cycle of the write. If the beat is taken in that cycle or earlier, ``APPLY`` is ignored.
+     - ``APPLY`` is ignored if a beat of the frame was taken at an edge before the one at which the write is performed. A frame whose first beat is taken at that edge or later uses the new geometry.
    * - A write to ``ERRORS`` in the cycle of a new error
      - The new error bit stays set.
    * - A register read during traffic
@@ -599,7 +661,7 @@ least 10 ns, two ``cfg_clk`` periods, with both clocks running.
      - Three ``clk`` cycles of synchronizer, then 250 cycles in which both accumulator memories are cleared (``STATUS.CLEARING``). The clearing ends at the 253rd rising edge of ``clk`` after ``rst_n`` rises, counting the first edge at which the synchronizer samples it high (``rst_n`` rising at least 0.1 ns away from a ``clk`` edge). An access that waited through the reset and the clearing is performed at the 254th edge, where a write takes effect, and its ``csr_ack`` rises at the third rising edge of ``cfg_clk`` after that edge (the two edges at least 0.1 ns apart), as for every access. The input ports are stopped until the start write (see "Starting the ports"). ``band_ready`` and ``core_ready`` rise at the first rising edge of ``clk`` after the edge at which the start write is performed in the ``clk`` domain, so before ``csr_ack`` rises for it, and a waiting port lowers its ready again.
    * - ``cfg_rst_n``
      - Both halves of the register bridge. The registers and the datapath are not touched.
-     - Two cycles of synchronizer in each domain. An access in flight is dropped: a write that had reached the ``clk`` domain takes effect, and one that had not does not.
+     - Three cycles of synchronizer in each domain. An access in flight is dropped: a write that had reached the ``clk`` domain takes effect, and one that had not does not. A request that stays high through the reset is performed after it as a new access.
    * - Both together
      - The union of the two.
      - As for ``rst_n``.
@@ -615,8 +677,7 @@ included, and for a reset at any beat. A reset can find the band source
 inside the next frame's last segment, whose end the band port cannot
 recognize after the reset, so the port seeks through the frame after it as
 well and waits two frames ahead of the core port. The tag rule of "Starting
-the ports" then lets the core port seek twice. A reset while the ports seek
-after a comparison leaves them within the same bounds.
+the ports" then lets the core port seek twice.
 
 A second ``rst_n`` during the ports' first seek after a start write is
 different. One port may then already wait at a frame's first beat while the
@@ -624,7 +685,7 @@ other source has hardly moved, and after the reset that port seeks through
 the whole frame that it waited at, one frame further. The ports can then
 wait two or three frames apart the other way round, which the tags read
 wrongly, and frames four apart are paired with no error bit. So if ``rst_n``
-falls after a start write that was acted on and before you have read
+falls after you have issued a start write and before you have read
 ``STATUS`` with ``BAND_SEEKING`` and ``CORE_SEEKING`` both 0, the seam router
 and the cores must both start again at the first beat of one frame. That
 always locks. Release 1.3 behaves the same way here, but with some frame

@@ -1632,9 +1632,14 @@ The scan ports take a quarter of the period, 187 ps at 748 ps (210 ps at
 842 ps). In ``shift`` mode every port has 2.5 ns of the 10 ns period outside the
 block, because the tester drives them all at 100 MHz. The inside share loses
 the 25 ps setup uncertainty as well. Every input is taken into a register at
-its port, except ``sol_ready``, which loads the solver output register
-directly, and every output comes from a register, the handshake outputs
-through an AND with a reset pin.
+its port, with these exceptions. ``sol_ready`` loads the solver output
+register directly. ``band_valid`` also reaches the band port's ready register
+through the logic that stops the port at a frame end while it seeks (section
+"Port start"). ``core_valid`` and the core beat's ``FRAME_LAST`` bit also
+reach the core port's ready and hold registers and the port start's state
+and count of dropped frames, because the core port recognizes its
+``FRAME_LAST`` beat at the pins. Every output comes from a register, the
+handshake outputs through an AND with a reset pin.
 
 The constraints set each port's maximum input or output delay to its budget
 and the minimum to 0, so hold is checked with no delay outside. The delays
