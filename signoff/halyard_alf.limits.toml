@@ -65,6 +65,12 @@ modes = ["func"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# Resets on cfg_clk, south edge
+[[timing.port]]
+name = "*rst_n"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+
 # Sustained band throughput of the workload run, in Msample/s
 [[goal]]
 figure = "bench_band_msamples_per_s"
