@@ -9,7 +9,11 @@ include tools/tools.mk
 TOP := halyard_alf
 RTL ?= $(sort $(wildcard rtl/*.sv))
 PARAMETERS ?=
-SDC := constraints/halyard_alf.sdc
+# Constraints: the block's, then the resets' budget and bounds. Synthesis and the layout stages before the ECO stage
+# read the block's alone, which build release 2.0's and the derivative's layouts as signed off; the ECO stage reads
+# both and repairs what the reset constraints add.
+BASE_SDC := constraints/halyard_alf.sdc
+SDC := $(BASE_SDC) constraints/halyard_alf_resets.sdc
 SETTINGS := flow/settings.tcl
 
 # Layout: release 2.0's outline, or with OUTLINE=compact the compact derivative's, which keeps its build, sign-off
@@ -58,52 +62,53 @@ all: place
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/synth.sha256: FORCE
-	$(call stamp,$(RTL) $(SDC) $(SETTINGS_FILES) tools/synth.tcl,$(strip $(PARAMETERS) $(SYNTH_VERSION) $(CLK_PERIOD_PS)))
+	$(call stamp,$(RTL) $(BASE_SDC) $(SETTINGS_FILES) tools/synth.tcl,$(strip $(PARAMETERS) $(SYNTH_VERSION) $(CLK_PERIOD_PS)))
 
 $(NETLIST): $(SYNTH_DIR)/synth.sha256
 	@echo "Synthesis of $(TOP) $(PARAMETERS)"
 	@SYNTH_TOP=$(TOP) SYNTH_OUTPUT=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL)" SYNTH_PARAMETERS="$(PARAMETERS)" \
-	SYNTH_SDC=$(SDC) SYNTH_THREADS=$(THREADS) SIGNOFF_DIR=$(SIGNOFF_DIR) FLOW_SETTINGS=$(SETTINGS) \
+	SYNTH_SDC=$(BASE_SDC) SYNTH_THREADS=$(THREADS) SIGNOFF_DIR=$(SIGNOFF_DIR) FLOW_SETTINGS=$(SETTINGS) \
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "^Warning\|FLOW-040" $(SYNTH_DIR)/synth.log || true
 	@grep -h "^cells\|^registers\|^area\|^worst slack" $(SYNTH_DIR)/results.rpt
 
 # Layout stages, each from the one before
 STAGES := floorplan scan_swap pdn place spares clone scan_stitch legalize cts route finish eco
+FLOW_BASE := flow/setup.tcl $(SETTINGS_FILES) $(BASE_SDC) $(PNR_HOOKS)
 FLOW_COMMON := flow/setup.tcl $(SETTINGS_FILES) $(SDC) $(PNR_HOOKS)
 
 $(FLOW_DIR)/floorplan.sha256: $(NETLIST) FORCE
-	$(call stamp,flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST) $(OUTLINE_INPUTS),$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
+	$(call stamp,flow/floorplan.tcl $(FLOW_BASE) $(NETLIST) $(OUTLINE_INPUTS),$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/scan_swap.sha256: $(FLOW_DIR)/floorplan.def FORCE
-	$(call stamp,flow/scan_swap.tcl $(FLOW_COMMON) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
+	$(call stamp,flow/scan_swap.tcl $(FLOW_BASE) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/pdn.sha256: $(FLOW_DIR)/scan_swap.def FORCE
-	$(call stamp,flow/pdn.tcl $(FLOW_COMMON) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
+	$(call stamp,flow/pdn.tcl $(FLOW_BASE) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/place.sha256: $(FLOW_DIR)/pdn.def FORCE
-	$(call stamp,flow/place.tcl $(FLOW_COMMON) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
+	$(call stamp,flow/place.tcl $(FLOW_BASE) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/spares.sha256: $(FLOW_DIR)/place.def FORCE
-	$(call stamp,flow/spares.tcl $(FLOW_COMMON) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
+	$(call stamp,flow/spares.tcl $(FLOW_BASE) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/clone.sha256: $(FLOW_DIR)/spares.def FORCE
-	$(call stamp,flow/clone.tcl $(FLOW_COMMON) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
+	$(call stamp,flow/clone.tcl $(FLOW_BASE) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/scan_stitch.sha256: $(FLOW_DIR)/clone.def FORCE
-	$(call stamp,flow/scan_stitch.tcl $(FLOW_COMMON) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
+	$(call stamp,flow/scan_stitch.tcl $(FLOW_BASE) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/legalize.sha256: $(FLOW_DIR)/scan_stitch.def FORCE
-	$(call stamp,flow/legalize.tcl $(FLOW_COMMON) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
+	$(call stamp,flow/legalize.tcl $(FLOW_BASE) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/cts.sha256: $(FLOW_DIR)/legalize.def FORCE
-	$(call stamp,flow/cts.tcl $(FLOW_COMMON) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
+	$(call stamp,flow/cts.tcl $(FLOW_BASE) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/route.sha256: $(FLOW_DIR)/cts.def FORCE
-	$(call stamp,flow/route.tcl $(FLOW_COMMON) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
+	$(call stamp,flow/route.tcl $(FLOW_BASE) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/finish.sha256: $(FLOW_DIR)/route.def FORCE
-	$(call stamp,flow/finish.tcl $(FLOW_COMMON) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
+	$(call stamp,flow/finish.tcl $(FLOW_BASE) $<,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(FLOW_DIR)/eco.sha256: $(FLOW_DIR)/finish.def FORCE
 	$(call stamp,flow/eco.tcl $(FLOW_COMMON) $< $(FLOW_DIR)/finish.spef,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
@@ -122,12 +127,16 @@ $(FLOW_DIR)/route.def: STAGE_INPUT := $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/finish.def: STAGE_INPUT := $(FLOW_DIR)/route.odb
 $(FLOW_DIR)/final.def: STAGE_INPUT := $(FLOW_DIR)/finish.odb
 
+# Constraints of each stage: the block's alone before the ECO stage, all from it on
+STAGE_SDC = $(BASE_SDC)
+$(FLOW_DIR)/final.def: private STAGE_SDC = $(SDC)
+
 # Run one stage's script, keep its log, print its progress lines and time it
 define layout_stage
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	@echo "Layout stage $(1)"
 	@start=$$(date +%s); \
-	FLOW_TOP=$(TOP) FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) FLOW_INPUT=$(STAGE_INPUT) FLOW_SDC=$(SDC) \
+	FLOW_TOP=$(TOP) FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(NETLIST) FLOW_INPUT=$(STAGE_INPUT) FLOW_SDC="$(STAGE_SDC)" \
 	FLOW_HOOKS=$(PNR_HOOKS) $(PNR_RUN) flow/$(1).tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log \
 	| grep -E "^(Stage|Floorplan|Pins|Memor|Scan|Cloning|Constraints|Supplies|Global placement|Spares|Slack|Routing|Antennas|Finish|ECO|Final|Gating|Error|\[ERROR)" \
 	|| { echo "Layout stage $(1) failed, see $(FLOW_DIR)/logs/$(1).log"; exit 1; }; \
@@ -150,6 +159,7 @@ $(FLOW_DIR)/routed_stages.sha256: $(FLOW_DIR)/final.def FORCE
 	$(call stamp,flow/routed_stages.tcl $(FLOW_COMMON) $< $(FLOW_DIR)/final.spef,$(strip $(PNR_VERSION) $(CLK_PERIOD_PS)))
 
 $(ROUTED_STAGES): STAGE_INPUT := $(FLOW_DIR)/final.odb
+$(ROUTED_STAGES): private STAGE_SDC = $(SDC)
 $(ROUTED_STAGES): $(FLOW_DIR)/routed_stages.sha256
 	$(call layout_stage,routed_stages)
 
@@ -351,7 +361,7 @@ SIGNOFF_JOBS := 8
 
 .PHONY: test test-model test-docs figures test-function early test-flow-checks test-flow-checks-routed test-spares equiv-fault signoff release
 
-test: test-model test-docs test-unit test-function test-gating test-gating-fault place checks early test-flow-checks test-spares equiv equiv-fault equiv-rtl scan-sim fourstate
+test: test-model test-docs test-unit test-function test-gating test-gating-fault place checks early test-flow-checks test-spares test-reset-budget equiv equiv-fault equiv-rtl scan-sim fourstate
 	@echo "make test: all steps passed"
 
 test-model:
@@ -382,6 +392,18 @@ test-flow-checks: $(FLOW_DIR)/legalize.def
 # The same tests with those of the routed layout's rules, outside CI
 test-flow-checks-routed: $(FLOW_DIR)/legalize.def $(ROUTED_STAGES)
 	FLOW_DIR=$(FLOW_DIR) $(PYTHON) tests/flow/test_flow_checks.py --routed
+
+# The reset pins' budget, which the sign-off does not hold where a set_max_delay covers every path of a port, checked
+# on the constraints, and seen to fail on the block's constraints alone, which give the resets none
+RESET_BUDGET_CHECK = $(PYTHON) tests/constraints/check_port_budgets.py --limits signoff/$(TOP)$(OUTLINE_SUFFIX).limits.toml \
+  --netlist $(NETLIST) --top $(TOP) --sta "$(STA) -no_splash -exit -threads 1"
+
+.PHONY: test-reset-budget
+test-reset-budget: $(NETLIST)
+	$(RESET_BUDGET_CHECK) --sdc $(SDC) --work $(BUILD)/tests/constraints
+	@if $(RESET_BUDGET_CHECK) --sdc $(BASE_SDC) --work $(BUILD)/tests/constraints/fault > $(BUILD)/tests/constraints/fault.log; then \
+	  cat $(BUILD)/tests/constraints/fault.log; echo "MISSED: the check passed the block's constraints alone"; exit 1; \
+	else grep FAIL $(BUILD)/tests/constraints/fault.log; echo "caught: the block's constraints alone give the resets no budget"; fi
 
 # The spare cell check on a small layout of its own and damaged copies of it
 test-spares:

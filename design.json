@@ -91,7 +91,8 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/halyard_alf.sdc"
+      "constraints/halyard_alf.sdc",
+      "constraints/halyard_alf_resets.sdc"
     ]
   },
   "goal": {

@@ -45,14 +45,14 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
-# Functional mode holds scan shift and the test hold-off of the synchronized resets off, and shift mode holds both on.
+# Functional mode holds scan shift and the test hold-off of the synchronized resets off. Shift mode holds the hold-off
+# on and leaves scan_en free, so that its fall before a capture edge and its rise before the next shift edge are timed.
 if {$mode eq "shift"} {
-  set test_value 1
+  set_case_analysis 1 [get_ports scan_mode]
 } else {
-  set test_value 0
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
 }
-set_case_analysis $test_value [get_ports scan_en]
-set_case_analysis $test_value [get_ports scan_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -119,8 +119,16 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[15]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 
+# Shift mode: scan_en, south, on both clocks, since it reaches the flip-flops and clock gates of both
+if {$mode eq "shift"} {
+  set_input_delay {*}[at_mean_arrival clk] -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+  set_input_delay {*}$outside -add_delay -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$outside -add_delay -min 0 [get_ports scan_en]
+}
+
 # Register bridge between cfg_clk and clk
-set crossing_bound $grade_period
+set crossing_bound $clk_period
 
 # The request level enters a two-stage synchronizer, and the held address and data are read only after it, so one clk
 # period bounds every path into clk. Hold is meaningless between asynchronous clocks.
@@ -136,6 +144,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set reset_bound 5000
 
 # Both resets clear the synchronizers' first stages asynchronously and reach the handshake outputs directly, in
-# both modes, so their delay is bounded and their hold is not checked.
+# both modes, so their delay is bounded and their hold is not checked. The reset constraints add the resets' budget
+# and a tighter bound on each handshake output.
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

@@ -63,13 +63,14 @@ if {[llength $memories]} {
 }
 
 # Test controls
+# Functional mode holds scan shift and the test hold-off of the synchronized resets off. Shift mode holds the hold-off
+# on and leaves scan_en free, so that its fall before a capture edge and its rise before the next shift edge are timed.
 if {$timing_mode eq "shift"} {
-  set test_value 1
+  set_case_analysis 1 [get_ports scan_mode]
 } else {
-  set test_value 0
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
 }
-set_case_analysis $test_value [get_ports scan_en]
-set_case_analysis $test_value [get_ports scan_mode]
 
 # Clock arrival at the port registers, late and early, in ps
 # Every budget counts from the clock at the block's registers, not from the clock pin. These are the arrivals at the
@@ -103,10 +104,11 @@ if {$timing_mode eq "shift"} {
 }
 set csr_budget 2500
 
-# Set an input budget against the registers' clock
-proc set_input_budget {clock late early budget ports} {
-  set_input_delay -clock $clock -max [expr {$budget + $late}] $ports
-  set_input_delay -clock $clock -min $early $ports
+# Set an input budget against the registers' clock, beside those of other clocks where add is set
+proc set_input_budget {clock late early budget ports {add 0}} {
+  set also [expr {$add ? {-add_delay} : {}}]
+  set_input_delay -clock $clock {*}$also -max [expr {$budget + $late}] $ports
+  set_input_delay -clock $clock {*}$also -min $early $ports
 }
 
 # Set an output budget against the registers' clock
@@ -141,8 +143,19 @@ set_output_budget cfg_clk $cfg_clk_late $cfg_clk_early $csr_budget [get_ports {c
 set_input_budget cfg_clk $cfg_clk_late $cfg_clk_early $scan_budget [get_ports {scan_in[15]}]
 set_output_budget cfg_clk $cfg_clk_late $cfg_clk_early $scan_budget [get_ports {scan_out[15]}]
 
+# cfg_clk: resets, south
+set reset_budget 2500
+set reset_inputs [get_ports {rst_n cfg_rst_n}]
+set_input_budget cfg_clk $cfg_clk_late $cfg_clk_early $reset_budget $reset_inputs
+
+# Shift mode: scan_en, south, on both clocks, since it reaches the flip-flops and clock gates of both
+if {$timing_mode eq "shift"} {
+  set_input_budget clk $clk_late $clk_early $scan_budget [get_ports scan_en]
+  set_input_budget cfg_clk $cfg_clk_late $cfg_clk_early $scan_budget [get_ports scan_en] 1
+}
+
 # Register bridge between cfg_clk and clk
-set crossing_bound $grade_period
+set crossing_bound $clk_period
 
 # The request level enters a two-stage synchronizer, and the held address and data are read only after it, so one clk
 # period bounds every path into clk. Hold is meaningless between asynchronous clocks.
@@ -158,6 +171,33 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set reset_bound 5000
 
 # Both resets clear the synchronizers' first stages asynchronously and reach the handshake outputs directly, in
-# both modes, so their delay is bounded and their hold is not checked.
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
-set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+# both modes, so their delay is bounded and their hold is not checked. The bound counts from the cfg_clk edge and so
+# leaves about 2.5 ns after the reset's budget.
+set_max_delay $reset_bound -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# A reset's fall reaches each handshake output before the logic behind its port is in reset: within the period, less
+# the port's budget and the setup uncertainty, of the fall reaching the synchronizer's third stage, a path of at
+# least 30 ps that the bound adds. The block's sign-off holds the same bounds (specification, section "Port
+# budgets"). In shift mode scan_mode holds the synchronized resets off, and the outputs keep the reset bound.
+set reset_clear_credit 30
+if {$timing_mode eq "shift"} {
+  set reset_output_bounds [list band_ready $reset_bound core_ready $reset_bound sol_valid $reset_bound csr_ack $reset_bound]
+} else {
+  set reset_output_bounds [list \
+    band_ready [expr {$clk_period - $band_budget - 25 + $reset_clear_credit}] \
+    core_ready [expr {$clk_period - $core_budget - 25 + $reset_clear_credit}] \
+    sol_valid [expr {$clk_period - $sol_budget - 25 + $reset_clear_credit}] \
+    csr_ack [expr {$cfg_clk_period - $csr_budget - 25 + $reset_clear_credit}]]
+}
+set reset_output_delays [list band_ready [expr {$band_budget - $clk_late}] core_ready [expr {$core_budget - $clk_late}] \
+  sol_valid [expr {$sol_budget - $clk_late}] csr_ack [expr {$csr_budget - $cfg_clk_late}]]
+set reset_output_sources {band_ready rst_n core_ready rst_n sol_valid rst_n csr_ack {rst_n cfg_rst_n}}
+
+# The bounds count from the pin. A path from a reset starts at its input delay and ends at the output's delay, so
+# each limit adds both. Both edges are bounded, though only the fall matters.
+foreach {reset_output reset_output_bound} $reset_output_bounds {
+  # Bound of one handshake output from the resets that reach it, as above
+  set_max_delay [expr {$reset_budget + $cfg_clk_late + [dict get $reset_output_delays $reset_output] + $reset_output_bound}] \
+    -ignore_clock_latency -from [get_ports [dict get $reset_output_sources $reset_output]] -to [get_ports $reset_output]
+}

@@ -16,7 +16,7 @@ $(ECO_FLOW_DIR)/final.def: $(ECO_FLOW_DIR)/layout.sha256
 	@mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
 	@echo "ECO layout stage with $(ECO_CHANGE)"
 	@start=$$(date +%s); \
-	FLOW_TOP=$(TOP) ECO_BUILD=$(ECO_FLOW_DIR) FLOW_INPUT=$(ECO_BASE) FLOW_SDC=$(SDC) FLOW_HOOKS=$(PNR_HOOKS) \
+	FLOW_TOP=$(TOP) ECO_BUILD=$(ECO_FLOW_DIR) FLOW_INPUT=$(ECO_BASE) FLOW_SDC="$(SDC)" FLOW_HOOKS=$(PNR_HOOKS) \
 	ECO_CHANGE=$(ECO_CHANGE) $(PNR_RUN) eco/layout.tcl 2>&1 | tee $(ECO_FLOW_DIR)/logs/layout.log \
 	| grep -E "^(ECO|Routing|Stage|Error|\[ERROR)" \
 	|| { echo "ECO layout stage failed, see $(ECO_FLOW_DIR)/logs/layout.log"; exit 1; }; \

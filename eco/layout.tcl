@@ -290,7 +290,9 @@ puts "Stage final written to $build_dir/final.odb, .def, .v and .spef"
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/final.spef
 }
-read_sdc $::env(FLOW_SDC)
+foreach file $::env(FLOW_SDC) {
+  read_sdc $file
+}
 foreach corner {slow fast} {
   foreach side {max min} {
     puts [format "ECO: %s %s worst slack ps %.1f" $corner [dict get {max setup min hold} $side] \

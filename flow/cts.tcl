@@ -291,7 +291,9 @@ hold_spares clocking
 
 # Read the constraints again with the tree built, so that port budgets count from the registers' mean arrival
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+foreach file $::env(FLOW_SDC) {
+  read_sdc $file
+}
 estimate_parasitics -placement
 
 # Report one stage's worst slack at each corner, in ps

@@ -14,7 +14,9 @@ foreach corner {slow fast} {
 
 # Read the constraints again on the extracted wires, so that the port budgets count from the same registers' mean
 # arrival as the sign-off timing's, which reads the wires first
-read_sdc $::env(FLOW_SDC)
+foreach file $::env(FLOW_SDC) {
+  read_sdc $file
+}
 
 # Report the worst slack of each corner and side in ps, and the counts of limit violations
 proc timing_figures {} {

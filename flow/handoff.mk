@@ -128,7 +128,7 @@ $(HANDOFF_CHECK_DIR)/flat_%.tsv: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEFS) $(HAND
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
 	CHECK_TOP=$(TOP) CHECK_CORNER=$(call check_corner,$*) CHECK_MODE=$(call check_mode,$*) CHECK_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
-	CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_$(call check_corner,$*).spef CHECK_SDC=$(SDC) CHECK_KIT=$(HANDOFF_KIT) CHECK_OUTPUT=$@ \
+	CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_$(call check_corner,$*).spef CHECK_SDC="$(SDC)" CHECK_KIT=$(HANDOFF_KIT) CHECK_OUTPUT=$@ \
 	$(STA_RUN) tests/handoff/flat.tcl > $(HANDOFF_CHECK_DIR)/flat_$*.log 2>&1 \
 	|| { rm -f $@; grep -v "STA-1212" $(HANDOFF_CHECK_DIR)/flat_$*.log | tail -20; exit 1; }; \
 	grep -h "^Flat\|^  " $(HANDOFF_CHECK_DIR)/flat_$*.log; \
@@ -158,3 +158,25 @@ handoff-check-fault: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_MODELS) $(HANDOFF_CHECK
 	CHECK_SIGNOFF=$(HANDOFF_SIGNOFF_CONFIG) CHECK_SDC=$(INTEGRATION_SDC) CHECK_CAUSES=$(HANDOFF_CHECK_CAUSES) \
 	CHECK_DRIVER=$(call port_setting,driver) CHECK_LOAD=$(call port_setting,load_ff) CHECK_WORK=$(HANDOFF_DIR)/fault \
 	STA_RUN="$(STA_RUN)" PYTHON=$(PYTHON) tests/handoff/check_fault.sh
+
+# Margins of the handshake outputs' fall at a reset, at both corners and both grades, from the routed netlist
+RESET_MARGINS := $(HANDOFF_CHECK_DIR)/reset_margins.tsv
+RESET_MARGIN_RUNS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach period,748 842,$(HANDOFF_CHECK_DIR)/reset_margins_$(corner)_$(period).tsv))
+
+.PHONY: reset-margins
+reset-margins: $(RESET_MARGINS)
+	@cat $<
+
+$(HANDOFF_CHECK_DIR)/reset_margins_%.tsv: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEFS) $(HANDOFF_KIT_LIBRARIES) $(SDC) \
+  $(SETTINGS_FILES) scripts/reset_margins.tcl
+	@mkdir -p $(@D)
+	@MARGIN_TOP=$(TOP) MARGIN_CORNER=$(word 1,$(subst _, ,$*)) MARGIN_PERIOD=$(word 2,$(subst _, ,$*)) \
+	MARGIN_NETLIST=$(HANDOFF_DIR)/$(TOP).v MARGIN_SPEF=$(HANDOFF_DIR)/$(TOP)_$(word 1,$(subst _, ,$*)).spef \
+	MARGIN_SDC="$(SDC)" MARGIN_KIT=$(HANDOFF_KIT) MARGIN_OUTPUT=$@ \
+	$(STA_RUN) scripts/reset_margins.tcl > $(HANDOFF_CHECK_DIR)/reset_margins_$*.log 2>&1 \
+	|| { rm -f $@; grep -v "STA-1212" $(HANDOFF_CHECK_DIR)/reset_margins_$*.log | tail -20; exit 1; }
+	@grep -h "^Reset\|^  " $(HANDOFF_CHECK_DIR)/reset_margins_$*.log
+
+$(RESET_MARGINS): $(RESET_MARGIN_RUNS)
+	@head -1 $< > $@
+	@for file in $^; do tail -n +2 $$file; done >> $@

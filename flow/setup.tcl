@@ -33,7 +33,9 @@ set block [ord::get_db_block]
 
 # Read the constraints, stopping at any name that matches nothing
 utl::teeStringBegin
-read_sdc $::env(FLOW_SDC)
+foreach file $::env(FLOW_SDC) {
+  read_sdc $file
+}
 set sdc_messages [utl::teeStringEnd]
 set unmatched [lsearch -all -inline -regexp [split $sdc_messages "\n"] {not found|matche[sd] nothing|no match}]
 if {[llength $unmatched]} {

@@ -7,7 +7,9 @@ source [file join [file dirname [info script]] setup.tcl]
 # Read the constraints again once the wires are read, so that the port budgets count from the register nearest the
 # mean arrival on the extracted wires, as in sign-off, and the wires again for the loads that the constraints set
 read_spef -corner $::env(STUDY_CORNER) $::env(STUDY_SPEF)
-read_sdc $::env(FLOW_SDC)
+foreach file $::env(FLOW_SDC) {
+  read_sdc $file
+}
 read_spef -corner $::env(STUDY_CORNER) $::env(STUDY_SPEF)
 set_propagated_clock [all_clocks]
 

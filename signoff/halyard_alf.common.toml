@@ -4,12 +4,12 @@
 # Each mode sets CLK_PERIOD_PS for the constraints, so that they take the grade's period whatever the caller exports.
 [[mode]]
 name = "func"
-sdc = ["constraints/halyard_alf.sdc"]
+sdc = ["constraints/halyard_alf.sdc", "constraints/halyard_alf_resets.sdc"]
 vars = { MODE = "func", CLK_PERIOD_PS = "$grade" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/halyard_alf.sdc"]
+sdc = ["constraints/halyard_alf.sdc", "constraints/halyard_alf_resets.sdc"]
 vars = { MODE = "shift", CLK_PERIOD_PS = "$grade" }
 
 # Drivers and loads at every port; the specification names none, so these
