@@ -47,18 +47,23 @@ $PYTHON tests/handoff/damage_view.py scale-arc "$CHECK_VIEWS/${CHECK_TOP}_shift_
   --pin "$scan_output" --related "$scan_clock" --kind rising_edge --early --factor 0.9
 expect_row_failure FF shift "$CHECK_SHIFT_FLAT" scan out hold
 
-# Remove one input's setup arc from a model and the ground pin from the abstract
-echo "== removing the setup arc of band_data[0] from a model and the VSS pin from the abstract"
+# Remove one input's setup arc from a model, scan_en's hold arc from a shift model and the ground pin from the abstract
+echo "== removing the setup arc of band_data[0] from a model, the hold arc of scan_en from a shift model and the VSS pin from the abstract"
 $PYTHON tests/handoff/damage_view.py drop-arc "$CHECK_VIEWS/${CHECK_TOP}_FF.lib" "$work/${CHECK_TOP}_FF.lib" \
   --pin "band_data[0]" --related clk --kind setup_rising
+$PYTHON tests/handoff/damage_view.py drop-arc "$CHECK_VIEWS/${CHECK_TOP}_shift_SS.lib" "$work/scan_en_clk.lib" \
+  --pin scan_en --related clk --kind hold_rising
+$PYTHON tests/handoff/damage_view.py drop-arc "$work/scan_en_clk.lib" "$work/${CHECK_TOP}_shift_SS.lib" \
+  --pin scan_en --related cfg_clk --kind hold_rising
 $PYTHON tests/handoff/damage_view.py drop-pin "$CHECK_VIEWS/${CHECK_TOP}.lef" "$work/${CHECK_TOP}.lef" --pin VSS
 if $PYTHON tests/handoff/check_views.py --top "$CHECK_TOP" --def "$CHECK_DEF" --interface doc/interface.rst \
-  --signoff "$CHECK_SIGNOFF" --lef "$work/${CHECK_TOP}.lef" --liberty "$work/${CHECK_TOP}_FF.lib" > "$work/views.txt"; then
+  --signoff "$CHECK_SIGNOFF" --lef "$work/${CHECK_TOP}.lef" \
+  --liberty "$work/${CHECK_TOP}_FF.lib" "$work/${CHECK_TOP}_shift_SS.lib" > "$work/views.txt"; then
   echo "MISSED: the view check passed the damaged views"
   failed=1
 else
   grep "FAIL" "$work/views.txt"
-  for expected in "input band_data\[0\] has no setup_rising" "no GROUND pin VSS"; do
+  for expected in "input band_data\[0\] has no setup_rising" "input scan_en has no hold_rising" "no GROUND pin VSS"; do
     if ! grep -q "$expected" "$work/views.txt"; then
       echo "MISSED: the view check did not report '$expected'"
       failed=1

@@ -151,9 +151,12 @@ def check_liberty(path, top, die, signoff, problems):
     allowed = {entry["what"]: set(entry["names"]) for entry in signoff.get("allow", [])}
     unread = allowed.get("unread_input", set())
     constant = allowed.get("constant_output", set())
+    # The test controls are held in func mode; shift mode holds scan_mode alone and times scan_en
     held = set()
     for entry in signoff.get("inserted", []):
         held |= set(entry.get("hold", {}))
+    if "_shift_" in Path(path).name:
+        held -= {"scan_en"}
     resets = set()
     for entry in signoff.get("crossing", []):
         if entry["scheme"] == "reset":

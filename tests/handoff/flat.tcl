@@ -24,7 +24,9 @@ read_spef $spef
 # Read the sign-off constraints as sign-off does, after the tree
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
-source $::env(CHECK_SDC)
+foreach file $::env(CHECK_SDC) {
+  source $file
+}
 set_propagated_clock [all_clocks]
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1

@@ -1,14 +1,15 @@
 # Port group slacks
 
-# Port groups: name, inputs, outputs and checks
-# The constraints check no hold from the resets.
+# Port groups: name, inputs, outputs, checks and modes
+# The constraints check no hold from the resets, and time scan_en in shift mode alone.
 set port_groups {
-  band {band_valid band_data[*]} {band_ready} {setup hold}
-  core {core_valid core_data[*]} {core_ready} {setup hold}
-  solver {sol_ready} {sol_valid sol_data[*]} {setup hold}
-  register {csr_req csr_write csr_addr[*] csr_wdata[*]} {csr_ack csr_rdata[*]} {setup hold}
-  scan {scan_in[*]} {scan_out[*]} {setup hold}
-  reset {rst_n cfg_rst_n} {} {setup}
+  band {band_valid band_data[*]} {band_ready} {setup hold} {func shift}
+  core {core_valid core_data[*]} {core_ready} {setup hold} {func shift}
+  solver {sol_ready} {sol_valid sol_data[*]} {setup hold} {func shift}
+  register {csr_req csr_write csr_addr[*] csr_wdata[*]} {csr_ack csr_rdata[*]} {setup hold} {func shift}
+  scan {scan_in[*]} {scan_out[*]} {setup hold} {func shift}
+  scan_en {scan_en} {} {setup hold} {shift}
+  reset {rst_n cfg_rst_n} {} {setup} {func shift}
 }
 
 # Return the worst slack in ps and its endpoint, or NA where no path is timed
@@ -29,7 +30,10 @@ proc worst_port_slack {direction ports side} {
 # Write one row a group, direction and check
 proc write_port_slacks {file corner mode} {
   global port_groups
-  foreach {group inputs outputs checks} $port_groups {
+  foreach {group inputs outputs checks modes} $port_groups {
+    if {$mode ni $modes} {
+      continue
+    }
     foreach {direction ports} [list in $inputs out $outputs] {
       if {![llength $ports]} {
         continue
