@@ -12,6 +12,10 @@
 
 source flow/settings.tcl
 
+# The clear path runs through the synchronizers' clear-to-output arcs, which the timer leaves out unless asked before
+# it builds its graph
+set sta_preset_clear_arcs_enabled 1
+
 set corner $::env(MARGIN_CORNER)
 set period $::env(MARGIN_PERIOD)
 puts "Reset margins of the routed layout at $corner, clk period $period ps"
@@ -26,8 +30,6 @@ read_verilog $::env(MARGIN_NETLIST)
 link_design $::env(MARGIN_TOP)
 read_spef $::env(MARGIN_SPEF)
 
-# The clear path runs through the synchronizers' clear-to-output arcs, which the timer leaves out unless asked
-set sta_preset_clear_arcs_enabled 1
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 set ::env(CLK_PERIOD_PS) $period
@@ -36,6 +38,11 @@ foreach file $::env(MARGIN_SDC) {
 }
 set_propagated_clock [all_clocks]
 read_spef $::env(MARGIN_SPEF)
+
+# The constraints cut hold from the resets and between the clocks, which hides the clear path's early delay: lift
+# those cuts, which bind no late path, for this measurement alone
+unset_path_exceptions -hold -from [get_ports {rst_n cfg_rst_n}]
+unset_path_exceptions -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 proc one_path {side args} {
   set paths [find_timing_paths -path_delay $side -group_path_count 1 {*}$args]
@@ -51,9 +58,8 @@ proc ps {seconds} {
 
 # The latest or earliest arrival of a reset's fall at a pin, counted from the reset pin
 proc fall_delay {side reset to} {
-  set path [one_path $side -fall_from [get_ports $reset] -to $to -unconstrained]
-  set start [get_property [get_ports $reset] arrival_[expr {$side eq "max" ? "max" : "min"}]_fall]
-  expr {[sta::time_sta_ui [get_property $path arrival]] - $start}
+  set path [[one_path $side -fall_from [get_ports $reset] -to $to -unconstrained] path]
+  expr {[sta::time_sta_ui [$path arrival]] - [sta::time_sta_ui [[$path start_path] arrival]]}
 }
 
 # Outputs: the reset pins, the synchronizer whose third stage puts the port's logic in reset, its clock, period and
@@ -76,14 +82,11 @@ foreach {output resets sync clock clock_period budget} $outputs {
   set third_clock [get_property [get_pins $third_name/CLK] arrival_max_rise]
   set mean [mean_clock_arrival $clock]
   set setup_path [one_path max -from [get_pins [get_full_name $second]/CLK] -to [get_pins $third_name/D]]
-  with_output_to_variable text { report_checks -from [get_pins [get_full_name $second]/CLK] -to [get_pins $third_name/D] -format full -digits 3 }
-  if {![regexp -line {^\s*(-?[0-9.]+)\s+\S+\s+library setup time} $text -> setup]} {
-    error "no library setup time in the report of the third stage of $sync"
-  }
-  set setup [expr {-$setup}]
+  # The library setup time of the third stage's D pin, as the check's margin
+  set setup [sta::time_sta_ui [$setup_path margin]]
   foreach reset $resets {
     set bound_path [one_path max -from [get_ports $reset] -to [get_ports $output]]
-    set bound_slack [sta::time_sta_ui [get_property $bound_path slack]]
+    set bound_slack [get_property $bound_path slack]
     set fall [fall_delay max $reset [get_ports $output]]
     set clear [fall_delay min $reset [get_pins $third_name/D]]
     set margin [expr {$clock_period - $budget - 25 + ($mean - $third_clock) + $setup + $clear - $fall}]
