@@ -370,12 +370,18 @@ table "Signal pins by edge" gives each port's span.
      - ``rst_n``, ``cfg_rst_n``
      - in
      - 1, 1
-     - async
-     - 5 ns bound inside the block
+     - ``cfg_clk``, asynchronous
+     - 2.5 ns; the handshake outputs' fall bounded from the pins (below)
    * - South
-     - ``scan_en``, ``scan_mode``
+     - ``scan_en``
      - in
-     - 1, 1
+     - 1
+     - ``clk`` and ``cfg_clk`` in ``shift``
+     - 2.5 ns in ``shift``; held at 0 in ``func``
+   * - South
+     - ``scan_mode``
+     - in
+     - 1
      - static
      - Held constant in each mode
    * - South
@@ -450,14 +456,27 @@ the block's pins, with the block's register arrival added, for timing the
 block's models in your design. It also holds the block's exceptions: the
 paths between ``clk`` and ``cfg_clk`` are bounded to one ``clk`` period with
 their hold checks cut, since both crossings go through two-stage
-synchronizers, and the reset pins are bounded to 5 ns with their hold checks
-cut. It times the 748 ps grade by default. To time the 842 ps grade, set the
+synchronizers, and the reset pins are bounded to 5 ns from the ``cfg_clk``
+edge with their hold checks cut. It times the 748 ps grade by default. To time the 842 ps grade, set the
 global variable ``halyard_alf_period`` to 842 before you read it. Both grades
 take the same models, register arrivals and absolute budgets.
 
 Every port end keeps at least 7 ps of hold at FF against these budgets, so
 that hold in your flat timing may read up to 6 ps worse than the block's own
 and still be met.
+
+The reset pins have the register port's 2.5 ns on ``cfg_clk``, in both
+modes. A reset's fall reaches the handshake outputs through an AND gate,
+before the logic behind each port is in reset, so no port takes a beat that
+the block then discards. The block's sign-off bounds the delay from the reset
+pins to each output so that it is low its port's budget before the first
+``clk`` edge at which that logic is in reset (specification, section "Port
+budgets"): 206 ps to ``band_ready``, 413 ps to ``core_ready`` and 373 ps to
+``sol_valid`` from ``rst_n``, and 2,505 ps to ``csr_ack`` from either reset,
+at 748 ps (300, 507 and 467 ps at 842 ps). The integration constraints hold
+the same bounds on the models' arcs. Route both reset pins with ordinary
+asynchronous-reset care: the 2.5 ns budget is all that the bounds take from
+you.
 
 Timing models and their limits
 ------------------------------
@@ -565,8 +584,9 @@ set every register, and the clock gates' test enable is ``scan_en``. The
 chains hold the 96 spare flip-flops too, whose own clock gates are open in
 ``shift`` mode and shut in ``func`` mode. Hold
 ``rst_n`` and ``cfg_rst_n`` high in test. The two asynchronous stages of
-each of the three reset synchronizers are not on any chain. Capture is timed
-as ``func``.
+each of the three reset synchronizers are not on any chain. Capture at the
+tester's 100 MHz is timed in ``shift`` mode, where ``scan_en`` is free, and
+at speed as ``func``.
 
 A scan shift simulation of the placed netlist shifts through every chain.
 No test patterns are delivered, and fault coverage has not been measured.
@@ -592,14 +612,23 @@ Set the global variables ``halyard_alf_mode`` to ``shift`` and
 ``halyard_alf_corner`` to ``SS`` or ``FF`` before you read
 ``constraints/halyard_alf_integration.sdc``. It then creates ``clk`` and
 ``cfg_clk`` at 10 ns (100 MHz) on the block's clock pins, sets case analysis
-of 1 on ``scan_en`` and ``scan_mode``, and gives every port a budget of
-2.5 ns outside the block, counted from the register arrival as in ``func``.
-If your own constraints create the clocks, keep those periods and the case
-values, and drive ``scan_in`` and take ``scan_out`` within 2.5 ns.
+of 1 on ``scan_mode``, leaves ``scan_en`` free, and gives every port a budget
+of 2.5 ns outside the block, counted from the register arrival as in
+``func``. If your own constraints create the clocks, keep those periods and
+the case value, and drive ``scan_in``, ``scan_en`` and take ``scan_out``
+within 2.5 ns.
 
 Chains 0 to 14 are timed against ``clk`` and chain 15 against ``cfg_clk``.
-At 100 MHz setup has several ns to spare, so hold at FF is the check that
-matters in ``shift``. Time capture with the ``func`` models.
+``scan_en`` reaches the scan flip-flops and clock gates of both clocks, so it
+has its budget on both, and the shift models carry its setup and hold arcs
+against each. This times scan test at 100 MHz: ``scan_en`` falls after the
+last shift edge and must reach every scan flip-flop and every clock gate's
+test enable before the capture edge, stay low through it, and rise again
+before the next shift edge. Drive it from your tester or test controller
+within 2.5 ns of the clock edge, and time it with the shift models, which
+also time the capture paths at 100 MHz. At 100 MHz setup has several ns to
+spare, so hold at FF is the check that matters in ``shift``. Time at-speed
+capture, if you add it, with the ``func`` models.
 
 Known limits
 ------------

@@ -452,7 +452,7 @@ section "Resets".
      - ``scan_en`` and ``scan_mode`` at 0
    * - ``shift``
      - ``clk`` and ``cfg_clk`` at 10 ns
-     - ``scan_en`` and ``scan_mode`` at 1
+     - ``scan_mode`` at 1, ``scan_en`` free with a 2.5 ns budget
 
 Clock gating
 ~~~~~~~~~~~~
@@ -1627,10 +1627,19 @@ below are those of 748 ps, with 842 ps in parentheses.
      - ``clk``, and ``cfg_clk`` for chain 15
      - A quarter period, since they carry nothing
      - The rest
+   * - ``rst_n``, ``cfg_rst_n``
+     - South
+     - ``cfg_clk``
+     - 2.5 ns, in both modes
+     - Bounded to each handshake output, as below
 
 The scan ports take a quarter of the period, 187 ps at 748 ps (210 ps at
 842 ps). In ``shift`` mode every port has 2.5 ns of the 10 ns period outside the
-block, because the tester drives them all at 100 MHz. The inside share loses
+block, because the tester drives them all at 100 MHz. ``scan_en`` is timed in
+``shift`` mode alone, where it is free, on both clocks, so its fall after the
+last shift edge, its level through the capture edge and its rise before the
+next shift edge are checked at every scan flip-flop and every clock gate's
+test enable, at SS and FF; ``func`` mode holds it at 0. The inside share loses
 the 25 ps setup uncertainty as well. Every input is taken into a register at
 its port, with these exceptions. ``sol_ready`` loads the solver output
 register directly. ``band_valid`` also reaches the band port's ready register
@@ -1651,8 +1660,52 @@ command checks that the constraints give them, times setup and hold at every
 corner and mode with them, and limits the skew of the port registers. The
 tables "Port delays as signed off", "Register that the port delays count
 from" and "Worst output port slack" give what the sign-off run applied and
-found. ``rst_n`` and ``cfg_rst_n`` have no budget, and their delay to the
-synchronizers and handshake outputs is bounded to 5 ns.
+found.
+
+A reset falls at the handshake outputs at once, through an AND at each, and
+reaches the logic through a synchronizer whose third stage takes the fall at
+the first edge of its clock after it; the logic is in reset from the edge
+after that, and discards a beat taken there. So the output must reach its pin
+its port's budget before that edge even when the fall just meets the first
+one: the path from the reset pin to the output may be longer than the path
+into the third stage by the period less the budget and the 25 ps setup
+uncertainty, and no more. The reset constraints bound the first path from the
+pin and credit the second with 30 ps, the least clear-to-output delay of the
+synchronizer's first stages at FF in any threshold flavour:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Resets
+     - Bound from the pin, 748 ps
+     - 842 ps
+   * - ``band_ready``
+     - ``rst_n``
+     - 206 ps
+     - 300 ps
+   * - ``core_ready``
+     - ``rst_n``
+     - 413 ps
+     - 507 ps
+   * - ``sol_valid``
+     - ``rst_n``
+     - 373 ps
+     - 467 ps
+   * - ``csr_ack``
+     - ``rst_n``, ``cfg_rst_n``
+     - 2,505 ps
+     - 2,505 ps
+
+The credit holds where the path into the third stage and that stage's setup
+time together exceed 30 ps by at least as much as the stage's clock arrives
+after the mean. The sign-off times the bounds at SS and FF; ``make
+reset-margins`` measures the whole margin of each output on the routed
+layout, the path into the third stage included, which the sign-off's timer
+leaves out. In ``shift`` mode ``scan_mode`` holds the synchronized resets off,
+and the outputs keep a 5 ns bound from the pins. Every other path from the
+resets ends at a synchronizer's asynchronous clear, and is bounded to 5 ns
+from the ``cfg_clk`` edge with its hold unchecked.
 
 Every port end keeps at least 7 ps of hold at FF, the allowance that the
 integration guide gives for hold reading worse in a top's flat timing. The
