@@ -83,7 +83,7 @@ set register_arrival {
   }
   compact {
     SS {clk {220.2 183.5} cfg_clk {54.0 45.8}}
-    FF {clk {143.9 120.7} cfg_clk {35.7 30.7}}
+    FF {clk {141.9 122.6} cfg_clk {35.7 30.7}}
   }
 }
 lassign [dict get $register_arrival $layout $timing_corner clk] clk_late clk_early

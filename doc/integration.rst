@@ -254,7 +254,7 @@ at FF, and every port budget would be off by that much.
      - 220.2, 183.5 (release 2.0: 211.5, 179.3)
      - 54.0, 45.8 (release 2.0: 53.5, 45.3)
    * - FF
-     - 143.9, 120.7 (release 2.0: 137.6, 116.2)
+     - 141.9, 122.6 (release 2.0: 137.6, 116.2)
      - 35.7, 30.7 (release 2.0: 35.3, 30.3)
 
 The figures below move with the layout. The page "Physical figures of the
