@@ -1220,6 +1220,10 @@ class Page:
             for mode in MODES:
                 maximum = budgets.get((mode, name, kind, clock, "-max"), set())
                 minimum = budgets.get((mode, name, kind, clock, "-min"), set())
+                # A port that a mode holds by case analysis, such as scan_en in func, has no delay there
+                if not maximum and not minimum:
+                    values.append("none")
+                    continue
                 need(len(maximum) == 1 and len(minimum) == 1,
                      f"port {name} has no single {kind} in mode {mode} for clock {clock}")
                 values.append(f"{next(iter(maximum)):.1f} / {next(iter(minimum)):.1f}")
