@@ -1707,6 +1707,13 @@ and the outputs keep a 5 ns bound from the pins. Every other path from the
 resets ends at a synchronizer's asynchronous clear, and is bounded to 5 ns
 from the ``cfg_clk`` edge with its hold unchecked.
 
+The reset budget and bounds are a second constraints file, read after the
+block's. Synthesis and the layout stages up to the finish read the block's
+alone, so both layouts are built as they were signed off before the bounds
+were set, and the layout's ECO stage reads both and repairs the rest: on
+each layout it resized the inverter on ``rst_n``'s path to ``band_ready``
+and placed hold buffers again (runs r50 and r51).
+
 Every port end keeps at least 7 ps of hold at FF, the allowance that the
 integration guide gives for hold reading worse in a top's flat timing. The
 layout's ECO reads the constraints again on the extracted wires and aims its

@@ -65,6 +65,14 @@ of added wire and left +21.1 ps at ``port_valid`` and +1.0 ps at
 ``ready_q`` (run r43). Every target of the stage takes ``OUTLINE=compact``
 for the derivative's final database in ``build/compact``.
 
+The trial scripts name the nets of release 2.1's layouts and run at its
+commit ``053db06``. The layout flow's ECO stage, which since release 2.2
+also repairs the reset constraints' bounds, moves hold buffers and renames
+nets around them: on release 2.2's release 2.0 layout the trial stops at
+its first check, since ``port_valid``'s D pin is on ``net6945``, not
+``net7015``. A change for release 2.2's layouts needs its net names taken
+from their final DEF.
+
 Change scripts
 --------------
 
