@@ -454,6 +454,51 @@ Runs
      - 0
      - 0
      - 9,908.9
+   * - r49
+     - ``8cdaee8`` with the new locked limits
+     - ``--only lock,sdc,constrained`` on release 2.0's layout with release 2.1's constraints: SIGNOFF PARTIAL, sdc passed (the resets' budget is not held where a set_max_delay covers them)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 9,891.4
+   * - r50
+     - ``4ca99de``
+     - whole sign-off of release 2.0's layout with release 2.2's ECO, SIGNOFF PASS halyard_alf, recorded
+     - +3.7 (reset bound; registers and ports +31.2)
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 9,891.4
+   * - r51 (compact)
+     - ``637d1e6``
+     - whole sign-off of the compact derivative's layout with release 2.2's ECO, SIGNOFF PASS halyard_alf_compact, recorded
+     - +5.2 (reset bound; registers and ports +13.3)
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 9,909.1
+   * - r52 (842 ps)
+     - ``57a96d0`` (layout of r50)
+     - whole sign-off of release 2.0's layout's 842 ps grade, SIGNOFF PASS halyard_alf-842, recorded
+     - +97.7 at 842 ps (reset bound; registers and ports +125.2)
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 9,891.4
+   * - r53 (compact, 842 ps)
+     - ``57a96d0`` (layout of r51)
+     - whole sign-off of the compact derivative's 842 ps grade, SIGNOFF PASS halyard_alf_compact-842, recorded
+     - +99.2 at 842 ps (reset bound; registers and ports +107.3)
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 9,909.1
 
 WNS, TNS and hold at placement are at SS with ideal clocks and estimated
 wires, before hold repair. On the final layout they come from the extracted wires,
