@@ -384,11 +384,9 @@ are the faults that the review showed.
      - High
      - No change in the design. The interface description (section
        "Resets") and the integration guide ask both sources to start again
-       at the first beat of one frame when ``rst_n`` falls after a start
-       write that was acted on and before the host has read ``STATUS`` with
+       at the first beat of one frame when ``rst_n`` falls after the host has
+       issued a start write and before it has read ``STATUS`` with
        ``BAND_SEEKING`` and ``CORE_SEEKING`` both 0, which always locks.
-       The claim that a reset during the seeks keeps the bounds now covers
-       only the seeks after a comparison.
      - Model test ``test_second_reset_review_case`` (the case, and a restart
        of both sources at each of frames 0 to 3), and
        ``test_second_reset_during_first_seek``, kept as a strict expected

@@ -325,13 +325,19 @@ Frames
 A frame ends when the blocks of the segment flagged ``FRAME_LAST`` have all
 been added and the core beat flagged ``FRAME_LAST`` has been added. The block
 then drains the 475 words to the solver port and clears each word behind its
-read. When the frame's last block and its ``FRAME_LAST`` core beat both add
-to the accumulators, the drain's first beat is offered at the fifth rising
-edge of ``clk`` after the edge that writes the frame's last addition, unless
-words of the previous drain still wait for the solver. The drain ends when
-its last word enters the solver port's buffer, so up to four words can still
-wait for the solver then. With ``sol_ready`` high, the last beat is offered
-at the next edge.
+read. The drain's first beat is offered by the 15,379th rising edge of
+``clk`` after the latest of the edges that take the last beat of the
+``FRAME_LAST`` segment, the ``FRAME_LAST`` core beat and, where words of the
+previous drain still wait for the solver then, that drain's last beat. This
+holds for every frame end. It is two segments' time of the array (7,680
+cycles each, specification, section "Throughput"), as the array may still
+work on the segment before the last, and 19 edges. Where the array has long
+finished the band segments, the first beat is offered at the 11th edge after
+the one that takes the ``FRAME_LAST`` core beat, or at the 8th if its sum is
+discarded as malformed, when no earlier core sum still waits. The drain ends
+when its last word enters the solver port's buffer, so up to four words can
+still wait for the solver then. With ``sol_ready`` high, the last beat is
+offered at the second edge after.
 
 Each input port is held from its own end-of-frame marker until the drain
 ends: after the core port's ``FRAME_LAST`` beat ``core_ready`` stays low, and
@@ -542,8 +548,10 @@ writes. Bits outside the listed fields read 0 and ignore writes, and
      - RW
      - bits 12:0 position ``P``, bit 16 orientation (0 vertical, 1 horizontal), bit 31 enable
 
-``BUSY`` is set from the first band or core beat of a frame, a beat discarded
-as malformed included, until its drain ends, and while clearing.
+``BUSY`` is set from the first band or core beat of a frame until its drain
+ends, and while clearing. A beat discarded as malformed counts as a frame's
+first beat, except one taken at an edge before the one at which the drain of
+the frame before ends.
 ``BAND_DONE`` and ``CORE_DONE`` show that the frame's end marker has been
 taken on that port. ``STARTED`` is set by a start write that was acted on.
 ``BAND_SEEKING`` and ``CORE_SEEKING`` are set while that port is seeking or
@@ -564,7 +572,7 @@ changes returns its old value.
    * - ``BUSY``
      - Set at the edge after the one that takes the frame's first band or core beat. Cleared at the edge after the drain ends, unless the band port then holds beats of the next frame.
    * - ``DRAINING``
-     - Set when the drain starts, three edges before its first beat is offered unless words of the previous drain still wait. Cleared at the edge at which the drain ends (see "Frames").
+     - Set when the drain starts, four edges before its first beat is offered unless words of the previous drain still wait. Cleared at the edge at which the drain ends (see "Frames").
    * - ``CLEARING``
      - Set from ``rst_n`` until the clearing ends (see "Resets"). No access is performed meanwhile, so a read returns 0.
    * - ``BAND_DONE``
@@ -576,7 +584,7 @@ changes returns its old value.
    * - ``BAND_SEEKING``, ``CORE_SEEKING``
      - Set at the edge at which a start write without ``NO_SEEK`` is performed. Cleared together at the edge at which a comparison finds the tags equal (see "Starting the ports").
    * - ``FRAME_COUNT``
-     - Incremented at the edge after the drain ends, which with ``sol_ready`` high is the edge at which the drain's last beat is offered.
+     - Incremented at the edge after the drain ends, which with ``sol_ready`` high is the edge before the one at which the drain's last beat is offered.
    * - ``BAND_FRAMING``
      - Set at the second edge after the one that takes the beat, or later where the beat waits in the skid buffer. A beat that waits there during a frame's hold sets it when the framing takes it, after the drain ends.
    * - ``BAND_SEAM``
@@ -635,7 +643,7 @@ Where requests meet
    * - A geometry write during traffic
      - Goes to the pending set and changes nothing until the drain ends, or until ``APPLY`` while idle.
    * - ``APPLY`` in the cycle in which the first beat of a frame is taken
-     - ``APPLY`` is ignored if a beat of the frame was taken at an edge before the one at which the write is performed. A frame whose first beat is taken at that edge or later uses the new geometry.
+     - ``APPLY`` is ignored if a beat of the frame was taken at an edge before the one at which the write is performed, except a beat discarded as malformed that was taken at an edge before the one at which the drain of the frame before ended. A frame whose first beat is taken at that edge or later uses the new geometry.
    * - A write to ``ERRORS`` in the cycle of a new error
      - The new error bit stays set.
    * - A register read during traffic

@@ -702,6 +702,14 @@ These are not covered, or only in part:
 * A metal change on release 2.0's base layers. No change has its own
   sign-off configuration with a ``[frozen]`` table yet, and ``make
   eco-trial`` sets its trial aside after the stage's own report and timing.
+* The interface's edge counts around a drain (the edges at which
+  ``DRAINING``, ``BUSY``, ``BAND_DONE``, ``CORE_DONE`` and ``FRAME_COUNT``
+  change, counted from the beats offered), the bound on the drain's first
+  beat after a frame's end markers, and ``BUSY`` after a band beat discarded
+  while the frame before waits for its drain. The bench reads ``STATUS`` and
+  ``FRAME_COUNT`` only between events and holds no drain to that bound; these
+  statements were written from the RTL and from short simulations of the top
+  that are not part of the bench.
 * Not applicable to this block: clock-path slew limits (the constraints set
   none), ports on a divided clock, a share of the IR-drop limit between
   levels (the block is flat), and proofs of a 64-bit sum (there are none).
